@@ -1,0 +1,322 @@
+Stilbite-DPD specification
+==========================
+
+Stilbite-DPD predistorts the three band streams of each of eight antenna paths
+of a multiband radio unit, and captures reference and feedback samples from
+which firmware trains the predistorter coefficients. It is built in ASAP7 as a
+two-level hierarchy: the partition ``dpd_path`` holds the datapath of one
+antenna path and is placed eight times (``u_path0`` to ``u_path7``) inside the
+top level ``stilbite_dpd``, which adds the clock divider, reset and sync
+distribution, the APB register file, the reference-tap select, capture memory
+and the Gram engine. Ports and registers are listed in :doc:`interface`.
+
+Sample streams
+--------------
+
+Every stream carries complex samples on a 32-bit AXI4-Stream bus. Bits [15:0]
+hold the in-phase part I and bits [31:16] the quadrature part Q, each a signed
+16-bit number in Q1.15 (value = integer / 2^15).
+
+======  ==============  ===========  ==============
+band    bandwidth       sample rate  sample clock
+======  ==============  ===========  ==============
+A       up to 200 MHz   614.4 Msps   ``clk_h``
+B       up to 100 MHz   307.2 Msps   ``clk_q``
+C       up to 100 MHz   307.2 Msps   ``clk_q``
+======  ==============  ===========  ==============
+
+Every rising edge of a band's sample clock is one time slot of that band. A
+band-A slot that falls on a ``clk_q`` edge is an even slot: band-A slot 2k and
+band-B and band-C slot k fall on the same ``clk_f`` edge and describe the same
+instant. A slot in which ``tvalid`` is low is a bubble. A bubble is treated as
+the sample zero: it enters the tap history as zero, its envelope is zero for
+the other bands, and the output slot that it produces has ``tvalid`` low and
+``tdata`` zero. ``tready`` is high whenever the logic behind it is out of
+reset, so a path accepts one sample per slot on every band at full rate.
+
+Predistortion
+-------------
+
+For band b, with memory depth M (``MEMORY_DEPTH``, 1 or 2), the output is
+
+    y_b(n) = sum over m < M of x_b(n-m) G_m(n)
+
+    G_m(n) = c1_m + c3_m e_b(n-m) + c5_m e_b(n-m)^2 + [m = 0] (d_1 e_o1(n) + d_2 e_o2(n))
+
+where e is the envelope, o1 and o2 are the other two bands in the order A, B,
+C, and the coefficients c1_m, c3_m, c5_m, d_1 and d_2 are complex and belong to
+band b. The cross-band terms are added to G_0 alone, so that the path applies
+exactly the basis x_b(n) e_o(n) that the Gram engine accumulates. The gain is
+evaluated in Horner order, c1 + e (c3 + e c5), so the envelope square is never
+formed on its own.
+
+Arithmetic
+~~~~~~~~~~
+
+Every step below is exact integer arithmetic. ``rnd(v, s)`` is
+``(v + 2^(s-1)) >> s`` with an arithmetic (flooring) shift, so halves round
+up. ``sat(v, w)`` clamps v to the signed w-bit range.
+
+=================  ==========================================================  ==============
+quantity           definition                                                  format
+=================  ==========================================================  ==============
+x                  input sample, I and Q                                       s16, 2^-15
+e                  ``min((I*I + Q*Q) >> 15, 65535)``                           u16, 2^-15
+c1, c3, c5, d      coefficient, real and imaginary part                        s16, 2^-13
+u_m                ``c3_m + rnd(c5_m * e(n-m), 15)``, per part                 s18, 2^-13
+v_m                ``rnd(u_m * e(n-m), 15)``, per part                         s19, 2^-13
+k_o                ``rnd(d_o * e_o(n), 15)``, per part                         s17, 2^-13
+G_m                ``sat(c1_m + v_m + [m = 0](k_o1 + k_o2), 18)``, per part    s18, 2^-13
+acc (real)         ``sum over m of xI(n-m)*G_m.re - xQ(n-m)*G_m.im``           s36, 2^-28
+acc (imaginary)    ``sum over m of xI(n-m)*G_m.im + xQ(n-m)*G_m.re``           s36, 2^-28
+y                  ``sat(rnd(acc, 13), 16)``, per part                         s16, 2^-15
+=================  ==========================================================  ==============
+
+The envelope is unsigned. Only (-32768, -32768) reaches 2^31 and is clamped
+to 65535. A unit gain is c1 = 8192. The sample is saturated when either part
+of y is clamped, and the band's ``sat`` bit is then high in the output slot.
+
+Resampled envelopes
+~~~~~~~~~~~~~~~~~~~
+
+The cross-band terms need the other bands' envelopes at the band's own slots.
+Band-B and band-C envelopes are carried to band-A slots by linear
+interpolation, and the band-A envelope to band-B and band-C slots by a
+[1 2 1]/4 filter centred on the even slot:
+
+    e_B->A(2k) = e_B(k)
+
+    e_B->A(2k+1) = (e_B(k) + e_B(k+1) + 1) >> 1
+
+    e_A->B(k) = (e_A(2k-1) + 2 e_A(2k) + e_A(2k+1) + 2) >> 2
+
+Band C is handled as band B. Bands B and C use each other's envelope at the
+same slot. A bubble, a slot before the first slot after reset, and a slot
+never received all count as envelope zero. Band A slot 2k+1 needs band-B slot
+k+1, which arrives one band-A slot later, and band B slot k needs band-A slot
+2k+1; this look-ahead is counted in the latency below.
+
+Latency
+~~~~~~~
+
+A sample accepted on ``clk_f`` edge t (the edge at which ``tvalid`` and
+``tready`` are both sampled high) leaves from the output register loaded at
+edge t + 40, on every band. That is 20 ``clk_h`` or 10 ``clk_q`` cycles,
+inside the limit of 12 ``clk_q`` cycles, and equal for all bands because the
+cross-band terms and the combiner assume aligned bands. The stage table below
+is the partition's; the RTL keeps each band's stages in these cycle counts.
+
+=====================================================  ===============
+stage                                                  ``clk_f`` cycles
+=====================================================  ===============
+input register on the band clock                       (edge t)
+look-ahead for the other bands' next slot              4
+envelope (two squares, sum, shift, clamp)              4
+resampler                                              2
+gain unit: c5 e, add c3, times e, add c1 and k_o       10
+MAC engine: products, carry-save accumulate, adder     8
+round, saturate, enable                                2
+alignment delay to the band clock edge                 10
+total, input edge to output register edge              40
+=====================================================  ===============
+
+The alignment delay is what each band adds to reach edge t + 40 exactly. The
+multipliers are split into two pipeline stages, since a 16 by 18 multiply does
+not fit one ``clk_f`` period at the slow corner.
+
+Time sharing
+~~~~~~~~~~~~
+
+The gain unit and the MAC engine run on ``clk_f``. Band A has 2 ``clk_f``
+cycles per sample and bands B and C have 4, so each multiplier serves several
+products of one sample in turn (real and imaginary parts, taps, cross-band
+terms). The MAC engine keeps its accumulator in carry-save form, so that its
+one-cycle loop is a single 3:2 compressor level, and the carry-propagate adder
+follows the loop.
+
+Coefficient bank
+~~~~~~~~~~~~~~~~
+
+Each band has a shadow bank and an active bank. ``coef_wen`` writes
+``coef_wdata`` into the shadow bank at ``coef_addr``. ``coef_commit`` copies
+the whole shadow bank of all three bands into the active bank, so the shadow
+bank always holds the newest set. A coefficient word has the real part in
+[15:0] and the imaginary part in [31:16].
+
+=================  ===========================================
+``coef_addr``      coefficient
+=================  ===========================================
+[4:3]              band: 0 A, 1 B, 2 C (3 is not decoded)
+[2:0] = 0, 1, 2    c1_0, c3_0, c5_0
+[2:0] = 3, 4, 5    c1_1, c3_1, c5_1 (at ``MEMORY_DEPTH`` 2 only)
+[2:0] = 6, 7       d_1, d_2 (other bands in the order A, B, C)
+=================  ===========================================
+
+A write to an address that is not decoded changes nothing. The commit is
+sampled on a ``clk_q`` edge T. Every sample accepted at or before edge T uses
+the old set in every term, and every sample accepted at edge T + 4 or later
+uses the new set in every term. The commit travels down the gain unit with
+the first new sample, and each active coefficient is loaded from the shadow
+bank when that sample reaches the stage that reads it, so no sample mixes two
+sets. The shadow bank must therefore stay still while the commit travels:
+``coef_wen`` must stay low for 8 ``clk_q`` cycles after ``coef_commit``. The
+top guarantees this, and an assertion in the partition checks it. ``rst_n``
+leaves both banks unchanged.
+
+Output enable
+~~~~~~~~~~~~~
+
+At power-up both banks hold unknown values. Each path therefore has an output
+enable (``out_enable``), cleared by ``rst_n`` in the top's register file. While
+it is low, every output and reference sample of the path is zero, with
+``tvalid`` still following the input. Firmware sets it after it has written and
+committed a coefficient set.
+
+Clocks
+------
+
+=========  ============  ============================================
+clock      frequency     source
+=========  ============  ============================================
+``clk_f``  1228.8 MHz    port, ten times the 122.88 MHz base rate
+``clk_h``  614.4 MHz     ``clk_f`` / 2, divider at each level
+``clk_q``  307.2 MHz     ``clk_f`` / 4, divider at each level
+``pclk``   100 MHz       port at the top, asynchronous to the rest
+=========  ============  ============================================
+
+Each level has its own divider: a two-bit counter on ``clk_f`` whose decoded
+and registered enables drive clock-gate cells (ICG). ``clk_h`` passes every
+second ``clk_f`` pulse and ``clk_q`` every fourth. ``clk_f`` itself passes an
+equal gate, held open by the level's clock-on register, so that all three
+clocks leave the root through the same cell and the clock tree balances them
+as one tree with gated branches. No register uses a falling edge.
+
+Sync and phase
+~~~~~~~~~~~~~~
+
+A ``sync`` pulse loads every counter. The divider counters are never reset:
+they run from power-up and take their phase from ``sync`` alone, so the
+bring-up order is ``clk_f``, one ``sync``, then ``rst_n`` high, and a reset in
+traffic keeps the phase.
+
+In the partition, ``sync`` is registered once. If that register takes a high
+value at ``clk_f`` edge s, then from edge s + 2 on ``clk_h`` rises at
+s + 3 + 2j and ``clk_q`` at s + 5 + 4j (j = 0, 1, ...). The pulse at edge s + 1
+still follows the old phase. A sync that agrees with the current phase changes
+nothing. One that disagrees can only lengthen the gap between two pulses of a
+divided clock, never shorten it, and raises ``sync_slip`` for the one ``clk_f``
+cycle after edge s + 1.
+
+The top registers its ``sync`` port and sends it to the eight partitions and to
+its own divider through two registers each, so every divider sees the pulse
+after the same register depth. ``sync`` sampled at the top's port on edge t0
+therefore gives ``clk_q`` edges at t0 + 7 + 4j in all nine dividers. The port
+is timed on ``clk_f`` with an input delay of 0 to 325 ps (40% of the period),
+which chip integration must provide.
+
+Scan shift
+~~~~~~~~~~
+
+In ``shift`` mode ``test_mode`` opens the test-enable pin of the three divider
+gates, so ``clk_h`` and ``clk_q`` follow ``clk_f``, and ``clk_f`` and ``pclk``
+run at 100 MHz. Functional clock gates take ``scan_en`` on their test-enable
+pin. A chain never mixes ``clk_f`` and ``pclk`` registers.
+
+Resets
+------
+
+``rst_n`` resets the sample-clock logic and ``presetn`` the APB side. Data
+registers have no reset. Control registers use a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous one.
+
+The top takes ``rst_n`` through a two-register synchronizer on ``clk_f`` and
+then through one ``clk_q`` register, whose output goes to the eight partitions
+and to the top's own sample-clock logic. Each partition registers its
+``rst_n`` port once more on ``clk_q``. Every sample-clock register of every
+path therefore enters and leaves reset on one common ``clk_q`` edge, whichever
+``clk_f`` edge the asynchronous port was first sampled on.
+
+A partition enters reset at the ``clk_q`` edge k at which its first reset
+register takes a low value. From edge k, every ``tready`` and ``tvalid`` of the
+path is low, and every sample accepted at or before edge k is discarded: no
+output slot comes from it. The tap history and the resampler history read as
+zero after the reset. The first edge at which a transfer can be accepted after
+the release is the ``clk_q`` edge after the one at which the reset register
+takes a high value (for band A, the ``clk_h`` edge that follows that register's
+change by two ``clk_f`` cycles). ``rst_n`` changes neither the coefficient
+banks nor the divider phase.
+
+Capture
+-------
+
+Capture records reference and feedback samples for the Gram engine. Sixteen
+single-port 256 x 64 memories (``fakeram_256x64``) on ``clk_q`` hold two
+samples a word, the even sample in bits [31:0]:
+
+==========  ==========  =============  ================
+memories    contents    samples        duration
+==========  ==========  =============  ================
+0 to 3      feedback A  2,048          3.33 us
+4, 5        feedback B  1,024          3.33 us
+6, 7        feedback C  1,024          3.33 us
+8 to 11     reference A 2,048          3.33 us
+12, 13      reference B 1,024          3.33 us
+14, 15      reference C 1,024          3.33 us
+==========  ==========  =============  ================
+
+Sample n of a band is stored in memory (first + (n >> 9)), word
+((n >> 1) & 255), half (n & 1). Capture records slots, so a bubble is stored as
+zero. The reference is the output of the path that ``REF_SELECT`` names, taken
+from its reference tap, selected 8 to 1 and registered on the band clock.
+
+A capture starts at the first even ``clk_q`` slot after the start request
+reaches the ``clk_q`` domain. The reference capture of every band starts
+there. The feedback capture of band b starts ``FB_OFFSET_b`` slots of band b
+later, to take out the loop delay through the upconverter, the amplifier and
+the observation receiver, which firmware measures from a trial capture.
+
+Gram engine
+-----------
+
+The Gram engine accumulates the indirect-learning correlations of each band b
+from the captures, on ``clk_h``, at one complex multiply-accumulate per cycle:
+
+    R[i][j] = sum over n of conj(phi_i(n)) phi_j(n), for i <= j
+
+    p[k] = sum over n of conj(phi_k(n)) r(n)
+
+where phi is the basis of the feedback capture of band b and r the reference
+capture of band b. There are K = 3M + 2 basis functions per band:
+
+==========  ===============================================  ============
+k           phi_k(n), per part                               format
+==========  ===============================================  ============
+3m          x(n-m)                                           s16, 2^-15
+3m + 1      rnd(x(n-m) * e(n-m), 15)                         s17, 2^-15
+3m + 2      rnd(phi_3m+1(n) * e(n-m), 15)                    s18, 2^-15
+3M          rnd(x(n) * e_o1(n), 15)                          s17, 2^-15
+3M + 1      rnd(x(n) * e_o2(n), 15)                          s17, 2^-15
+==========  ===============================================  ============
+
+x is the feedback sample, e its envelope as in the path, and e_o the other
+bands' feedback envelopes carried to band b's slots by the path's own
+resampler filters. A sample index outside the capture (n - m below zero, or a
+resampler neighbour below zero or beyond the last sample) counts as zero.
+Feedback samples of the three bands are paired by capture index, so the
+cross-band basis is aligned only when ``FB_OFFSET_A`` equals twice
+``FB_OFFSET_B`` and twice ``FB_OFFSET_C``, which firmware sets from one
+measured loop delay.
+
+Each band's results sit in two two-port 128 x 64 memories
+(``fakeregfile_128x64``), one for the real parts and one for the imaginary
+parts, as 64-bit two's complement sums. R[i][j] is entry
+i K - i (i - 1) / 2 + (j - i), and p[k] follows at entry K (K + 1) / 2 + k.
+That is 20 entries a sample at ``MEMORY_DEPTH`` 1 and 44 at 2.
+
+At ``MEMORY_DEPTH`` 1 the bands are accumulated one after another, band A
+first, so a run takes 2,048 x 20 + 2 x 1,024 x 20 = 81,920 accumulate cycles.
+At ``MEMORY_DEPTH`` 2 the three bands accumulate side by side, one accumulate a
+band a cycle, which takes 2,048 x 44 = 90,112 cycles. Each entry is a
+read-modify-write of its two memories, and the first sample of a run writes
+its product without reading. The run's cycle count, start request to done, is
+readable in ``GRAM_CYCLES``.
