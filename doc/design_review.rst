@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each row is a case that they showed to
+fail, with the fix now in the specification and the test or run that covers
+it. Rows DR-14 to DR-19 come from a second reading of the plan and the
+requirements, in which nothing was run. The "covered by" column names the bench
+run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - high
+     - One commit for all eight paths put seven paths on shadow banks that
+       were never written, and a band-A update put B and C on stale sets.
+     - One ``coef_commit`` per path. A commit copies the whole shadow bank
+       into the active bank, so the shadow bank always holds the newest set.
+     - ``stilbite_dpd`` bench, ``test=commit_one_path``: path 3 alone is
+       committed in traffic, the other paths and bands stay bit-exact.
+   * - DR-02
+     - high
+     - A divider count held in reset stopped ``clk_q``, so the ``clk_q``
+       reset synchronizer never released. Without a reset it stayed unknown.
+     - The counters are never reset. ``sync`` loads them, and the bring-up
+       order is ``clk_f``, one ``sync``, then ``rst_n`` high.
+     - ``dpd_path`` bench, ``test=reset`` and ``test=sync`` (phase kept
+       through a reset); the four-state and divider phase simulations.
+   * - DR-03
+     - high
+     - Handshake halves reset on one side only committed twice after
+       ``presetn``, and carried out a write that had ended in an error.
+     - Four-phase handshake, both halves cleared by either reset, no new
+       request until the acknowledge reads low.
+     - ``stilbite_dpd`` bench, ``test=apb_resets``.
+   * - DR-04
+     - high
+     - Multicycles on partition band ports without direction allowed
+       10,579 ps where 3,255 ps is real.
+     - Inputs ``-setup N -end`` and ``-hold N-1 -end``, outputs
+       ``-setup N -start`` and ``-hold N-1 -start``.
+     - Top SDC, compared path by path with the flat timing run.
+   * - DR-05
+     - high
+     - The trunk, a register-based divider and the partition tree left 5 ps
+       under the 590 ps insertion cap.
+     - Divided clocks are ICG outputs on ``clk_f``, and ``clk_f`` passes an
+       equal gate, so every clock passes one gate.
+     - Trial tree and the insertion and skew report of the first full run.
+   * - DR-06
+     - medium
+     - A commit inside one sample's Horner pipeline mixed two sets.
+     - Superseded by DR-15.
+     - ``dpd_path`` bench, ``test=commit``.
+   * - DR-07
+     - medium
+     - Feedback sample n was paired with reference sample n across a loop
+       delay of 307 band-A samples.
+     - A per-band offset register starts the feedback capture later.
+     - ``stilbite_dpd`` bench, ``test=capture_gram``.
+   * - DR-08
+     - medium
+     - ``rst_n`` reached some ``tready`` registers a cycle late, and a
+       transfer was accepted and dropped.
+     - ``rst_n`` is synchronized once and reaches every sample-clock register
+       on one ``clk_q`` edge, where ``tready`` falls.
+     - ``dpd_path`` bench, ``test=reset``; ``stilbite_dpd`` bench,
+       ``test=reset_traffic``.
+   * - DR-09
+     - medium
+     - Sticky saturation bits in the partition had no clear, and a divider
+       slip in one path could not be seen.
+     - Per-sample ``sat[2:0]`` and a ``sync_slip`` pulse. The sticky bits sit
+       in the top, write 1 to clear.
+     - ``dpd_path`` bench, ``test=saturate`` and ``test=sync``;
+       ``stilbite_dpd`` bench, ``test=status``.
+   * - DR-10
+     - medium
+     - The outline of 240 by 385 um gave 44.6% utilization.
+     - The strip and the outline are derived from the first synthesis.
+     - Floorplan check in CI.
+   * - DR-11
+     - medium
+     - The south region had no room for the macro hold buffers.
+     - The south region leaves room for about five buffers an input.
+     - Top placement run.
+   * - DR-12
+     - medium
+     - A 1% and 2% split of the static drop did not fit the macros' density.
+     - 0.5% inside a partition and 2.5% above it, with each bump given as
+       several source points.
+     - Sign-off ``ir`` at both levels (first full run).
+   * - DR-13
+     - medium
+     - At depth 2 the Gram engine needed 180,224 cycles.
+     - At depth 2 the three bands accumulate side by side (90,112 cycles).
+     - ``stilbite_dpd`` bench, ``test=capture_gram`` prints the cycle count.
+   * - DR-14
+     - high
+     - Separate reset synchronizers at each level could release two paths on
+       ``clk_q`` edges one cycle apart, which the fixed latency then keeps as
+       an offset of two band-A samples between antennas.
+     - The top synchronizes ``rst_n`` once and aligns it to ``clk_q``. Every
+       partition takes the same register's output, so all leave reset on one
+       edge.
+     - ``stilbite_dpd`` bench, ``test=reset_traffic``: every path's
+       ``tready`` rises on the same edge.
+   * - DR-15
+     - high
+     - A copy commit in the middle of a sample's Horner pipeline gave that
+       sample the old c5 and the new c3 and c1.
+     - The commit travels with the first new sample, and each active
+       coefficient is loaded when that sample reaches the stage that reads
+       it. Writes are held off for 8 ``clk_q`` cycles after a commit.
+     - ``dpd_path`` bench, ``test=commit``: commits at every phase with large
+       coefficient changes; an assertion on the write hold-off.
+   * - DR-16
+     - medium
+     - The Gram engine read the other bands' captures directly, where the
+       path interpolates, so it trained a different cross-band basis.
+     - The Gram engine forms cross-band envelopes with the path's resampler
+       filters, with samples outside the capture taken as zero.
+     - ``stilbite_dpd`` bench, ``test=capture_gram``, against the model,
+       whose path and Gram parts share one resampler function.
+   * - DR-17
+     - medium
+     - ``sync`` had no input budget, so a late source could shift every
+       divider by one ``clk_f`` cycle against the crest-factor block.
+     - ``sync`` is timed on ``clk_f`` with an input delay of 0 to 325 ps, and
+       the specification gives 7 cycles from the port to the first ``clk_q``
+       edge.
+     - Top SDC in the early sign-off run; ``stilbite_dpd`` bench checks the
+       ``clk_q`` phase at the ports.
+   * - DR-18
+     - high
+     - After power-up the paths sent samples multiplied by unknown
+       coefficients until firmware had loaded all eight.
+     - A per-path output enable, cleared by ``rst_n``, forces zero samples
+       until firmware sets it.
+     - ``dpd_path`` bench, ``test=enable``; ``stilbite_dpd`` bench,
+       ``test=workload`` (zero outputs before the enable).
+   * - DR-19
+     - medium
+     - At depth 2 the cross-band term sat in both G_0 and G_1, which doubled
+       it against the Gram basis.
+     - The cross-band terms are added to G_0 alone, and the basis is
+       x(n) e_o(n).
+     - Model at both depths. The RTL bench runs at the chosen depth only.

@@ -1,0 +1,16 @@
+// Two-flop synchronizer
+
+module sync_cell (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+
+  always_ff @(posedge clk) begin
+    first <= d;
+    q <= first;
+  end
+
+endmodule
