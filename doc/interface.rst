@@ -117,9 +117,15 @@ address   name             access  side      reset   fields
 In the Gram window, store 0 to 5 is the real and the imaginary store of bands
 A, B and C in that order, and half 0 is bits [31:0] of the 64-bit sum. In the
 capture window, memory 0 to 15 is numbered as in :doc:`plan`. Reads of a
-write-only register return zero without error. ``irq`` is high while
+write-only register return zero without error, except that a sample-side one
+ends with ``apb_pslverr`` while ``STATUS[2]`` reads 1. Gram stores 6 and 7 and
+the addresses 0x6000 to 0x7FFF are unmapped. Writing 0 to bit 0 of
+``CAPTURE_START`` or ``GRAM_START`` does nothing. A register on the ``pclk``
+side answers with one wait state. ``irq`` is high while
 ``IRQ_STATUS & IRQ_ENABLE[1:0]`` is not zero, or while ``SAT`` or ``SLIP`` is
-not zero and its enable is set.
+not zero and its enable is set. The done events are set when the busy bit of
+the capture or the Gram engine falls, which also happens when ``rst_n`` stops
+a run, so after a reset firmware must not take a done event as a result.
 
 Start-up
 --------
@@ -144,13 +150,15 @@ read of the capture or Gram window while a Gram run is busy     ``apb_pslverr``,
 write to ``REF_SELECT`` or ``FB_OFFSET_*`` while a capture runs  ``apb_pslverr``, no change
 write to a read-only register, access to an unmapped address    ``apb_pslverr``, no change
 any sample-side access while ``STATUS[2]`` reads 1              ``apb_pslverr``, no effect, now or after the release
-``rst_n`` asserted while a sample-side access is pending        the access ends with ``apb_pslverr`` and has no effect
+``rst_n`` asserted while a sample-side access is pending        an access not yet carried out ends with ``apb_pslverr`` and
+                                                                has no effect; one already carried out ends without error
 ``presetn`` asserted while a sample-side access is pending      both halves of the handshake clear; a write that has
                                                                 reached the sample side is carried out exactly once
 first access after ``presetn`` is released                      served normally from the first cycle
 first access after ``rst_n`` is released                        ``apb_pslverr`` until ``STATUS[2]`` reads 0, at most
                                                                 8 ``pclk`` cycles after the sample side leaves reset
-coefficient write just after a commit                           held by the top until 8 ``clk_q`` cycles after the commit
+coefficient write just after a commit                           held by the top until 8 ``clk_q`` cycles after the last
+                                                                commit of any path, or after the end of a reset
 commit while samples are in flight                              samples accepted up to the commit edge use the old set,
                                                                 from the next ``clk_q`` edge the new set (:doc:`plan`)
 saturation in the same cycle as a ``SAT`` clear                 the bit stays set

@@ -106,19 +106,18 @@ inside the limit of 12 ``clk_q`` cycles, and equal for all bands because the
 cross-band terms and the combiner assume aligned bands. The stage table below
 is the partition's; the RTL keeps each band's stages in these cycle counts.
 
-=====================================================  ===============
-stage                                                  ``clk_f`` cycles
-=====================================================  ===============
-input register on the band clock                       (edge t)
-look-ahead for the other bands' next slot              4
-envelope (two squares, sum, shift, clamp)              4
-resampler                                              2
-gain unit: c5 e, add c3, times e, add c1 and k_o       10
-MAC engine: products, carry-save accumulate, adder     8
-round, saturate, enable                                2
-alignment delay to the band clock edge                 10
-total, input edge to output register edge              40
-=====================================================  ===============
+==========================================================  ========  ==============
+stage, in ``clk_f`` cycles                                   band A    bands B and C
+==========================================================  ========  ==============
+input register on the band clock                            (edge t)  (edge t)
+envelope (two squares, sum, shift, clamp)                   4         4
+look-ahead for the other bands' next slot                   2         2
+resampler                                                   2         2
+gain unit: c5 e, add c3, times e, add c1 and k_o            5         5
+MAC engine: products, accumulate, adder, round, saturate    5         7
+alignment delay and output register with enable             22        20
+total, input edge to output register edge                   40        40
+==========================================================  ========  ==============
 
 The alignment delay is what each band adds to reach edge t + 40 exactly. The
 multipliers are split into two pipeline stages, since a 16 by 18 multiply does
@@ -153,9 +152,10 @@ bank always holds the newest set. A coefficient word has the real part in
 =================  ===========================================
 
 A write to an address that is not decoded changes nothing. The commit is
-sampled on a ``clk_q`` edge T. Every sample accepted at or before edge T uses
-the old set in every term, and every sample accepted at edge T + 4 or later
-uses the new set in every term. The commit travels down the gain unit with
+sampled on a ``clk_q`` edge T. Every sample accepted before edge T + 4 uses
+the old set in every term (for band A that includes the sample accepted at
+T + 2), and every sample accepted at edge T + 4 or later uses the new set in
+every term. The commit travels down the gain unit with
 the first new sample, and each active coefficient is loaded from the shadow
 bank when that sample reaches the stage that reads it, so no sample mixes two
 sets. The shadow bank must therefore stay still while the commit travels:
@@ -169,8 +169,10 @@ Output enable
 At power-up both banks hold unknown values. Each path therefore has an output
 enable (``out_enable``), cleared by ``rst_n`` in the top's register file. While
 it is low, every output and reference sample of the path is zero, with
-``tvalid`` still following the input. Firmware sets it after it has written and
-committed a coefficient set.
+``tvalid`` still following the input. The partition samples ``out_enable`` on
+``clk_q`` edges, and a value sampled at edge T applies to every output register
+load after T (band A from T + 2, bands B and C from T + 4). Firmware sets it
+after it has written and committed a coefficient set.
 
 Clocks
 ------
@@ -253,27 +255,31 @@ Capture records reference and feedback samples for the Gram engine. Sixteen
 single-port 256 x 64 memories (``fakeram_256x64``) on ``clk_q`` hold two
 samples a word, the even sample in bits [31:0]:
 
-==========  ==========  =============  ================
-memories    contents    samples        duration
-==========  ==========  =============  ================
-0 to 3      feedback A  2,048          3.33 us
-4, 5        feedback B  1,024          3.33 us
-6, 7        feedback C  1,024          3.33 us
-8 to 11     reference A 2,048          3.33 us
-12, 13      reference B 1,024          3.33 us
-14, 15      reference C 1,024          3.33 us
-==========  ==========  =============  ================
+=========  ============  =======  ========
+memories   contents      samples  duration
+=========  ============  =======  ========
+0 to 3     feedback A    2,048    3.33 us
+4, 5       feedback B    1,024    3.33 us
+6, 7       feedback C    1,024    3.33 us
+8 to 11    reference A   2,048    3.33 us
+12, 13     reference B   1,024    3.33 us
+14, 15     reference C   1,024    3.33 us
+=========  ============  =======  ========
 
 Sample n of a band is stored in memory (first + (n >> 9)), word
 ((n >> 1) & 255), half (n & 1). Capture records slots, so a bubble is stored as
 zero. The reference is the output of the path that ``REF_SELECT`` names, taken
 from its reference tap, selected 8 to 1 and registered on the band clock.
 
-A capture starts at the first even ``clk_q`` slot after the start request
-reaches the ``clk_q`` domain. The reference capture of every band starts
-there. The feedback capture of band b starts ``FB_OFFSET_b`` slots of band b
-later, to take out the loop delay through the upconverter, the amplifier and
-the observation receiver, which firmware measures from a trial capture.
+A capture starts on ``clk_q`` edge S, two ``clk_q`` edges after the start
+request is carried out on the sample side. Reference sample n of bands B and C
+is the output slot at ``clk_q`` edge S + n, and of band A the output slot at
+``clk_h`` edge 2S + n. The feedback capture of band b starts ``FB_OFFSET_b``
+slots of band b later, to take out the loop delay through the upconverter, the
+amplifier and the observation receiver, which firmware measures from a trial
+capture. With a loop of zero delay, an offset of zero pairs the samples
+exactly. A capture is complete when the last feedback sample, after its
+offset, is written.
 
 Gram engine
 -----------
@@ -309,7 +315,8 @@ measured loop delay.
 
 Each band's results sit in two two-port 128 x 64 memories
 (``fakeregfile_128x64``), one for the real parts and one for the imaginary
-parts, as 64-bit two's complement sums. R[i][j] is entry
+parts, as 64-bit two's complement sums. No sum of a capture can exceed 2^46 in
+magnitude, so the engine keeps 48 bits and sign-extends them into the word. R[i][j] is entry
 i K - i (i - 1) / 2 + (j - i), and p[k] follows at entry K (K + 1) / 2 + k.
 That is 20 entries a sample at ``MEMORY_DEPTH`` 1 and 44 at 2.
 
