@@ -41,7 +41,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {"top": "stilbite_dpd_tb", "files": ["tb/stilbite_dpd_tb.sv"], "inc": [], "data": ["tests/cases"],
-            "seconds": 40,
+            "seconds": 10,
             "plusargs": ["+test=workload", "+test=commit", "+test=apb_resets", "+test=rst_traffic",
                          "+test=capture", "+test=saturation", "+test=sync_slip", "+test=collisions"]},
   "spec": "doc/plan.rst",

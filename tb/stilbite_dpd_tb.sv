@@ -1,0 +1,2218 @@
+// Stilbite-DPD top-level testbench
+`timescale 1ns / 1ps
+
+module stilbite_dpd_tb;
+
+  // Vector layout of model/gen_top_cases.py
+  localparam int PATHS = 8;
+  localparam int PERIOD_A = 160;
+  localparam int PERIOD_B = 80;
+  localparam int BURST_A = 1840;
+  localparam int BURST_B = 920;
+  localparam int BURST_EXPECT_A = 1848;
+  localparam int BURST_EXPECT_B = 924;
+  localparam int REF_PATH = 6;
+  localparam int DELAY_A = 60;
+  localparam int DELAY_B = 27;
+  localparam int DELAY_C = 33;
+  localparam int ENTRIES = 44;
+  localparam int INPUT_WORDS = PATHS * (PERIOD_A + 2 * PERIOD_B);
+  localparam int EXPECT_WORDS = 2 * INPUT_WORDS;
+  localparam int BURST_WORDS = BURST_A + 2 * BURST_B + 2 * (BURST_EXPECT_A + 2 * BURST_EXPECT_B);
+  localparam int GRAM_WORDS = 3 * 2 * ENTRIES * 2;
+  localparam int COEF_WORDS = 6 * PATHS * 3 * 8;
+
+  // Stream kinds and coefficient sets
+  localparam int DENSE = 0;
+  localparam int BUBBLY = 1;
+  localparam int BURST = 2;
+  localparam int SET_BASE = 0;
+  localparam int SET_BAND_A = 1;
+  localparam int SET_ALL = 2;
+  localparam int SET_SAT = 3;
+  localparam int SET_EXTREME = 4;
+  localparam int SET_ONE_WORD = 5;
+  localparam int CORNER_PATH = 7;
+  localparam int SAT_PATH = 6;
+
+  // Timing
+  localparam int LATENCY = 40;
+  localparam int RING = 64;
+  localparam int FB_RING = 256;
+  localparam real PCLK_HALF = 5.0;
+  localparam int APB_WAIT_LIMIT = 40;
+  localparam int FOREVER = 32'h3fffffff;
+  localparam int GRAM_ACCUMULATE = 81920;
+  localparam int GRAM_OVERHEAD_LIMIT = 64;
+
+  // Register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_OUT_ENABLE = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_SAT = 16'h000C;
+  localparam logic [15:0] REG_SLIP = 16'h0010;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h0014;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h0018;
+  localparam logic [15:0] REG_COEF_ADDR = 16'h0020;
+  localparam logic [15:0] REG_COEF_PATHS = 16'h0024;
+  localparam logic [15:0] REG_COEF_DATA = 16'h0028;
+  localparam logic [15:0] REG_COEF_COMMIT = 16'h002C;
+  localparam logic [15:0] REG_REF_SELECT = 16'h0030;
+  localparam logic [15:0] REG_FB_OFFSET_A = 16'h0034;
+  localparam logic [15:0] REG_FB_OFFSET_B = 16'h0038;
+  localparam logic [15:0] REG_FB_OFFSET_C = 16'h003C;
+  localparam logic [15:0] REG_CAPTURE_START = 16'h0040;
+  localparam logic [15:0] REG_GRAM_START = 16'h0044;
+  localparam logic [15:0] REG_GRAM_CYCLES = 16'h0048;
+  localparam logic [15:0] GRAM_WINDOW = 16'h4000;
+  localparam logic [15:0] CAPTURE_WINDOW = 16'h8000;
+
+  // DUT ports
+  logic clk_f = 1'b0;
+  logic pclk = 1'b0;
+  logic sync = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic [255:0] cfr_a_tdata = '0;
+  logic [255:0] cfr_b_tdata = '0;
+  logic [255:0] cfr_c_tdata = '0;
+  logic [7:0] cfr_a_tvalid = '0;
+  logic [7:0] cfr_b_tvalid = '0;
+  logic [7:0] cfr_c_tvalid = '0;
+  wire [7:0] cfr_a_tready;
+  wire [7:0] cfr_b_tready;
+  wire [7:0] cfr_c_tready;
+  wire [255:0] uc_a_tdata;
+  wire [255:0] uc_b_tdata;
+  wire [255:0] uc_c_tdata;
+  wire [7:0] uc_a_tvalid;
+  wire [7:0] uc_b_tvalid;
+  wire [7:0] uc_c_tvalid;
+  logic [31:0] fb_a_tdata = '0;
+  logic [31:0] fb_b_tdata = '0;
+  logic [31:0] fb_c_tdata = '0;
+  logic fb_a_tvalid = 1'b0;
+  logic fb_b_tvalid = 1'b0;
+  logic fb_c_tvalid = 1'b0;
+  wire fb_a_tready;
+  wire fb_b_tready;
+  wire fb_c_tready;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire irq;
+
+  stilbite_dpd dut (
+    .cfr_a_tdata(cfr_a_tdata),
+    .cfr_a_tvalid(cfr_a_tvalid),
+    .cfr_a_tready(cfr_a_tready),
+    .cfr_b_tdata(cfr_b_tdata),
+    .cfr_b_tvalid(cfr_b_tvalid),
+    .cfr_b_tready(cfr_b_tready),
+    .cfr_c_tdata(cfr_c_tdata),
+    .cfr_c_tvalid(cfr_c_tvalid),
+    .cfr_c_tready(cfr_c_tready),
+    .uc_a_tdata(uc_a_tdata),
+    .uc_a_tvalid(uc_a_tvalid),
+    .uc_b_tdata(uc_b_tdata),
+    .uc_b_tvalid(uc_b_tvalid),
+    .uc_c_tdata(uc_c_tdata),
+    .uc_c_tvalid(uc_c_tvalid),
+    .fb_a_tdata(fb_a_tdata),
+    .fb_a_tvalid(fb_a_tvalid),
+    .fb_a_tready(fb_a_tready),
+    .fb_b_tdata(fb_b_tdata),
+    .fb_b_tvalid(fb_b_tvalid),
+    .fb_b_tready(fb_b_tready),
+    .fb_c_tdata(fb_c_tdata),
+    .fb_c_tvalid(fb_c_tvalid),
+    .fb_c_tready(fb_c_tready),
+    .clk_f(clk_f),
+    .sync(sync),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq)
+  );
+
+  // Keep loop bounds in variables, because Verilator unrolls constant loops and the lane code would grow 24 times
+  int path_count = PATHS;
+  int band_count = 3;
+  int ring_count = RING;
+  int fb_ring_count = FB_RING;
+  int word_count = 8;
+  int slip_count = 9;
+  int set_count = 6;
+  int side_count = 2;
+  int commit_rounds = 6;
+  int reset_rounds = 4;
+  int cut_rounds = 3;
+
+  // Run control and reporting
+  string test_name = "";
+  int errors = 0;
+  real period_ns = 0.813802;
+  real watchdog_us = 60.0;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %0t cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL too many errors in %s", test_name);
+      $finish;
+    end
+  endfunction
+
+  task automatic note(input string message);
+    $display("[%0t] %s: %s", $realtime, test_name, message);
+  endtask
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #0.2;
+    forever #(period_ns / 2.0) clk_f = ~clk_f;
+  end
+
+  initial begin
+    #3.1;
+    forever #(PCLK_HALF) pclk = ~pclk;
+  end
+
+  int cycle = 0;
+  always @(posedge clk_f) cycle <= cycle + 1;
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "capture") watchdog_us = 400.0;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog after %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  // Vectors
+  logic [32:0] input_dense [INPUT_WORDS];
+  logic [32:0] input_bubbly [INPUT_WORDS];
+  logic [33:0] expect_dense [2 * EXPECT_WORDS];
+  logic [33:0] expect_bubbly [5 * EXPECT_WORDS];
+  logic [33:0] burst_words [BURST_WORDS];
+  logic [31:0] coef_words [COEF_WORDS];
+  logic [31:0] gram_words [3 * GRAM_WORDS];
+  logic [31:0] parameter_words [12];
+  int depth = 1;
+
+  task automatic load_vectors();
+    $readmemh("tests/cases/top_params.hex", parameter_words);
+    $readmemh("tests/cases/top_coef.hex", coef_words);
+    $readmemh("tests/cases/top_in_dense.hex", input_dense);
+    $readmemh("tests/cases/top_in_bubbly.hex", input_bubbly);
+    $readmemh("tests/cases/top_exp_dense.hex", expect_dense);
+    $readmemh("tests/cases/top_exp_bubbly.hex", expect_bubbly);
+    $readmemh("tests/cases/top_burst.hex", burst_words);
+    $readmemh("tests/cases/top_gram.hex", gram_words);
+    if (parameter_words[0] != PERIOD_A || parameter_words[1] != PERIOD_B || parameter_words[2] != BURST_A
+        || parameter_words[3] != BURST_B || parameter_words[4] != BURST_EXPECT_A || parameter_words[5] != BURST_EXPECT_B
+        || parameter_words[7] != REF_PATH || parameter_words[8] != DELAY_A || parameter_words[9] != DELAY_B
+        || parameter_words[10] != DELAY_C) begin
+      fail("tests/cases/top_params.hex does not match the bench layout; rerun model/gen_top_cases.py");
+      finish_run();
+    end
+    depth = int'(parameter_words[6]);
+  endtask
+
+  function automatic int period_of(input int band);
+    return band == 0 ? PERIOD_A : PERIOD_B;
+  endfunction
+
+  function automatic int burst_len(input int band);
+    return band == 0 ? BURST_A : BURST_B;
+  endfunction
+
+  function automatic int burst_expect_len(input int band);
+    return band == 0 ? BURST_EXPECT_A : BURST_EXPECT_B;
+  endfunction
+
+  function automatic int input_offset(input int path, input int band, input int index);
+    if (band == 0) return path * PERIOD_A + index;
+    return PATHS * PERIOD_A + (band - 1) * PATHS * PERIOD_B + path * PERIOD_B + index;
+  endfunction
+
+  function automatic int expect_offset(input int slot, input int path, input int band, input int index);
+    if (band == 0) return slot * EXPECT_WORDS + path * 2 * PERIOD_A + index;
+    return slot * EXPECT_WORDS + PATHS * 2 * PERIOD_A + (band - 1) * PATHS * 2 * PERIOD_B + path * 2 * PERIOD_B + index;
+  endfunction
+
+  function automatic int burst_in_base(input int band);
+    return band == 0 ? 0 : BURST_A + (band - 1) * BURST_B;
+  endfunction
+
+  function automatic int burst_expect_base(input int band);
+    return BURST_A + 2 * BURST_B + (band == 0 ? 0 : BURST_EXPECT_A + (band - 1) * BURST_EXPECT_B);
+  endfunction
+
+  function automatic int burst_mask_base(input int band);
+    return BURST_A + 2 * BURST_B + BURST_EXPECT_A + 2 * BURST_EXPECT_B
+           + (band == 0 ? 0 : BURST_EXPECT_A + (band - 1) * BURST_EXPECT_B);
+  endfunction
+
+  function automatic int set_slot(input int kind, input int set);
+    if (kind == DENSE && set == SET_BASE) return 0;
+    if (kind == DENSE && set == SET_SAT) return 1;
+    if (kind == BUBBLY && set <= SET_ALL && set >= 0) return set;
+    if (kind == BUBBLY && set == SET_EXTREME) return 3;
+    if (kind == BUBBLY && set == SET_ONE_WORD) return 4;
+    if (kind == BURST && set == SET_BASE) return 0;
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] coef_word(input int set, input int path, input int band, input int index);
+    return coef_words[((set * PATHS + path) * 3 + band) * 8 + index];
+  endfunction
+
+  function automatic bit decoded(input int index);
+    return depth == 2 || index < 3 || index > 5;
+  endfunction
+
+  // Junk for bubbles and idle buses
+  logic [31:0] junk_state = 32'h1234_5678;
+  function automatic logic [31:0] junk();
+    junk_state = {junk_state[30:0], junk_state[31] ^ junk_state[21] ^ junk_state[1] ^ junk_state[0]};
+    return junk_state;
+  endfunction
+
+  // Divider phase seen at the ports
+  bit phase_known = 1'b0;
+  int q_phase_before = 0;
+  int h_phase_before = 0;
+  int q_phase = 0;
+  int h_phase = 0;
+  int phase_from = 0;
+
+  function automatic bit q_edge(input int c);
+    if (!phase_known) return 1'b0;
+    return (c % 4) == (c >= phase_from ? q_phase : q_phase_before);
+  endfunction
+
+  function automatic bit h_edge(input int c);
+    if (!phase_known) return 1'b0;
+    return (c % 2) == (c >= phase_from ? h_phase : h_phase_before);
+  endfunction
+
+  function automatic int next_q_edge(input int c);
+    int edge_index;
+    edge_index = c;
+    while (!q_edge(edge_index)) edge_index++;
+    return edge_index;
+  endfunction
+
+  // Pulse sync and follow its phase
+  task automatic pulse_sync(input int offset, output int t0);
+    @(negedge clk_f);
+    repeat (offset) @(negedge clk_f);
+    sync = 1'b1;
+    t0 = cycle + 1;
+    @(negedge clk_f);
+    sync = 1'b0;
+    q_phase_before = phase_known ? q_phase : (t0 + 7) % 4;
+    h_phase_before = phase_known ? h_phase : (t0 + 5) % 2;
+    q_phase = (t0 + 7) % 4;
+    h_phase = (t0 + 5) % 2;
+    phase_from = t0 + 4;
+    phase_known = 1'b1;
+  endtask
+
+  // Lane state, one lane per path and band
+  int kind [PATHS];
+  bit lane_on [PATHS][3];
+  bit ready_before [PATHS][3];
+  int next_index [PATHS][3];
+  int burst_at [PATHS][3];
+  int slot_edge [PATHS][3][RING];
+  int slot_index [PATHS][3][RING];
+  int slot_state [PATHS][3][RING];
+  localparam int SLOT_NONE = 0;
+  localparam int SLOT_LIVE = 1;
+  localparam int SLOT_GONE = 2;
+  localparam int SLOT_IDLE = 3;
+
+  // Active configuration and one pending change per path
+  bit active_enable [PATHS];
+  int active_set [PATHS][3];
+  bit change_on [PATHS];
+  bit change_commit [PATHS];
+  int change_low [PATHS];
+  int change_high [PATHS];
+  bit change_enable [PATHS];
+  int change_set [PATHS][3];
+  bit change_switched [PATHS][3];
+  int change_last_old [PATHS][3];
+  int change_first_new [PATHS][3];
+
+  // Sticky flag model: 0 clear, 1 set, 2 unknown
+  int sat_state [PATHS][3];
+  int sat_first [PATHS][3];
+  int sat_last [PATHS][3];
+  realtime sat_first_time [PATHS][3];
+  int sat_clear_until [PATHS][3];
+  int slip_state [9];
+  int slip_first [9];
+  realtime slip_first_time [9];
+
+  // Reset tracking
+  bit checks_on = 1'b0;
+  bit ready_state = 1'b0;
+  bit ready_seen = 1'b0;
+  bit in_reset = 1'b1;
+  realtime reset_entry_time = 0.0;
+  realtime reset_release_time = 0.0;
+  int expect_entry = -1;
+  int expect_release = -1;
+  int data_free_until = 0;
+  int slip_free_from = FOREVER;
+  int slip_free_until = -1;
+  int released_count = 0;
+
+  longint compared = 0;
+
+  // Throughput window
+  bit measuring = 1'b0;
+  int measure_from = 0;
+  int measure_to = 0;
+  longint measured = 0;
+
+  // Feedback loop
+  int ref_path = 0;
+  int fb_slot [3];
+  logic fb_ring_valid [3][FB_RING];
+  logic [31:0] fb_ring_data [3][FB_RING];
+  int fb_ring_burst [3][FB_RING];
+  bit burst_request = 1'b0;
+  int burst_edge = -1;
+
+  // Previous port values for the phase check
+  logic [264:0] seen_h = '0;
+  logic [529:0] seen_q = '0;
+
+  function automatic void lanes_init();
+    for (int p = 0; p < path_count; p++) begin
+      active_enable[p] = 1'b0;
+      change_on[p] = 1'b0;
+      for (int b = 0; b < band_count; b++) begin
+        lane_on[p][b] = 1'b0;
+        ready_before[p][b] = 1'b0;
+        next_index[p][b] = 1;
+        burst_at[p][b] = FOREVER;
+        active_set[p][b] = -1;
+        sat_state[p][b] = 2;
+        sat_first[p][b] = 0;
+        sat_last[p][b] = 0;
+        sat_first_time[p][b] = 0.0;
+        sat_clear_until[p][b] = -1;
+        for (int r = 0; r < ring_count; r++) begin
+          slot_edge[p][b][r] = -1;
+          slot_index[p][b][r] = 0;
+          slot_state[p][b][r] = SLOT_NONE;
+        end
+      end
+    end
+    for (int s = 0; s < slip_count; s++) begin
+      slip_state[s] = 0;
+      slip_first[s] = 0;
+      slip_first_time[s] = 0.0;
+    end
+    for (int b = 0; b < band_count; b++) begin
+      fb_slot[b] = 0;
+      for (int r = 0; r < fb_ring_count; r++) begin
+        fb_ring_valid[b][r] = 1'b0;
+        fb_ring_data[b][r] = '0;
+        fb_ring_burst[b][r] = -1;
+      end
+    end
+  endfunction
+
+  // Port access by lane
+  function automatic logic out_valid(input int p, input int b);
+    case (b)
+      0: return uc_a_tvalid[p];
+      1: return uc_b_tvalid[p];
+      default: return uc_c_tvalid[p];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] out_data(input int p, input int b);
+    case (b)
+      0: return uc_a_tdata[32 * p +: 32];
+      1: return uc_b_tdata[32 * p +: 32];
+      default: return uc_c_tdata[32 * p +: 32];
+    endcase
+  endfunction
+
+  function automatic logic input_ready(input int p, input int b);
+    case (b)
+      0: return cfr_a_tready[p];
+      1: return cfr_b_tready[p];
+      default: return cfr_c_tready[p];
+    endcase
+  endfunction
+
+  function automatic void drive_lane(input int p, input int b, input logic [32:0] word);
+    case (b)
+      0: begin
+        cfr_a_tvalid[p] = word[32];
+        cfr_a_tdata[32 * p +: 32] = word[31:0];
+      end
+      1: begin
+        cfr_b_tvalid[p] = word[32];
+        cfr_b_tdata[32 * p +: 32] = word[31:0];
+      end
+      default: begin
+        cfr_c_tvalid[p] = word[32];
+        cfr_c_tdata[32 * p +: 32] = word[31:0];
+      end
+    endcase
+  endfunction
+
+  // Input word at a model index, which starts at 1 after each release
+  function automatic logic [32:0] input_word(input int p, input int b, input int index);
+    int j;
+    if (index < 1) return {1'b0, 32'd0};
+    if (kind[p] == BURST) begin
+      j = index - burst_at[p][b];
+      if (j < 0 || j >= burst_len(b)) return {1'b1, 32'd0};
+      return burst_words[burst_in_base(b) + j][32:0];
+    end
+    j = (index - 1) % period_of(b);
+    return kind[p] == DENSE ? input_dense[input_offset(p, b, j)] : input_bubbly[input_offset(p, b, j)];
+  endfunction
+
+  // Expected {valid, sat, sat known, data} in one configuration
+  function automatic logic [34:0] expect_out(input int p, input int b, input int index, input bit en,
+                                             input int set);
+    logic [33:0] word;
+    logic [32:0] source;
+    int j;
+    int slot;
+    if (set < 0) begin
+      if (en) begin
+        fail($sformatf("bench: path %0d enabled with no committed set", p));
+      end
+      source = input_word(p, b, index);
+      return {source[32], 1'b0, 1'b0, 32'd0};
+    end
+    slot = set_slot(kind[p], set);
+    if (slot < 0) begin
+      fail($sformatf("bench: no vectors for set %0d on stream kind %0d", set, kind[p]));
+      return '0;
+    end
+    if (kind[p] == BURST) begin
+      j = index - burst_at[p][b];
+      word = (j >= 0 && j < burst_expect_len(b)) ? burst_words[burst_expect_base(b) + j] : {2'b10, 32'd0};
+    end else begin
+      j = index - 1;
+      if (j >= period_of(b)) j = period_of(b) + (j - period_of(b)) % period_of(b);
+      word = kind[p] == DENSE ? expect_dense[expect_offset(slot, p, b, j)] : expect_bubbly[expect_offset(slot, p, b, j)];
+    end
+    return {word[33], word[32], 1'b1, en ? word[31:0] : 32'd0};
+  endfunction
+
+  function automatic void sat_event(input int p, input int b, input int c, input bit known, input bit hit);
+    if (!known) begin
+      sat_state[p][b] = 2;
+      return;
+    end
+    if (!hit) return;
+    sat_last[p][b] = c;
+    if (c <= sat_clear_until[p][b]) begin
+      sat_state[p][b] = 2;
+    end else if (sat_state[p][b] != 1) begin
+      sat_state[p][b] = 1;
+      sat_first[p][b] = c;
+      sat_first_time[p][b] = $realtime;
+    end
+  endfunction
+
+  // Check one output slot
+  function automatic void check_output(input int p, input int b, input int c);
+    int r;
+    int t;
+    int index;
+    logic got_valid;
+    logic [31:0] got_data;
+    logic [34:0] old_expect;
+    logic [34:0] new_expect;
+    logic [34:0] use_expect;
+    bit match_old;
+    bit match_new;
+    string where;
+    got_valid = out_valid(p, b);
+    got_data = out_data(p, b);
+    t = c - LATENCY;
+    r = t & (RING - 1);
+    where = $sformatf("path %0d band %s output at cycle %0d", p, b == 0 ? "A" : (b == 1 ? "B" : "C"), c);
+    if (c >= slip_free_from && c <= slip_free_until) return;
+    if (measuring && c >= measure_from && c < measure_to) measured += got_valid;
+    if (t < 0 || slot_edge[p][b][r] != t || slot_state[p][b][r] != SLOT_LIVE) begin
+      if (got_valid !== 1'b0) fail($sformatf("%s: tvalid high with no accepted input slot", where));
+      if (got_data !== 32'd0 && c > data_free_until && !(t >= 0 && slot_edge[p][b][r] == t
+          && slot_state[p][b][r] == SLOT_GONE)) begin
+        fail($sformatf("%s: tdata %08h in an empty slot", where, got_data));
+      end
+      return;
+    end
+    index = slot_index[p][b][r];
+    compared++;
+    old_expect = expect_out(p, b, index, active_enable[p], active_set[p][b]);
+    match_old = got_valid === old_expect[34] && got_data === old_expect[31:0];
+    use_expect = old_expect;
+    if (!change_on[p]) begin
+      if (!match_old) begin
+        fail($sformatf("%s index %0d: expected %0d/%08h, got %0d/%08h", where, index,
+                       old_expect[34], old_expect[31:0], got_valid, got_data));
+      end
+    end else begin
+      new_expect = expect_out(p, b, index, change_enable[p], change_set[p][b]);
+      match_new = got_valid === new_expect[34] && got_data === new_expect[31:0];
+      if (!match_old && !match_new) begin
+        fail($sformatf("%s index %0d: expected %08h (old) or %08h (new), got %0d/%08h", where, index,
+                       old_expect[31:0], new_expect[31:0], got_valid, got_data));
+      end else if (t < change_low[p] && !match_old) begin
+        fail($sformatf("%s index %0d: new configuration before the register access", where, index));
+      end else if (t > change_high[p] && !match_new) begin
+        fail($sformatf("%s index %0d: old configuration after the register access ended", where, index));
+      end else if (match_new && !match_old) begin
+        use_expect = new_expect;
+        if (!change_switched[p][b]) begin
+          change_switched[p][b] = 1'b1;
+          change_first_new[p][b] = t;
+        end
+      end else if (match_old && !match_new) begin
+        if (change_switched[p][b]) fail($sformatf("%s index %0d: back to the old configuration", where, index));
+        change_last_old[p][b] = t;
+      end else if (change_switched[p][b] || t > change_high[p]) begin
+        use_expect = new_expect;
+      end
+      if (match_old && match_new && old_expect[33:32] != new_expect[33:32]) use_expect[32] = 1'b0;
+    end
+    sat_event(p, b, c, use_expect[32], use_expect[33]);
+  endfunction
+
+  // Close a change and check its commit edge
+  function automatic void close_event(input int p);
+    int low;
+    int high;
+    bit any;
+    active_enable[p] = change_enable[p];
+    for (int b = 0; b < band_count; b++) active_set[p][b] = change_set[p][b];
+    change_on[p] = 1'b0;
+    if (!change_commit[p]) return;
+    low = -FOREVER;
+    high = FOREVER;
+    any = 1'b0;
+    for (int b = 0; b < band_count; b++) begin
+      if (change_last_old[p][b] > -FOREVER) begin
+        low = b == 0 ? (change_last_old[p][b] - 2 > low ? change_last_old[p][b] - 2 : low)
+                     : (change_last_old[p][b] > low ? change_last_old[p][b] : low);
+        any = 1'b1;
+      end
+      if (change_switched[p][b]) begin
+        high = b == 0 ? (change_first_new[p][b] - 2 < high ? change_first_new[p][b] - 2 : high)
+                      : (change_first_new[p][b] - 4 < high ? change_first_new[p][b] - 4 : high);
+        any = 1'b1;
+      end
+    end
+    if (!any) return;
+    if (low == -FOREVER) low = high - 3;
+    if (high == FOREVER) high = low + 3;
+    if (low > high || next_q_edge(low) > high) begin
+      fail($sformatf("path %0d commit is not one clk_q edge: last old slots A/B/C %0d/%0d/%0d, first new %0d/%0d/%0d",
+                     p, change_last_old[p][0], change_last_old[p][1], change_last_old[p][2],
+                     change_switched[p][0] ? change_first_new[p][0] : -1, change_switched[p][1] ? change_first_new[p][1] : -1,
+                     change_switched[p][2] ? change_first_new[p][2] : -1));
+    end
+  endfunction
+
+  function automatic void lane_edge(input int p, input int b, input int c, input bit entering, input bit leaving);
+    int r;
+    bit ready_now;
+    r = c & (RING - 1);
+
+    // Record the transfer
+    slot_edge[p][b][r] = c;
+    slot_state[p][b][r] = SLOT_NONE;
+    if (ready_before[p][b]) begin
+      slot_index[p][b][r] = lane_on[p][b] ? next_index[p][b] : -1;
+      slot_state[p][b][r] = lane_on[p][b] ? SLOT_LIVE : SLOT_IDLE;
+      if (lane_on[p][b]) next_index[p][b]++;
+    end
+
+    // Discard slots on reset entry
+    ready_now = input_ready(p, b);
+    if (entering) begin
+      for (int k = 0; k < ring_count; k++) begin
+        if (slot_state[p][b][k] == SLOT_LIVE && slot_edge[p][b][k] <= c) slot_state[p][b][k] = SLOT_GONE;
+      end
+      lane_on[p][b] = 1'b0;
+    end
+    if (leaving) begin
+      lane_on[p][b] = 1'b1;
+      next_index[p][b] = 1;
+    end
+    ready_before[p][b] = ready_now;
+
+    check_output(p, b, c);
+
+    // Drive the next slot
+    if (lane_on[p][b] && ready_now) drive_lane(p, b, input_word(p, b, next_index[p][b]));
+    else drive_lane(p, b, {1'b0, junk()});
+  endfunction
+
+  // Loop the reference output back
+  function automatic void feedback_edge(input int b, input int c);
+    int r;
+    int source;
+    int delay;
+    int index;
+    int rel;
+    logic valid;
+    logic [31:0] data;
+    r = fb_slot[b] & (FB_RING - 1);
+    fb_ring_valid[b][r] = out_valid(ref_path, b);
+    fb_ring_data[b][r] = out_data(ref_path, b);
+    rel = -1;
+    if (kind[ref_path] == BURST && burst_at[ref_path][b] < FOREVER) begin
+      index = slot_index[ref_path][b][(c - LATENCY) & (RING - 1)];
+      if (slot_edge[ref_path][b][(c - LATENCY) & (RING - 1)] == c - LATENCY
+          && slot_state[ref_path][b][(c - LATENCY) & (RING - 1)] == SLOT_LIVE) begin
+        rel = index - burst_at[ref_path][b];
+        if (rel >= burst_expect_len(b)) rel = -1;
+      end
+    end
+    fb_ring_burst[b][r] = rel;
+    delay = b == 0 ? DELAY_A : (b == 1 ? DELAY_B : DELAY_C);
+    source = (fb_slot[b] + 1 - delay) & (FB_RING - 1);
+    valid = fb_ring_valid[b][source];
+    data = fb_ring_data[b][source];
+    if (fb_ring_burst[b][source] >= 0 && burst_words[burst_mask_base(b) + fb_ring_burst[b][source]][0]) begin
+      valid = 1'b0;
+      data = junk();
+    end
+    fb_slot[b]++;
+    case (b)
+      0: begin
+        fb_a_tvalid = valid;
+        fb_a_tdata = data;
+      end
+      1: begin
+        fb_b_tvalid = valid;
+        fb_b_tdata = data;
+      end
+      default: begin
+        fb_c_tvalid = valid;
+        fb_c_tdata = data;
+      end
+    endcase
+  endfunction
+
+  // Port checks and lanes
+  always @(negedge clk_f) begin
+    int c;
+    bit edge_h;
+    bit edge_q;
+    bit ready;
+    bit entering;
+    bit leaving;
+    logic [264:0] ports_h;
+    logic [529:0] ports_q;
+    c = cycle;
+    edge_h = h_edge(c);
+    edge_q = q_edge(c);
+    ports_h = {uc_a_tdata, uc_a_tvalid, cfr_a_tready, fb_a_tready};
+    ports_q = {uc_b_tdata, uc_b_tvalid, uc_c_tdata, uc_c_tvalid, cfr_b_tready, cfr_c_tready, fb_b_tready, fb_c_tready};
+    ready = cfr_b_tready[0];
+    if (checks_on) begin
+      if (ports_h !== seen_h && !edge_h) fail("band-A outputs or tready changed off a clk_h edge");
+      if (ports_q !== seen_q && !edge_q) fail("band-B/C outputs or tready changed off a clk_q edge");
+      if (cfr_a_tready !== {8{ready}} || cfr_b_tready !== {8{ready}} || cfr_c_tready !== {8{ready}}
+          || fb_a_tready !== ready || fb_b_tready !== ready || fb_c_tready !== ready) begin
+        fail($sformatf("tready differs between ports: A %02h B %02h C %02h fb %b%b%b", cfr_a_tready,
+                       cfr_b_tready, cfr_c_tready, fb_a_tready, fb_b_tready, fb_c_tready));
+      end
+      if (ready !== ready_seen && !edge_q) fail("tready changed off a clk_q edge");
+    end
+    seen_h = ports_h;
+    seen_q = ports_q;
+    ready_seen = ready;
+
+    entering = 1'b0;
+    leaving = 1'b0;
+    if (checks_on && edge_q) begin
+      if (ready_state && !ready) begin
+        entering = 1'b1;
+        in_reset = 1'b1;
+        reset_entry_time = $realtime;
+        data_free_until = c + LATENCY + 8;
+        if (expect_entry >= 0 && c != expect_entry) begin
+          fail($sformatf("reset entry at cycle %0d, expected %0d", c, expect_entry));
+        end
+        expect_entry = -1;
+        for (int p = 0; p < path_count; p++) begin
+          if (change_on[p]) fail($sformatf("bench: reset with a pending change on path %0d", p));
+          change_on[p] = 1'b0;
+          active_enable[p] = 1'b0;
+          for (int b = 0; b < band_count; b++) sat_state[p][b] = 0;
+        end
+        for (int s = 0; s < slip_count; s++) slip_state[s] = 0;
+      end
+      if (!ready_state && ready) begin
+        leaving = 1'b1;
+        in_reset = 1'b0;
+        reset_release_time = $realtime;
+        released_count++;
+        if (expect_release >= 0 && c != expect_release) begin
+          fail($sformatf("reset release at cycle %0d, expected %0d", c, expect_release));
+        end
+        expect_release = -1;
+      end
+      ready_state = ready;
+    end
+
+    if (checks_on) begin
+      if (edge_h) begin
+        for (int p = 0; p < path_count; p++) lane_edge(p, 0, c, entering, leaving);
+        feedback_edge(0, c);
+      end
+      if (edge_q) begin
+        for (int b = 1; b < band_count; b++) begin
+          for (int p = 0; p < path_count; p++) lane_edge(p, b, c, entering, leaving);
+          feedback_edge(b, c);
+        end
+        // Redrive bands B and C, so that the burst starts on band-A slot 2k and band-B slot k together
+        if (burst_request && lane_on[ref_path][1] && ready_before[ref_path][1]) begin
+          burst_at[ref_path][1] = next_index[ref_path][1];
+          burst_at[ref_path][2] = next_index[ref_path][2];
+          burst_at[ref_path][0] = 2 * next_index[ref_path][1];
+          drive_lane(ref_path, 1, input_word(ref_path, 1, next_index[ref_path][1]));
+          drive_lane(ref_path, 2, input_word(ref_path, 2, next_index[ref_path][2]));
+          burst_edge = c;
+          burst_request = 1'b0;
+        end
+      end
+      for (int p = 0; p < path_count; p++) begin
+        if (change_on[p] && change_high[p] < FOREVER && c > change_high[p] + LATENCY + 8) close_event(p);
+      end
+    end
+  end
+
+  // Drive rst_n and predict its clk_q edge
+  task automatic drive_rst_n(input logic value);
+    int first;
+    @(negedge clk_f);
+    rst_n = value;
+    quiet_irq(value ? 200.0 : 400.0);
+    first = cycle + 1;
+    if (value == 1'b0) expect_entry = next_q_edge(first + 2) + 4;
+    else expect_release = next_q_edge(first + 2) + 4;
+  endtask
+
+  // APB master
+  localparam int APB_PLAIN = 0;
+  localparam int APB_CUT = 1;
+  localparam int APB_AFTER_PRESETN = 2;
+  int apb_start_cyc = 0;
+  int apb_end_cyc = 0;
+  realtime apb_start_time = 0.0;
+  realtime apb_end_time = 0.0;
+  int handshake_min_waits = FOREVER;
+  int pclk_waits = -1;
+  int presetn_waits = -1;
+  bit apb_request = 1'b0;
+  int apb_mode = APB_PLAIN;
+  bit apb_write = 1'b0;
+  logic [15:0] apb_address = '0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata = '0;
+  bit apb_error = 1'b0;
+  bit apb_ready = 1'b0;
+  bit apb_cut = 1'b0;
+  int apb_waits = 0;
+  int apb_cut_waits = 1;
+  bit apb_judged = 1'b0;
+  bit apb_expect_error = 1'b0;
+  bit apb_check_data = 1'b0;
+  bit apb_zero_data = 1'b0;
+  logic [31:0] apb_expect_data = '0;
+  string apb_what = "";
+
+  function automatic bit write_only(input logic [15:0] address);
+    return address == REG_COEF_DATA || address == REG_COEF_COMMIT || address == REG_CAPTURE_START
+           || address == REG_GRAM_START;
+  endfunction
+
+  function automatic bit pclk_register(input logic [15:0] address);
+    return address == REG_ID || address == REG_STATUS || address == REG_IRQ_ENABLE
+           || address == REG_IRQ_STATUS || address == REG_COEF_ADDR || address == REG_COEF_PATHS;
+  endfunction
+
+  // Judge a finished access
+  function automatic void apb_judge();
+    string kind_text;
+    kind_text = apb_write ? "write" : "read";
+    if (apb_error !== apb_expect_error) begin
+      fail($sformatf("%s %04h: pslverr %b, expected %b", kind_text, apb_address, apb_error, apb_expect_error));
+    end
+    if (!apb_expect_error && pclk_register(apb_address)) begin
+      if (pclk_waits < 0) pclk_waits = apb_waits;
+      if (apb_waits != pclk_waits) begin
+        fail($sformatf("%s %04h on the APB side took %0d wait states, earlier ones %0d", kind_text, apb_address,
+                       apb_waits, pclk_waits));
+      end
+    end
+    if (!apb_expect_error && !pclk_register(apb_address) && !(write_only(apb_address) && !apb_write)) begin
+      if (apb_waits <= pclk_waits) begin
+        fail($sformatf("sample-side access to %04h took %0d wait states, no more than the APB side", apb_address,
+                       apb_waits));
+      end else if (apb_waits < handshake_min_waits) begin
+        handshake_min_waits = apb_waits;
+      end
+    end
+    if (apb_check_data && apb_rdata !== apb_expect_data) begin
+      fail($sformatf("%s (%04h) read %08h, expected %08h", apb_what, apb_address, apb_rdata, apb_expect_data));
+    end
+    if (apb_expect_error && apb_zero_data && apb_rdata !== 32'd0) begin
+      fail($sformatf("refused read of %04h returned %08h", apb_address, apb_rdata));
+    end
+  endfunction
+
+  // Run every access from this one process, so that Verilator compiles the bus sequence once
+  always begin
+    wait (apb_request);
+    @(negedge pclk);
+    if (apb_mode == APB_AFTER_PRESETN) presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = apb_write;
+    apb_paddr = apb_address;
+    apb_pwdata = apb_write ? apb_wdata : junk();
+    apb_start_cyc = cycle;
+    apb_start_time = $realtime;
+    apb_cut = 1'b0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    apb_waits = 0;
+
+    // Sample 1 ns before the rising edge, since pready may follow psel and penable without a register
+    forever begin
+      #(PCLK_HALF - 1.0);
+      apb_ready = apb_pready;
+      apb_rdata = apb_prdata;
+      apb_error = apb_pslverr;
+      @(posedge pclk);
+      if (apb_ready === 1'b1) break;
+      apb_waits++;
+      if (apb_waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB access to %04h never completed", apb_address));
+        break;
+      end
+      @(negedge pclk);
+      if (apb_mode == APB_CUT && apb_waits >= apb_cut_waits) begin
+        presetn = 1'b0;
+        apb_cut = 1'b1;
+        break;
+      end
+    end
+    apb_end_cyc = cycle;
+    apb_end_time = $realtime;
+    if (apb_judged) apb_judge();
+    if (!apb_cut) @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = junk();
+    apb_pwdata = junk();
+    apb_request = 1'b0;
+  end
+
+  task automatic apb_call(input int mode, input bit write, input logic [15:0] address, input logic [31:0] wdata);
+    apb_mode = mode;
+    apb_write = write;
+    apb_address = address;
+    apb_wdata = wdata;
+    apb_request = 1'b1;
+    wait (!apb_request);
+  endtask
+
+  task automatic apb_checked(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                             input bit expect_error, input bit check_data, input logic [31:0] expected);
+    apb_judged = 1'b1;
+    apb_expect_error = expect_error;
+    apb_check_data = check_data && !expect_error;
+    apb_zero_data = check_data && expect_error;
+    apb_expect_data = expected;
+    apb_call(APB_PLAIN, write, address, wdata);
+    apb_judged = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    apb_checked(1'b1, address, value, 1'b0, 1'b0, 32'd0);
+  endtask
+
+  task automatic reg_write_error(input logic [15:0] address, input logic [31:0] value);
+    apb_checked(1'b1, address, value, 1'b1, 1'b0, 32'd0);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    apb_checked(1'b0, address, 32'd0, 1'b0, 1'b0, 32'd0);
+    value = apb_rdata;
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    apb_what = what;
+    apb_checked(1'b0, address, 32'd0, 1'b0, 1'b1, expected);
+  endtask
+
+  task automatic reg_read_error(input logic [15:0] address, input bit zero_data);
+    apb_checked(1'b0, address, 32'd0, 1'b1, zero_data, 32'd0);
+  endtask
+
+  // Register file model
+  logic [3:0] model_irq_enable = '0;
+  logic [4:0] model_coef_addr = '0;
+  logic [7:0] model_coef_paths = '0;
+  logic [7:0] model_out_enable = '0;
+  logic [11:0] model_fb_a = '0;
+  logic [10:0] model_fb_b = '0;
+  logic [10:0] model_fb_c = '0;
+  int irq_status_state [2];
+  realtime irq_quiet_until = 0.0;
+  logic [31:0] shadow_coef [PATHS][3][8];
+  bit shadow_known [PATHS][3][8];
+
+  // Capture and Gram run windows for STATUS
+  int capture_state = 0;
+  realtime capture_begin = 0.0;
+  realtime capture_end = 0.0;
+  int gram_state = 0;
+  realtime gram_begin = 0.0;
+  realtime gram_end = 0.0;
+  real capture_min_ns = 3300.0;
+  real capture_max_ns = 3700.0;
+  localparam real GRAM_MIN_NS = 133200.0;
+  localparam real GRAM_MAX_NS = 134000.0;
+
+  // Bound the capture by its slowest band
+  function automatic void capture_window(input realtime begin_time, input realtime end_time);
+    real slots;
+    slots = 2048.0;
+    if (real'(model_fb_a) + 2048.0 > slots) slots = real'(model_fb_a) + 2048.0;
+    if (2.0 * (real'(model_fb_b) + 1024.0) > slots) slots = 2.0 * (real'(model_fb_b) + 1024.0);
+    if (2.0 * (real'(model_fb_c) + 1024.0) > slots) slots = 2.0 * (real'(model_fb_c) + 1024.0);
+    capture_begin = begin_time;
+    capture_end = end_time;
+    capture_min_ns = 2048.0 * 2.0 * period_ns - 30.0;
+    capture_max_ns = slots * 2.0 * period_ns + 150.0;
+  endfunction
+
+  function automatic void quiet_irq(input real ns);
+    if ($realtime + ns > irq_quiet_until) irq_quiet_until = $realtime + ns;
+  endfunction
+
+  function automatic void shadow_init();
+    for (int p = 0; p < path_count; p++)
+      for (int b = 0; b < band_count; b++)
+        for (int a = 0; a < word_count; a++) begin
+          shadow_coef[p][b][a] = '0;
+          shadow_known[p][b][a] = 1'b0;
+        end
+    irq_status_state[0] = 0;
+    irq_status_state[1] = 0;
+  endfunction
+
+  // Expected STATUS bits and their known mask
+  function automatic logic [5:0] status_expect(input realtime t);
+    logic [2:0] value;
+    logic [2:0] known;
+    value = '0;
+    known = '0;
+    if (capture_state == 0) begin
+      known[0] = 1'b1;
+    end else if (capture_state == 1) begin
+      if (t >= capture_end + 40.0 && t <= capture_begin + capture_min_ns) begin
+        known[0] = 1'b1;
+        value[0] = 1'b1;
+      end else if (t >= capture_end + capture_max_ns) begin
+        known[0] = 1'b1;
+      end
+    end
+    if (gram_state == 0) begin
+      known[1] = 1'b1;
+    end else if (gram_state == 1) begin
+      if (t >= gram_end + 40.0 && t <= gram_begin + GRAM_MIN_NS) begin
+        known[1] = 1'b1;
+        value[1] = 1'b1;
+      end else if (t >= gram_end + GRAM_MAX_NS) begin
+        known[1] = 1'b1;
+      end
+    end
+    if (in_reset && rst_n === 1'b0 && t >= reset_entry_time + 160.0) begin
+      known[2] = 1'b1;
+      value[2] = 1'b1;
+    end else if (!in_reset && rst_n === 1'b1 && released_count > 0 && t >= reset_release_time + 80.0) begin
+      known[2] = 1'b1;
+    end
+    return {known, value};
+  endfunction
+
+  task automatic run_read_status(output logic [31:0] value);
+    logic [5:0] expected;
+    realtime started;
+    started = 0.0;
+    reg_read(REG_STATUS, value);
+    started = apb_start_time;
+    expected = status_expect(started);
+    if (((value[2:0] ^ expected[2:0]) & expected[5:3]) != 3'b000 || value[31:3] !== '0) begin
+      fail($sformatf("STATUS read %08h, expected %03b where known (mask %03b)", value, expected[2:0],
+                     expected[5:3]));
+    end
+  endtask
+
+  // Check sticky registers
+  task automatic run_check_sat_register();
+    logic [31:0] value;
+    int bit_index;
+    reg_read(REG_SAT, value);
+    if (value[31:24] !== '0) fail($sformatf("SAT reserved bits read %02h", value[31:24]));
+    for (int p = 0; p < path_count; p++) begin
+      for (int b = 0; b < band_count; b++) begin
+        bit_index = 3 * p + b;
+        if (sat_state[p][b] == 0 && !(sat_last[p][b] >= apb_start_cyc - 16 && sat_last[p][b] <= apb_end_cyc)
+            && value[bit_index] !== 1'b0) begin
+          fail($sformatf("SAT bit %0d (path %0d band %0d) set with no clamped sample", bit_index, p, b));
+        end
+        if (sat_state[p][b] == 1 && sat_first[p][b] < apb_start_cyc - 16 && value[bit_index] !== 1'b1) begin
+          fail($sformatf("SAT bit %0d (path %0d band %0d) clear after a clamped sample", bit_index, p, b));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_check_slip_register();
+    logic [31:0] value;
+    reg_read(REG_SLIP, value);
+    if (value[31:9] !== '0) fail($sformatf("SLIP reserved bits read %06h", value[31:9]));
+    for (int s = 0; s < slip_count; s++) begin
+      if (slip_state[s] == 0 && value[s] !== 1'b0) fail($sformatf("SLIP bit %0d set with no slip", s));
+      if (slip_state[s] == 1 && slip_first[s] < apb_start_cyc - 16 && value[s] !== 1'b1) begin
+        fail($sformatf("SLIP bit %0d clear after a sync at a new phase", s));
+      end
+    end
+  endtask
+
+  task automatic run_sat_clear(input logic [23:0] bits);
+    for (int p = 0; p < path_count; p++)
+      for (int b = 0; b < band_count; b++)
+        if (bits[3 * p + b]) sat_clear_until[p][b] = FOREVER;
+    reg_write(REG_SAT, {8'h00, bits});
+    for (int p = 0; p < path_count; p++) begin
+      for (int b = 0; b < band_count; b++) begin
+        if (bits[3 * p + b]) begin
+          sat_state[p][b] = sat_last[p][b] >= apb_start_cyc - 16 ? 2 : 0;
+          sat_clear_until[p][b] = apb_end_cyc + 16;
+        end
+      end
+    end
+    quiet_irq(80.0);
+  endtask
+
+  task automatic run_slip_clear(input logic [8:0] bits);
+    reg_write(REG_SLIP, {23'd0, bits});
+    for (int s = 0; s < slip_count; s++) if (bits[s]) slip_state[s] = 0;
+    quiet_irq(80.0);
+  endtask
+
+  // Check irq every pclk cycle
+  function automatic int tri_and(input int left, input int right);
+    if (left == 0 || right == 0) return 0;
+    if (left == 1 && right == 1) return 1;
+    return 2;
+  endfunction
+
+  function automatic int tri_or(input int left, input int right);
+    if (left == 1 || right == 1) return 1;
+    if (left == 0 && right == 0) return 0;
+    return 2;
+  endfunction
+
+  function automatic int flags_any_sat();
+    int result;
+    result = 0;
+    for (int p = 0; p < path_count; p++)
+      for (int b = 0; b < band_count; b++) begin
+        if (sat_state[p][b] == 1 && $realtime > sat_first_time[p][b] + 80.0) result = tri_or(result, 1);
+        else if (sat_state[p][b] != 0) result = tri_or(result, 2);
+      end
+    return result;
+  endfunction
+
+  function automatic int flags_any_slip();
+    int result;
+    result = 0;
+    for (int s = 0; s < slip_count; s++) begin
+      if (slip_state[s] == 1 && $realtime > slip_first_time[s] + 80.0) result = tri_or(result, 1);
+      else if (slip_state[s] != 0) result = tri_or(result, 2);
+    end
+    return result;
+  endfunction
+
+  bit irq_checks = 1'b0;
+  always @(negedge pclk) begin
+    int expected;
+    #(PCLK_HALF - 1.0);
+    if (irq_checks && presetn && $realtime > irq_quiet_until) begin
+      expected = tri_or(tri_or(tri_and(irq_status_state[0], model_irq_enable[0]),
+                               tri_and(irq_status_state[1], model_irq_enable[1])),
+                        tri_or(tri_and(flags_any_sat(), model_irq_enable[2]),
+                               tri_and(flags_any_slip(), model_irq_enable[3])));
+      if (expected != 2 && irq !== expected[0]) begin
+        fail($sformatf("irq %b, expected %0d (IRQ_ENABLE %04b)", irq, expected, model_irq_enable));
+      end
+    end
+  end
+
+  // Modelled register writes
+  task automatic run_set_irq_enable(input logic [3:0] value);
+    reg_write(REG_IRQ_ENABLE, {28'd0, value});
+    model_irq_enable = value;
+    quiet_irq(30.0);
+  endtask
+
+  task automatic run_wait_events();
+    bit busy;
+    busy = 1'b1;
+    while (busy) begin
+      @(negedge clk_f);
+      busy = 1'b0;
+      for (int p = 0; p < path_count; p++) if (change_on[p]) busy = 1'b1;
+    end
+  endtask
+
+  function automatic void event_open(input int p, input bit commit, input bit en, input int advance);
+    change_on[p] = 1'b1;
+    change_commit[p] = commit;
+    change_low[p] = cycle - advance;
+    change_high[p] = FOREVER;
+    change_enable[p] = en;
+    for (int b = 0; b < band_count; b++) begin
+      change_set[p][b] = active_set[p][b];
+      change_switched[p][b] = 1'b0;
+      change_last_old[p][b] = -FOREVER;
+      change_first_new[p][b] = FOREVER;
+    end
+  endfunction
+
+  task automatic run_set_out_enable(input logic [7:0] value);
+    logic [7:0] changed;
+    run_wait_events();
+    changed = value ^ model_out_enable;
+    for (int p = 0; p < path_count; p++) if (changed[p]) event_open(p, 1'b0, value[p], LATENCY + 4);
+    reg_write(REG_OUT_ENABLE, {24'd0, value});
+    for (int p = 0; p < path_count; p++) if (changed[p]) change_high[p] = apb_end_cyc;
+    model_out_enable = value;
+  endtask
+
+  // Find the set in a shadow bank
+  function automatic int shadow_set(input int p, input int b);
+    bit same;
+    for (int s = 0; s < set_count; s++) begin
+      if (set_slot(kind[p], s) < 0) continue;
+      same = 1'b1;
+      for (int a = 0; a < word_count; a++) begin
+        if (decoded(a) && (!shadow_known[p][b][a] || shadow_coef[p][b][a] != coef_word(s, p, b, a))) same = 1'b0;
+      end
+      if (same) return s;
+    end
+    return -1;
+  endfunction
+
+  function automatic void commit_open(input logic [7:0] mask, input int advance);
+    for (int p = 0; p < path_count; p++) begin
+      if (!mask[p]) continue;
+      event_open(p, 1'b1, active_enable[p], advance);
+      for (int b = 0; b < band_count; b++) begin
+        change_set[p][b] = shadow_set(p, b);
+        if (change_set[p][b] < 0) fail($sformatf("bench: shadow bank of path %0d band %0d holds no known set", p, b));
+      end
+    end
+  endfunction
+
+  task automatic run_commit(input logic [7:0] mask);
+    run_wait_events();
+    commit_open(mask, 0);
+    reg_write(REG_COEF_COMMIT, {24'd0, mask});
+    for (int p = 0; p < path_count; p++) if (mask[p]) change_high[p] = apb_end_cyc;
+  endtask
+
+  task automatic run_coef_target(input logic [7:0] paths, input logic [4:0] address);
+    if (paths != model_coef_paths) begin
+      reg_write(REG_COEF_PATHS, {24'd0, paths});
+      model_coef_paths = paths;
+    end
+    if (address != model_coef_addr) begin
+      reg_write(REG_COEF_ADDR, {27'd0, address});
+      model_coef_addr = address;
+    end
+  endtask
+
+  task automatic run_coef_write(input logic [7:0] paths, input logic [4:0] address, input logic [31:0] value);
+    run_coef_target(paths, address);
+    reg_write(REG_COEF_DATA, value);
+    if (address[4:3] != 2'd3 && decoded(address[2:0])) begin
+      for (int p = 0; p < path_count; p++) begin
+        if (paths[p]) begin
+          shadow_coef[p][address[4:3]][address[2:0]] = value;
+          shadow_known[p][address[4:3]][address[2:0]] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // Write one set to the shadow banks, sharing each word across the paths that hold it
+  task automatic run_load_set(input logic [7:0] paths, input int set, input logic [2:0] bands);
+    logic [7:0] remaining;
+    logic [7:0] group;
+    logic [31:0] value;
+    int first;
+    for (int b = 0; b < band_count; b++) begin
+      if (!bands[b]) continue;
+      for (int a = 0; a < word_count; a++) begin
+        if (!decoded(a)) continue;
+        remaining = paths;
+        while (remaining != 0) begin
+          first = 0;
+          while (!remaining[first]) first++;
+          value = coef_word(set, first, b, a);
+          group = '0;
+          for (int p = 0; p < path_count; p++) if (remaining[p] && coef_word(set, p, b, a) == value) group[p] = 1'b1;
+          run_coef_write(group, 5'(b * 8 + a), value);
+          remaining = remaining & ~group;
+        end
+      end
+    end
+  endtask
+
+  // Bring-up: clocks, one sync, then both resets released
+  task automatic bring_up(input int path_kind, input int ref_kind);
+    int t0;
+    lanes_init();
+    shadow_init();
+    for (int p = 0; p < path_count; p++) kind[p] = path_kind;
+    kind[REF_PATH] = ref_kind;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (16) @(negedge clk_f);
+    pulse_sync(0, t0);
+    note($sformatf("sync at cycle %0d", t0));
+    repeat (24) @(negedge clk_f);
+    data_free_until = cycle + 2 * LATENCY;
+    checks_on = 1'b1;
+    repeat (24) @(negedge clk_f);
+    if (!in_reset || cfr_b_tready !== 8'h00) fail("tready high before rst_n was released");
+  endtask
+
+  task automatic release_resets();
+    @(negedge pclk);
+    presetn = 1'b1;
+    drive_rst_n(1'b1);
+    irq_checks = 1'b1;
+    wait_release();
+    repeat (4) @(negedge pclk);
+    poll_status_clear(2, 20);
+    reg_expect(REG_ID, {24'h534401, 8'(depth)}, "ID");
+  endtask
+
+  task automatic wait_release();
+    int guard;
+    guard = 0;
+    while (in_reset && guard < 400) begin
+      @(negedge clk_f);
+      guard++;
+    end
+    if (in_reset) fail("tready never rose after rst_n was released");
+  endtask
+
+  // Poll STATUS until a bit reads 0
+  task automatic run_poll_status_clear(input int bit_index, input int limit);
+    logic [31:0] value;
+    int count;
+    count = 0;
+    value = '1;
+    while (value[bit_index] !== 1'b0 && count < limit) begin
+      run_read_status(value);
+      count++;
+    end
+    if (value[bit_index] !== 1'b0) fail($sformatf("STATUS[%0d] still set after %0d reads", bit_index, limit));
+  endtask
+
+  task automatic pause_ns(input real ns);
+    #(ns);
+  endtask
+
+  task automatic standard_start();
+    release_resets();
+    note("loading the base coefficient set into all paths");
+    load_set(8'hFF, SET_BASE, 3'b111);
+    commit(8'hFF);
+    wait_events();
+    repeat (2 * LATENCY) @(negedge clk_f);
+    sat_clear(24'hFFFFFF);
+    slip_clear(9'h1FF);
+    for (int s = 0; s < slip_count; s++) slip_state[s] = 0;
+    set_out_enable(8'hFF);
+    wait_events();
+    note("all paths enabled");
+  endtask
+
+  task automatic run_final_checks();
+    logic [31:0] value;
+    if (presetn_waits >= 0 && presetn_waits != pclk_waits) begin
+      fail($sformatf("first APB-side access after presetn took %0d wait states, every other %0d", presetn_waits,
+                     pclk_waits));
+    end
+    run_wait_events();
+    repeat (2 * LATENCY) @(negedge clk_f);
+    run_check_sat_register();
+    run_check_slip_register();
+    run_read_status(value);
+  endtask
+
+  // Run register sequences from one process, so that each is compiled once
+  localparam int OP_READ_STATUS = 1;
+  localparam int OP_CHECK_SAT = 2;
+  localparam int OP_CHECK_SLIP = 3;
+  localparam int OP_SAT_CLEAR = 4;
+  localparam int OP_SLIP_CLEAR = 5;
+  localparam int OP_IRQ_ENABLE = 6;
+  localparam int OP_WAIT_EVENTS = 7;
+  localparam int OP_OUT_ENABLE = 8;
+  localparam int OP_COMMIT = 9;
+  localparam int OP_COEF_WRITE = 10;
+  localparam int OP_LOAD_SET = 11;
+  localparam int OP_POLL_STATUS = 12;
+  localparam int OP_FINAL = 13;
+  localparam int OP_START_CAPTURE = 14;
+  localparam int OP_WAIT_CAPTURE = 15;
+  localparam int OP_FB_OFFSETS = 16;
+  localparam int OP_CAPTURE_SAMPLE = 17;
+  localparam int OP_LOCATE_BURST = 18;
+  localparam int OP_COEF_TARGET = 19;
+  int apb_op = 0;
+  int apb_arg [4];
+  logic [31:0] apb_result = '0;
+  int apb_value = 0;
+
+  always begin
+    wait (apb_op != 0);
+    case (apb_op)
+      OP_READ_STATUS: run_read_status(apb_result);
+      OP_CHECK_SAT: run_check_sat_register();
+      OP_CHECK_SLIP: run_check_slip_register();
+      OP_SAT_CLEAR: run_sat_clear(24'(apb_arg[0]));
+      OP_SLIP_CLEAR: run_slip_clear(9'(apb_arg[0]));
+      OP_IRQ_ENABLE: run_set_irq_enable(4'(apb_arg[0]));
+      OP_WAIT_EVENTS: run_wait_events();
+      OP_OUT_ENABLE: run_set_out_enable(8'(apb_arg[0]));
+      OP_COMMIT: run_commit(8'(apb_arg[0]));
+      OP_COEF_WRITE: run_coef_write(8'(apb_arg[0]), 5'(apb_arg[1]), apb_arg[2]);
+      OP_COEF_TARGET: run_coef_target(8'(apb_arg[0]), 5'(apb_arg[1]));
+      OP_LOAD_SET: run_load_set(8'(apb_arg[0]), apb_arg[1], 3'(apb_arg[2]));
+      OP_POLL_STATUS: run_poll_status_clear(apb_arg[0], apb_arg[1]);
+      OP_FINAL: run_final_checks();
+      OP_START_CAPTURE: run_start_capture();
+      OP_WAIT_CAPTURE: run_wait_capture_done();
+      OP_FB_OFFSETS: run_set_fb_offsets(apb_arg[0], apb_arg[1], apb_arg[2]);
+      OP_CAPTURE_SAMPLE: run_check_capture_sample(apb_arg[0], apb_arg[1][0], apb_arg[2], apb_arg[3]);
+      OP_LOCATE_BURST: run_locate_burst(apb_arg[0], apb_arg[1][0], apb_value);
+      default: fail($sformatf("bench: unknown APB operation %0d", apb_op));
+    endcase
+    apb_op = 0;
+  end
+
+  task automatic apb_call(input int op, input int a0, input int a1, input int a2, input int a3);
+    apb_arg[0] = a0;
+    apb_arg[1] = a1;
+    apb_arg[2] = a2;
+    apb_arg[3] = a3;
+    apb_op = op;
+    wait (apb_op == 0);
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    apb_call(OP_READ_STATUS, 0, 0, 0, 0);
+    value = apb_result;
+  endtask
+
+  task automatic check_sat_register();
+    apb_call(OP_CHECK_SAT, 0, 0, 0, 0);
+  endtask
+
+  task automatic check_slip_register();
+    apb_call(OP_CHECK_SLIP, 0, 0, 0, 0);
+  endtask
+
+  task automatic sat_clear(input logic [23:0] bits);
+    apb_call(OP_SAT_CLEAR, int'(bits), 0, 0, 0);
+  endtask
+
+  task automatic slip_clear(input logic [8:0] bits);
+    apb_call(OP_SLIP_CLEAR, int'(bits), 0, 0, 0);
+  endtask
+
+  task automatic set_irq_enable(input logic [3:0] value);
+    apb_call(OP_IRQ_ENABLE, int'(value), 0, 0, 0);
+  endtask
+
+  task automatic wait_events();
+    apb_call(OP_WAIT_EVENTS, 0, 0, 0, 0);
+  endtask
+
+  task automatic set_out_enable(input logic [7:0] value);
+    apb_call(OP_OUT_ENABLE, int'(value), 0, 0, 0);
+  endtask
+
+  task automatic commit(input logic [7:0] mask);
+    apb_call(OP_COMMIT, int'(mask), 0, 0, 0);
+  endtask
+
+  task automatic coef_write(input logic [7:0] paths, input logic [4:0] address, input logic [31:0] value);
+    apb_call(OP_COEF_WRITE, int'(paths), int'(address), int'(value), 0);
+  endtask
+
+  task automatic coef_target(input logic [7:0] paths, input logic [4:0] address);
+    apb_call(OP_COEF_TARGET, int'(paths), int'(address), 0, 0);
+  endtask
+
+  task automatic load_set(input logic [7:0] paths, input int set, input logic [2:0] bands);
+    apb_call(OP_LOAD_SET, int'(paths), set, int'(bands), 0);
+  endtask
+
+  task automatic poll_status_clear(input int bit_index, input int limit);
+    apb_call(OP_POLL_STATUS, bit_index, limit, 0, 0);
+  endtask
+
+  task automatic final_checks();
+    apb_call(OP_FINAL, 0, 0, 0, 0);
+  endtask
+
+  task automatic start_capture();
+    apb_call(OP_START_CAPTURE, 0, 0, 0, 0);
+  endtask
+
+  task automatic wait_capture_done();
+    apb_call(OP_WAIT_CAPTURE, 0, 0, 0, 0);
+  endtask
+
+  task automatic set_fb_offsets(input int a, input int b, input int c);
+    apb_call(OP_FB_OFFSETS, a, b, c, 0);
+  endtask
+
+  task automatic check_capture_sample(input int band, input bit feedback, input int n, input int offset);
+    apb_call(OP_CAPTURE_SAMPLE, band, int'(feedback), n, offset);
+  endtask
+
+  task automatic locate_burst(input int band, input bit feedback, output int found);
+    apb_call(OP_LOCATE_BURST, band, int'(feedback), 0, 0);
+    found = apb_value;
+  endtask
+
+  // 1: sustained traffic on all paths and bands, throughput and power workload
+  task automatic test_workload();
+    int window;
+    real msps;
+    realtime started;
+    window = 800;
+    @(negedge clk_f);
+    while (!q_edge(cycle)) @(negedge clk_f);
+    measure_from = cycle + 4;
+    measure_to = measure_from + 4 * window;
+    measured = 0;
+    measuring = 1'b1;
+    started = $realtime;
+    note($sformatf("measuring %0d clk_q cycles", window));
+    while (cycle < measure_to + 4) @(negedge clk_f);
+    measuring = 1'b0;
+    $display("FIGURE workload_from_ns %0.0f", started);
+    $display("FIGURE workload_to_ns %0.0f", $realtime);
+    msps = real'(measured) / real'(4 * window) * 1228.8;
+    $display("FIGURE throughput_msps %0.1f", msps);
+    if (measured != 32 * window) fail($sformatf("%0d output samples in %0d clk_q cycles, expected %0d",
+                                               measured, window, 32 * window));
+    final_checks();
+  endtask
+
+  // 2: commits of path 3 alone, masks and undecoded addresses
+  task automatic test_commit();
+    logic [7:0] mask;
+
+    note("path 3, band A only");
+    load_set(8'h08, SET_BAND_A, 3'b001);
+    commit(8'h08);
+    wait_events();
+    if (active_set[3][0] != SET_BAND_A || active_set[3][1] != SET_BASE) fail("bench: path 3 did not take the band A set");
+
+    note("writes to undecoded addresses, then a commit of every path");
+    coef_write(8'hFF, 5'h18, 32'h7FFF_7FFF);
+    coef_write(8'hFF, 5'h1F, 32'h8000_8000);
+    if (depth == 1) begin
+      coef_write(8'hFF, 5'h03, 32'h7FFF_0000);
+      coef_write(8'hFF, 5'h0C, 32'h0000_7FFF);
+      coef_write(8'hFF, 5'h15, 32'h4000_4000);
+    end
+    commit(8'hFF);
+    wait_events();
+
+    note("path 3, bands B and C");
+    load_set(8'h08, SET_ALL, 3'b110);
+    commit(8'h08);
+    wait_events();
+    commit(8'hFF);
+    wait_events();
+
+    note("commits of path 3 at varied clk_q phases");
+    for (int round = 0; round < commit_rounds; round++) begin
+      load_set(8'h08, round % 2 == 0 ? SET_BASE : SET_ALL, 3'b111);
+      repeat (round) @(negedge pclk);
+      #(0.8 * round);
+      commit(8'h08);
+    end
+    wait_events();
+
+    note("full-scale coefficients on band A of path 7");
+    load_set(8'h80, SET_EXTREME, 3'b001);
+    commit(8'h80);
+    wait_events();
+    repeat (400) @(negedge clk_f);
+
+    note("output enable of path 2 off and on");
+    set_out_enable(8'hFB);
+    wait_events();
+    repeat (100) @(negedge clk_f);
+    set_out_enable(8'hFF);
+    wait_events();
+
+    mask = 8'h00;
+    for (int p = 0; p < path_count; p++) begin
+      if (p != 3 && p != CORNER_PATH && active_set[p][0] != SET_BASE) mask[p] = 1'b1;
+    end
+    if (mask != 8'h00) fail($sformatf("bench: paths %02h left the base set", mask));
+    final_checks();
+  endtask
+
+  // presetn alone during a write or a commit, asserted just before the access would end
+  task automatic apb_cut_by_presetn(input logic [15:0] address, input logic [31:0] value, output bit cut);
+    apb_cut_waits = handshake_min_waits > 1 ? handshake_min_waits - 1 : 1;
+    apb_call(APB_CUT, 1'b1, address, value);
+    cut = apb_cut;
+    model_irq_enable = '0;
+    model_coef_addr = '0;
+    model_coef_paths = '0;
+    irq_status_state[0] = 0;
+    irq_status_state[1] = 0;
+    quiet_irq(1000.0);
+  endtask
+
+  // Release presetn with an access in the first pclk cycle
+  task automatic presetn_release_with_read(input logic [15:0] address, input logic [31:0] expected);
+    apb_call(APB_AFTER_PRESETN, 1'b0, address, 32'd0);
+    if (apb_ready !== 1'b1 || apb_error !== 1'b0 || apb_rdata !== expected) begin
+      fail($sformatf("first access after presetn (%04h): ready %b pslverr %b data %08h, expected %08h",
+                     address, apb_ready, apb_error, apb_rdata, expected));
+    end
+    if (pclk_register(address)) presetn_waits = apb_waits;
+    quiet_irq(60.0);
+  endtask
+
+  // 3: presetn and rst_n alone against pending accesses, and the first access after each
+  task automatic test_apb_resets();
+    logic [31:0] word;
+    logic [2:0] outcome;
+    bit cut;
+
+    note("presetn released with an access in its first cycle");
+    irq_checks = 1'b1;
+    presetn_release_with_read(REG_COEF_PATHS, 32'd0);
+
+    note("sample-side write in the first pclk cycle after rst_n release");
+    drive_rst_n(1'b1);
+    reg_write_error(REG_OUT_ENABLE, 32'h0000_00FF);
+    wait_release();
+    poll_status_clear(2, 12);
+    reg_expect(REG_OUT_ENABLE, 32'd0, "OUT_ENABLE after a write refused in reset");
+
+    load_set(8'hFF, SET_BASE, 3'b111);
+    commit(8'hFF);
+    wait_events();
+    repeat (2 * LATENCY) @(negedge clk_f);
+    sat_clear(24'hFFFFFF);
+    set_out_enable(8'hFF);
+    wait_events();
+    set_irq_enable(4'hF);
+
+    note("presetn during a coefficient write to path 5");
+    reg_write(REG_COEF_PATHS, 32'h20);
+    reg_write(REG_COEF_ADDR, 32'h00);
+    word = coef_word(SET_BAND_A, 5, 0, 0);
+    apb_cut_by_presetn(REG_COEF_DATA, word, cut);
+    if (!cut) fail("the coefficient write ended before presetn could cut it");
+    shadow_coef[5][0][0] = word;
+    repeat (6) @(negedge pclk);
+    presetn_release_with_read(REG_IRQ_ENABLE, 32'd0);
+    reg_expect(REG_COEF_ADDR, 32'd0, "COEF_ADDR after presetn");
+    reg_expect(REG_COEF_PATHS, 32'd0, "COEF_PATHS after presetn");
+    reg_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after presetn");
+    model_coef_paths = 8'h00;
+    model_coef_addr = 5'h00;
+    for (int a = 1; a < word_count; a++) begin
+      if (decoded(a)) coef_write(8'h20, 5'(a), coef_word(SET_BAND_A, 5, 0, a));
+    end
+
+    note("presetn during a commit of path 5");
+    wait_events();
+    commit_open(8'h20, 0);
+    apb_cut_by_presetn(REG_COEF_COMMIT, 32'h20, cut);
+    if (!cut) fail("the commit ended before presetn could cut it");
+    change_high[5] = apb_end_cyc + 64;
+    repeat (6) @(negedge pclk);
+    presetn_release_with_read(REG_OUT_ENABLE, 32'h0000_00FF);
+    wait_events();
+    if (active_set[5][0] != SET_BAND_A) fail("bench: path 5 band A set not taken");
+    repeat (200) @(negedge clk_f);
+
+    set_irq_enable(4'hF);
+
+    // Cut a shadow-bank write at three points; an error must leave the word alone, a success must take it once
+    outcome = '0;
+    for (int late = 0; late < cut_rounds; late++) begin
+      note($sformatf("rst_n %0d pclk cycles into a pending coefficient write to path %0d", late, 2 + late));
+      coef_target(8'(1 << (2 + late)), 5'h10);
+      word = coef_word(SET_ONE_WORD, 2 + late, 2, 0);
+      fork
+        apb_call(APB_PLAIN, 1'b1, REG_COEF_DATA, word);
+        begin
+          repeat (late + 1) @(negedge pclk);
+          drive_rst_n(1'b0);
+        end
+      join
+      outcome[late] = apb_error;
+      if (late < 2 && apb_error !== 1'b1) begin
+        fail($sformatf("write pending when rst_n fell %0d pclk cycles in ended with pslverr %b", late, apb_error));
+      end
+      if (apb_error !== 1'b1) begin
+        note($sformatf("the write ended without pslverr, so path %0d band C must run on its new c1_0", 2 + late));
+        shadow_coef[2 + late][2][0] = word;
+      end
+      repeat (60) @(negedge clk_f);
+      model_out_enable = '0;
+      drive_rst_n(1'b1);
+      reg_read_error(REG_FB_OFFSET_A, 1'b0);
+      wait_release();
+      poll_status_clear(2, 4);
+      reg_expect(REG_OUT_ENABLE, 32'd0, "OUT_ENABLE after rst_n");
+      reg_expect(REG_FB_OFFSET_A, 32'd0, "FB_OFFSET_A after rst_n");
+      reg_expect(REG_IRQ_ENABLE, 32'h0000_000F, "IRQ_ENABLE across rst_n");
+    end
+    note($sformatf("pslverr of the three cut writes: %b", outcome));
+    commit(8'h1C);
+    wait_events();
+
+    note("coefficients kept across rst_n");
+    set_out_enable(8'hFF);
+    wait_events();
+    repeat (300) @(negedge clk_f);
+    set_irq_enable(4'h0);
+    final_checks();
+  endtask
+
+  // 4: rst_n alone in traffic, at each clk_f phase of clk_q
+  task automatic test_rst_traffic();
+    set_irq_enable(4'h4);
+    for (int round = 0; round < reset_rounds; round++) begin
+      repeat (150 + 37 * round) @(negedge clk_f);
+      while (((cycle + 1) - q_phase + 4) % 4 != round) @(negedge clk_f);
+      note($sformatf("rst_n asserted %0d clk_f cycles after a clk_q edge", round));
+      quiet_irq(400.0);
+      drive_rst_n(1'b0);
+      repeat (20 + 5 * round) @(negedge clk_f);
+      while (((cycle + 1) - q_phase + 4) % 4 != (round + 2) % 4) @(negedge clk_f);
+      model_out_enable = '0;
+      drive_rst_n(1'b1);
+      wait_release();
+      quiet_irq(200.0);
+      poll_status_clear(2, 4);
+      reg_expect(REG_OUT_ENABLE, 32'd0, "OUT_ENABLE after rst_n");
+      check_sat_register();
+      repeat (60) @(negedge clk_f);
+      set_out_enable(8'hFF);
+      wait_events();
+    end
+    repeat (200) @(negedge clk_f);
+    final_checks();
+  endtask
+
+  task automatic run_set_fb_offsets(input int a, input int b, input int c);
+    reg_write(REG_FB_OFFSET_A, a);
+    reg_write(REG_FB_OFFSET_B, b);
+    reg_write(REG_FB_OFFSET_C, c);
+    model_fb_a = 12'(a);
+    model_fb_b = 11'(b);
+    model_fb_c = 11'(c);
+  endtask
+
+  task automatic run_start_capture();
+    realtime started;
+    irq_status_state[0] = 2;
+    capture_state = 1;
+    started = $realtime;
+    reg_write(REG_CAPTURE_START, 32'd1);
+    capture_window(started, apb_end_time);
+  endtask
+
+  task automatic run_wait_capture_done();
+    logic [31:0] value;
+    value = '1;
+    while (value[0] !== 1'b0 && $realtime < capture_begin + 2.0 * capture_max_ns) begin
+      pause_ns(200.0);
+      run_read_status(value);
+    end
+    if (value[0] !== 1'b0) fail("capture never finished");
+    capture_state = 2;
+    irq_status_state[0] = 1;
+    quiet_irq(60.0);
+    note("capture done");
+  endtask
+
+  // Capture window addressing
+  function automatic logic [15:0] capture_address(input int memory, input int sample);
+    return CAPTURE_WINDOW + 16'(memory << 11) + 16'(((sample >> 1) & 255) << 3) + 16'((sample & 1) << 2);
+  endfunction
+
+  function automatic logic [31:0] burst_sample(input int band, input int offset, input int n, input bit feedback);
+    int j;
+    j = n - offset;
+    if (j < 0 || j >= burst_expect_len(band)) return 32'd0;
+    if (feedback && burst_words[burst_mask_base(band) + j][0]) return 32'd0;
+    return burst_words[burst_expect_base(band) + j][31:0];
+  endfunction
+
+  function automatic int first_memory(input int band, input bit feedback);
+    int base;
+    base = band == 0 ? 0 : (band == 1 ? 4 : 6);
+    return feedback ? base : base + 8;
+  endfunction
+
+  // Locate the burst in one capture
+  task automatic run_locate_burst(input int band, input bit feedback, output int found);
+    logic [31:0] first;
+    logic [31:0] second;
+    int memory;
+    int probe;
+    int last;
+    probe = band == 0 ? 712 : 356;
+    last = (band == 0 ? 2048 : 1024) - burst_expect_len(band);
+    memory = first_memory(band, feedback) + (probe >> 9);
+    reg_read(capture_address(memory, probe), first);
+    reg_read(capture_address(memory, probe + 1), second);
+    found = -1;
+    for (int candidate = 0; candidate <= last; candidate++) begin
+      if (burst_sample(band, candidate, probe, feedback) == first
+          && burst_sample(band, candidate, probe + 1, feedback) == second) begin
+        if (found >= 0) fail("bench: burst position in the capture is ambiguous");
+        found = candidate;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("burst not found in the %s capture of band %s (samples %0d/%0d read %08h %08h)",
+                     feedback ? "feedback" : "reference", band == 0 ? "A" : (band == 1 ? "B" : "C"), probe,
+                     probe + 1, first, second));
+      found = band == 0 ? 64 : 32;
+    end
+  endtask
+
+  task automatic run_check_capture_sample(input int band, input bit feedback, input int n, input int offset);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int memory;
+    memory = first_memory(band, feedback) + (n >> 9);
+    reg_read(capture_address(memory, n), value);
+    expected = burst_sample(band, offset, n, feedback);
+    if (value !== expected) begin
+      fail($sformatf("%s capture band %s sample %0d (memory %0d): read %08h, expected %08h",
+                     feedback ? "feedback" : "reference", band == 0 ? "A" : (band == 1 ? "B" : "C"),
+                     n, memory, value, expected));
+    end
+  endtask
+
+  // 5: capture with a known loop delay, then a Gram run against the model
+  task automatic test_capture();
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    int offset;
+    int found;
+    int samples;
+    int cycles;
+    int store;
+    int burst_offset [3][2];
+    int skew;
+    int block;
+    int word;
+    realtime started;
+    ref_path = REF_PATH;
+
+    note("reference path 6, feedback delays 60/27/33");
+    reg_write(REG_REF_SELECT, REF_PATH);
+    set_fb_offsets(DELAY_A, DELAY_B, DELAY_C);
+    reg_expect(REG_REF_SELECT, REF_PATH, "REF_SELECT");
+    reg_expect(REG_FB_OFFSET_A, DELAY_A, "FB_OFFSET_A");
+    reg_expect(REG_FB_OFFSET_B, DELAY_B, "FB_OFFSET_B");
+    reg_expect(REG_FB_OFFSET_C, DELAY_C, "FB_OFFSET_C");
+    set_irq_enable(4'h3);
+    repeat (400) @(negedge clk_f);
+
+    note("capture start");
+    start_capture();
+    value = '0;
+    while (value[0] !== 1'b1 && $realtime < capture_end + 200.0) read_status(value);
+    if (value[0] !== 1'b1) fail("STATUS[0] never showed the capture busy");
+    burst_request = 1'b1;
+    while (burst_request) @(negedge clk_f);
+    note($sformatf("burst enters path 6 at cycle %0d", burst_edge));
+    wait_capture_done();
+    reg_expect(REG_IRQ_STATUS, 32'd1, "IRQ_STATUS after the capture");
+    reg_write(REG_IRQ_STATUS, 32'd1);
+    irq_status_state[0] = 0;
+    quiet_irq(30.0);
+    reg_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after its clear");
+
+    // Locate the burst in every capture
+    for (int b = 0; b < band_count; b++) begin
+      for (int feedback = 0; feedback < side_count; feedback++) begin
+        locate_burst(b, feedback[0], found);
+        burst_offset[b][feedback] = found;
+      end
+    end
+    note($sformatf("burst at reference samples %0d/%0d/%0d and feedback samples %0d/%0d/%0d (bands A/B/C)",
+                   burst_offset[0][0], burst_offset[1][0], burst_offset[2][0], burst_offset[0][1],
+                   burst_offset[1][1], burst_offset[2][1]));
+    if (burst_offset[0][0] != 2 * burst_offset[1][0] || burst_offset[0][0] != 2 * burst_offset[2][0]) begin
+      fail($sformatf("reference capture: band-A sample 2k and band-B/C sample k are not one instant (burst at %0d/%0d/%0d)",
+                     burst_offset[0][0], burst_offset[1][0], burst_offset[2][0]));
+    end
+    for (int b = 0; b < band_count; b++) begin
+      if (burst_offset[b][1] != burst_offset[b][0]) begin
+        fail($sformatf("band %s feedback capture is %0d samples off its reference with FB_OFFSET equal to the loop delay",
+                       b == 0 ? "A" : (b == 1 ? "B" : "C"), burst_offset[b][1] - burst_offset[b][0]));
+      end
+    end
+
+    note("reading the capture window");
+    for (int b = 0; b < band_count; b++) begin
+      samples = b == 0 ? 2048 : 1024;
+      for (int feedback = 0; feedback < side_count; feedback++) begin
+        offset = burst_offset[b][feedback];
+        for (int m = 0; m < samples / 512; m++) begin
+          check_capture_sample(b, feedback[0], 512 * m, offset);
+          check_capture_sample(b, feedback[0], 512 * m + 257, offset);
+          check_capture_sample(b, feedback[0], 512 * m + 511, offset);
+        end
+        for (int n = offset - 2; n < offset + 3; n++) check_capture_sample(b, feedback[0], n, offset);
+      end
+    end
+
+    // Pick the Gram vectors for the measured skew
+    skew = burst_offset[0][1] - 2 * burst_offset[1][1];
+    if (burst_offset[0][1] - 2 * burst_offset[2][1] != skew || skew < -1 || skew > 1) begin
+      fail($sformatf("bench: no Gram vectors for feedback bursts at %0d/%0d/%0d", burst_offset[0][1],
+                     burst_offset[1][1], burst_offset[2][1]));
+      skew = 0;
+    end
+    block = skew == 0 ? 0 : (skew == 1 ? 1 : 2);
+
+    note("Gram run");
+    irq_status_state[1] = 2;
+    gram_state = 1;
+    gram_begin = $realtime;
+    started = $realtime;
+    reg_write(REG_GRAM_START, 32'd1);
+    gram_end = apb_end_time;
+    repeat (8) @(negedge pclk);
+    read_status(value);
+
+    note("requests that collide with the Gram run");
+    reg_write_error(REG_CAPTURE_START, 32'd1);
+    reg_write_error(REG_GRAM_START, 32'd1);
+    reg_read_error(capture_address(8, 100), 1'b1);
+    reg_read_error(GRAM_WINDOW, 1'b1);
+    reg_read_error(GRAM_WINDOW + 16'h0404, 1'b1);
+    reg_expect(REG_REF_SELECT, REF_PATH, "REF_SELECT during the Gram run");
+
+    value = '1;
+    while (value[1] !== 1'b0 && $realtime < gram_begin + 1.5 * GRAM_MAX_NS) begin
+      pause_ns(4000.0);
+      read_status(value);
+    end
+    if (value[1] !== 1'b0) fail("Gram run never finished");
+    note($sformatf("Gram run done after %0.1f us", ($realtime - started) / 1000.0));
+    gram_state = 2;
+    irq_status_state[1] = 1;
+    quiet_irq(60.0);
+    reg_expect(REG_IRQ_STATUS, 32'd2, "IRQ_STATUS after the Gram run");
+    reg_read(REG_GRAM_CYCLES, value);
+    cycles = int'(value[19:0]);
+    $display("FIGURE gram_cycles %0d", cycles);
+    if (value[31:20] !== '0 || cycles < GRAM_ACCUMULATE || cycles > GRAM_ACCUMULATE + GRAM_OVERHEAD_LIMIT) begin
+      fail($sformatf("GRAM_CYCLES read %0d, expected %0d plus at most %0d", cycles, GRAM_ACCUMULATE,
+                     GRAM_OVERHEAD_LIMIT));
+    end
+    note($sformatf("Gram overhead %0d clk_h cycles", cycles - GRAM_ACCUMULATE));
+    reg_write(REG_IRQ_STATUS, 32'd2);
+    irq_status_state[1] = 0;
+    quiet_irq(30.0);
+
+    note("reading the Gram window");
+    for (int b = 0; b < band_count; b++) begin
+      for (int s = 0; s < side_count; s++) begin
+        store = 2 * b + s;
+        for (int e = 0; e < int'(parameter_words[11]); e++) begin
+          reg_read(GRAM_WINDOW + 16'(store << 10) + 16'(e << 3), low);
+          reg_read(GRAM_WINDOW + 16'(store << 10) + 16'(e << 3) + 16'd4, high);
+          word = block * GRAM_WORDS + ((b * 2 + s) * ENTRIES + e) * 2;
+          if (low !== gram_words[word] || high !== gram_words[word + 1]) begin
+            fail($sformatf("Gram band %s %s entry %0d: read %08h%08h, expected %08h%08h",
+                           b == 0 ? "A" : (b == 1 ? "B" : "C"), s == 0 ? "real" : "imag", e, high, low,
+                           gram_words[word + 1], gram_words[word]));
+          end
+        end
+      end
+    end
+    final_checks();
+  endtask
+
+  // 6: saturation of band B of path 6, its W1C clear and irq
+  task automatic test_saturation();
+    logic [31:0] value;
+    logic [31:0] sat_bit;
+    sat_bit = 32'd1 << (3 * SAT_PATH + 1);
+    check_sat_register();
+
+    note("saturating band B of path 6, irq masked");
+    load_set(8'(1 << SAT_PATH), SET_SAT, 3'b010);
+    commit(8'(1 << SAT_PATH));
+    wait_events();
+    repeat (200) @(negedge clk_f);
+    check_sat_register();
+    reg_read(REG_SAT, value);
+    if (value !== sat_bit) fail($sformatf("SAT read %08h, expected only %08h", value, sat_bit));
+    if (irq !== 1'b0) fail("irq high with IRQ_ENABLE clear");
+
+    note("irq enabled on saturation");
+    set_irq_enable(4'h4);
+    repeat (20) @(negedge pclk);
+    if (irq !== 1'b1) fail("irq low with SAT set and enabled");
+
+    note("clearing while band B still clamps");
+    sat_clear(sat_bit[23:0]);
+    repeat (100) @(negedge clk_f);
+    check_sat_register();
+
+    note("back to the base set, then W1C");
+    load_set(8'(1 << SAT_PATH), SET_BASE, 3'b010);
+    commit(8'(1 << SAT_PATH));
+    wait_events();
+    repeat (2 * LATENCY) @(negedge clk_f);
+    reg_write(REG_SAT, 32'h0000_0000);
+    reg_write(REG_SAT, 32'h00FF_FFFF & ~sat_bit);
+    reg_expect(REG_SAT, sat_bit, "SAT after writes that leave its bit at zero");
+    sat_clear(sat_bit[23:0]);
+    reg_expect(REG_SAT, 32'h0000_0000, "SAT after W1C");
+    repeat (20) @(negedge pclk);
+    if (irq !== 1'b0) fail("irq still high after SAT was cleared");
+
+    note("SAT stays clear");
+    repeat (1500) @(negedge clk_f);
+    reg_expect(REG_SAT, 32'h0000_0000, "SAT two microseconds after W1C");
+    set_irq_enable(4'h0);
+    final_checks();
+  endtask
+
+  // 7: sync at a wrong phase in traffic, then at the agreeing phase
+  task automatic test_sync_slip();
+    int t0;
+    set_irq_enable(4'h8);
+    repeat (100) @(negedge clk_f);
+
+    note("sync one clk_f cycle off the current phase");
+    @(negedge clk_f);
+    while (((cycle + 2) + 7) % 4 != (q_phase + 1) % 4) @(negedge clk_f);
+    slip_free_from = cycle + 1;
+    slip_free_until = cycle + 2 + 4 + 2 * LATENCY;
+    pulse_sync(0, t0);
+    note($sformatf("sync at cycle %0d; clk_q now on cycles %0d mod 4", t0, q_phase));
+    for (int s = 0; s < slip_count; s++) begin
+      slip_state[s] = 1;
+      slip_first[s] = t0 + 16;
+      slip_first_time[s] = $realtime + 20.0;
+    end
+    quiet_irq(100.0);
+    repeat (200) @(negedge clk_f);
+    check_slip_register();
+    reg_expect(REG_SLIP, 32'h0000_01FF, "SLIP after a sync at a new phase");
+    repeat (5) @(negedge pclk);
+    if (irq !== 1'b1) fail("irq low with SLIP set and enabled");
+    slip_clear(9'h1FF);
+    reg_expect(REG_SLIP, 32'd0, "SLIP after W1C");
+
+    note("sync at the agreeing phase");
+    @(negedge clk_f);
+    while (((cycle + 2) + 7) % 4 != q_phase) @(negedge clk_f);
+    pulse_sync(0, t0);
+    repeat (300) @(negedge clk_f);
+    reg_expect(REG_SLIP, 32'd0, "SLIP after a sync at the current phase");
+    if (irq !== 1'b0) fail("irq high after an agreeing sync");
+    set_irq_enable(4'h0);
+    final_checks();
+  endtask
+
+  // 8: refused requests and their lack of effect
+  task automatic test_collisions();
+    logic [31:0] value;
+    reg_write(REG_COEF_ADDR, 32'h0000_0015);
+    model_coef_addr = 5'h15;
+    reg_write(REG_COEF_PATHS, 32'h0000_00A5);
+    model_coef_paths = 8'hA5;
+    set_irq_enable(4'h1);
+
+    note("writes to read-only registers");
+    reg_write_error(REG_ID, 32'hFFFF_FFFF);
+    reg_write_error(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write_error(REG_GRAM_CYCLES, 32'hFFFF_FFFF);
+    reg_write_error(GRAM_WINDOW + 16'h0010, 32'h1234_5678);
+    reg_write_error(capture_address(3, 17), 32'h1234_5678);
+    reg_expect(REG_ID, {24'h534401, 8'(depth)}, "ID after a write");
+    reg_expect(REG_GRAM_CYCLES, 32'd0, "GRAM_CYCLES after a write");
+
+    note("unmapped addresses");
+    reg_write_error(16'h001C, 32'hFFFF_FFFF);
+    reg_read_error(16'h001C, 1'b0);
+    reg_write_error(16'h004C, 32'hFFFF_FFFF);
+    reg_read_error(16'h0050, 1'b0);
+    reg_write_error(16'h1000, 32'hFFFF_FFFF);
+    reg_read_error(16'h3FFC, 1'b0);
+
+    note("reads of write-only registers");
+    reg_expect(REG_COEF_DATA, 32'd0, "COEF_DATA read");
+    reg_expect(REG_COEF_COMMIT, 32'd0, "COEF_COMMIT read");
+    reg_expect(REG_CAPTURE_START, 32'd0, "CAPTURE_START read");
+    reg_expect(REG_GRAM_START, 32'd0, "GRAM_START read");
+
+    note("register widths");
+    reg_write(REG_FB_OFFSET_A, 32'hFFFF_FFFF);
+    reg_expect(REG_FB_OFFSET_A, 32'h0000_0FFF, "FB_OFFSET_A width");
+    reg_write(REG_FB_OFFSET_B, 32'hFFFF_FFFF);
+    reg_expect(REG_FB_OFFSET_B, 32'h0000_07FF, "FB_OFFSET_B width");
+    set_fb_offsets(32'h123, 32'h045, 32'h456);
+    reg_expect(REG_FB_OFFSET_C, 32'h0000_0456, "FB_OFFSET_C");
+    reg_write(REG_REF_SELECT, 32'hFFFF_FFFA);
+    reg_expect(REG_REF_SELECT, 32'h0000_0002, "REF_SELECT width");
+
+    note("capture, with requests that collide with it");
+    start_capture();
+    repeat (6) @(negedge pclk);
+    read_status(value);
+    reg_read_error(capture_address(0, 0), 1'b1);
+    reg_read_error(capture_address(15, 1023), 1'b1);
+    reg_write_error(REG_GRAM_START, 32'd1);
+    reg_write_error(REG_CAPTURE_START, 32'd1);
+    reg_write_error(REG_REF_SELECT, 32'd7);
+    reg_write_error(REG_FB_OFFSET_A, 32'd9);
+    reg_write_error(REG_FB_OFFSET_B, 32'd9);
+    reg_write_error(REG_FB_OFFSET_C, 32'd9);
+    reg_expect(REG_REF_SELECT, 32'd2, "REF_SELECT after a refused write");
+    reg_expect(REG_FB_OFFSET_A, 32'h123, "FB_OFFSET_A after a refused write");
+    reg_expect(REG_FB_OFFSET_B, 32'h045, "FB_OFFSET_B after a refused write");
+    reg_expect(REG_FB_OFFSET_C, 32'h456, "FB_OFFSET_C after a refused write");
+    read_status(value);
+    if (value[0] !== 1'b1) fail("capture not busy while the collisions were tried");
+    wait_capture_done();
+    read_status(value);
+    if (value[1] !== 1'b0) fail("a refused GRAM_START started a Gram run");
+    reg_expect(REG_IRQ_STATUS, 32'd1, "IRQ_STATUS after the capture");
+    reg_read(capture_address(8, 5), value);
+    reg_expect(REG_GRAM_CYCLES, 32'd0, "GRAM_CYCLES with no Gram run");
+
+    note("APB-side registers unchanged");
+    reg_expect(REG_COEF_ADDR, 32'h15, "COEF_ADDR");
+    reg_expect(REG_COEF_PATHS, 32'hA5, "COEF_PATHS");
+    reg_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
+    reg_write(REG_IRQ_STATUS, 32'h0000_0003);
+    irq_status_state[0] = 0;
+    quiet_irq(30.0);
+    reg_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after W1C");
+    set_irq_enable(4'h0);
+    reg_expect(REG_OUT_ENABLE, 32'hFF, "OUT_ENABLE");
+    final_checks();
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    #0.1;
+    load_vectors();
+    note($sformatf("MEMORY_DEPTH %0d, clk_f period %0.6f ns", depth, period_ns));
+    bring_up(test_name == "workload" || test_name == "capture" || test_name == "saturation" ? DENSE : BUBBLY,
+             test_name == "capture" ? BURST : (test_name == "workload" || test_name == "saturation" ? DENSE : BUBBLY));
+    if (test_name != "apb_resets") standard_start();
+    case (test_name)
+      "workload": test_workload();
+      "commit": test_commit();
+      "apb_resets": test_apb_resets();
+      "rst_traffic": test_rst_traffic();
+      "capture": test_capture();
+      "saturation": test_saturation();
+      "sync_slip": test_sync_slip();
+      "collisions": test_collisions();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    note($sformatf("done, %0d output samples compared", compared));
+    finish_run();
+  end
+
+endmodule
