@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [{"port": "clk_f", "period_ns": 0.813802, "target_ns": 0.813802}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "dpd_path_tb", "files": ["tb/dpd_path_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 10,
+  "bench": {"top": "dpd_path_tb", "files": ["tb/dpd_path_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 10, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=bubbles", "+test=commit", "+test=reset", "+test=sync", "+test=saturate", "+test=enable", "+test=decode", "+test=mixed1", "+test=mixed2"]},
   "spec": "doc/plan.rst",
   "model": "model/dpd_model.py",

@@ -144,16 +144,12 @@ class Cycle:
 class BandExpect:
     """Expected output of one band after one clk_f edge."""
 
-    __slots__ = ("valid", "data", "sat", "alt_data", "alt_sat", "use_alt",
-                 "check_valid", "check_data", "check_sat")
+    __slots__ = ("valid", "data", "sat", "check_valid", "check_data", "check_sat")
 
     def __init__(self):
         self.valid = 0
         self.data = 0
         self.sat = 0
-        self.alt_data = 0
-        self.alt_sat = 0
-        self.use_alt = 0
         self.check_valid = 0
         self.check_data = 0
         self.check_sat = 0
@@ -294,23 +290,18 @@ class PathModel:
     def env(self, band, edge, floor):
         return envelope(self.word(band, edge, floor))
 
-    def coefficient_sets(self, band, edge):
-        """Set used by a sample accepted at edge, and the other allowed set at a band-A slot two edges after a commit."""
-        primary = None
-        other = None
-        ambiguous = False
+    def coefficient_set(self, band, edge):
+        """Set used by a sample accepted at edge: a commit sampled at T reaches samples from T + 4."""
+        chosen = None
         for commit_edge, snapshot in self.commits:
             if commit_edge <= edge - 4:
-                primary = snapshot[band]
-            elif commit_edge == edge - 2:
-                other = snapshot[band]
-                ambiguous = True
+                chosen = snapshot[band]
+        if chosen is None:
+            return None
         for index in needed_indices(self.depth):
-            if primary is not None and primary[index] is None:
-                primary = None
-            if other is not None and other[index] is None:
-                other = None
-        return primary, other, ambiguous
+            if chosen[index] is None:
+                return None
+        return chosen
 
     def compute(self, band, edge):
         floor = self.last_release(edge)
@@ -328,18 +319,14 @@ class PathModel:
             a_envelope = a_to_b(self.env(0, edge - 2, floor), self.env(0, edge, floor),
                                 self.env(0, edge + 2, floor))
             others = [a_envelope, self.env(3 - band, edge, floor)]
-        primary, other, ambiguous = self.coefficient_sets(band, edge)
-        result = None
-        alternative = None
-        if primary is not None:
-            result = band_output(primary, self.depth, taps, tap_envelopes, others)
-        if other is not None:
-            alternative = band_output(other, self.depth, taps, tap_envelopes, others)
-        return result, alternative, ambiguous
+        coefficients = self.coefficient_set(band, edge)
+        if coefficients is None:
+            return None
+        return band_output(coefficients, self.depth, taps, tap_envelopes, others)
 
-    def enable_state(self, edge):
-        values = set(self.enable_after[max(edge - 44, 0):edge + 1])
-        return values.pop() if len(values) == 1 else None
+    def enable_at(self, output_edge):
+        """out_enable sampled at the last clk_q edge before an output register load."""
+        return self.enable_after[output_edge - 1] if output_edge > 0 else 0
 
     def slot_result(self, band, output_edge):
         expect = BandExpect()
@@ -360,31 +347,18 @@ class PathModel:
         if not self.cycles[edge].valid[band]:
             return expect
         expect.valid = 1
-        result, alternative, ambiguous = self.compute(band, edge)
-        enable = self.enable_state(output_edge)
-        if result is None or (ambiguous and alternative is None):
+        result = self.compute(band, edge)
+        enable = self.enable_at(output_edge)
+
+        # Judge only a zero word while the active bank is still unknown
+        if result is None:
             expect.check_sat = 0
-            expect.check_data = 1 if enable == 0 else 0
+            expect.check_data = 1 - enable
             return expect
+
         word, clamped = result
         expect.sat = int(clamped)
-        if ambiguous:
-            alt_word, alt_clamped = alternative
-            expect.use_alt = 1
-            expect.alt_sat = int(alt_clamped)
-            if enable is None:
-                expect.check_data = 0
-            else:
-                expect.data = word if enable else 0
-                expect.alt_data = alt_word if enable else 0
-            return expect
-        if enable is None:
-            expect.use_alt = 1
-            expect.data = word
-            expect.alt_data = 0
-            expect.alt_sat = expect.sat
-        else:
-            expect.data = word if enable else 0
+        expect.data = word if enable else 0
         return expect
 
     def run(self):

@@ -8,22 +8,19 @@ module dpd_path_tb;
   localparam logic [15:0] Magic = 16'h5354;
 
   // Golden word fields
-  localparam int AltDataAt = 96;
-  localparam int ValidAt = 192;
-  localparam int SatAt = 196;
-  localparam int AltSatAt = 200;
-  localparam int EitherAt = 204;
-  localparam int CheckValidAt = 208;
-  localparam int CheckDataAt = 212;
-  localparam int CheckSatAt = 216;
-  localparam int ReadyAt = 220;
-  localparam int CheckReadyAt = 223;
-  localparam int SlipAt = 224;
-  localparam int CheckSlipAt = 225;
-  localparam int EdgeHAt = 226;
-  localparam int EdgeQAt = 227;
-  localparam int KnownAt = 228;
-  localparam int WindowAt = 229;
+  localparam int ValidAt = 96;
+  localparam int SatAt = 100;
+  localparam int CheckValidAt = 104;
+  localparam int CheckDataAt = 108;
+  localparam int CheckSatAt = 112;
+  localparam int ReadyAt = 116;
+  localparam int CheckReadyAt = 117;
+  localparam int SlipAt = 118;
+  localparam int CheckSlipAt = 119;
+  localparam int EdgeHAt = 120;
+  localparam int EdgeQAt = 121;
+  localparam int KnownAt = 122;
+  localparam int WindowAt = 123;
 
   logic clk_f = 1'b0;
   logic sync;
@@ -100,7 +97,7 @@ module dpd_path_tb;
   );
 
   logic [151:0] stimulus [0:MaxCycles];
-  logic [239:0] golden [0:MaxCycles];
+  logic [127:0] golden [0:MaxCycles];
 
   logic [2:0][31:0] out_data;
   logic [2:0][31:0] ref_data;
@@ -156,16 +153,12 @@ module dpd_path_tb;
     scan_in = word[151:148];
   endtask
 
-  task automatic check_band(input int cycle, input int band, input logic [239:0] want);
+  task automatic check_band(input int cycle, input int band, input logic [127:0] want);
     logic [31:0] data_want;
-    logic [31:0] alt_want;
     logic band_edge;
-    logic main_match;
-    logic alt_match;
     int source;
 
     data_want = want[32 * band +: 32];
-    alt_want = want[AltDataAt + 32 * band +: 32];
     band_edge = band == 0 ? want[EdgeHAt] : want[EdgeQAt];
     source = cycle - Latency;
 
@@ -174,27 +167,16 @@ module dpd_path_tb;
       fail(cycle, $sformatf("band %s tvalid expected %0b got %0b (input slot at cycle %0d)",
                             band_name(band), want[ValidAt + band], out_valid[band], source));
     end
-    if (want[CheckDataAt + band] || want[CheckSatAt + band]) begin
-      main_match = (!want[CheckDataAt + band] || out_data[band] === data_want)
-                   && (!want[CheckSatAt + band] || sat[band] === want[SatAt + band]);
-      alt_match = want[EitherAt + band]
-                  && (!want[CheckDataAt + band] || out_data[band] === alt_want)
-                  && (!want[CheckSatAt + band] || sat[band] === want[AltSatAt + band]);
-      if (!main_match && !alt_match) begin
-        if (want[EitherAt + band]) begin
-          fail(cycle, $sformatf("band %s tdata/sat expected %08h/%0b or %08h/%0b got %08h/%0b (input slot at cycle %0d)",
-                                band_name(band), data_want, want[SatAt + band], alt_want, want[AltSatAt + band],
-                                out_data[band], sat[band], source));
-        end else begin
-          fail(cycle, $sformatf("band %s tdata/sat expected %08h/%0b got %08h/%0b (input slot at cycle %0d)",
-                                band_name(band), want[CheckDataAt + band] ? data_want : out_data[band],
-                                want[CheckSatAt + band] ? want[SatAt + band] : sat[band],
-                                out_data[band], sat[band], source));
-        end
-      end
-      if (band_edge && want[ValidAt + band] && want[CheckDataAt + band]) begin
-        samples_checked++;
-      end
+    if (want[CheckDataAt + band] && out_data[band] !== data_want) begin
+      fail(cycle, $sformatf("band %s tdata expected %08h got %08h (input slot at cycle %0d)",
+                            band_name(band), data_want, out_data[band], source));
+    end
+    if (want[CheckSatAt + band] && sat[band] !== want[SatAt + band]) begin
+      fail(cycle, $sformatf("band %s sat expected %0b got %0b (input slot at cycle %0d)",
+                            band_name(band), want[SatAt + band], sat[band], source));
+    end
+    if (band_edge && want[ValidAt + band] && want[CheckDataAt + band]) begin
+      samples_checked++;
     end
     if (band_edge && want[CheckValidAt + band]) begin
       slots_checked++;
@@ -215,7 +197,7 @@ module dpd_path_tb;
     end
   endtask
 
-  task automatic check_cycle(input int cycle, input logic [239:0] want);
+  task automatic check_cycle(input int cycle, input logic [127:0] want);
     for (int band = 0; band < 3; band++) begin
       check_band(cycle, band, want);
     end
@@ -260,7 +242,7 @@ module dpd_path_tb;
     $readmemh($sformatf("tests/cases/path_%s_stim.hex", test_name), stimulus);
     $readmemh($sformatf("tests/cases/path_%s_golden.hex", test_name), golden);
     cycles = int'(stimulus[0][31:0]);
-    if (stimulus[0][63:48] !== Magic || golden[0] !== {{176{1'b0}}, stimulus[0][63:0]}
+    if (stimulus[0][63:48] !== Magic || golden[0] !== {{64{1'b0}}, stimulus[0][63:0]}
         || cycles < 1 || cycles > MaxCycles) begin
       problem = $sformatf("vectors for test %s are missing or do not match", test_name);
     end
