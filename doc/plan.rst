@@ -113,15 +113,17 @@ input register on the band clock                            (edge t)  (edge t)
 envelope (two squares, sum, shift, clamp)                   4         4
 look-ahead for the other bands' next slot                   2         2
 resampler                                                   2         2
-gain unit: c5 e, add c3, times e, add c1 and k_o            5         5
-MAC engine: products, accumulate, adder, round, saturate    5         7
-alignment delay and output register with enable             22        20
+gain unit: c5 e, add c3, times e, add c1 and k_o            7         6
+MAC engine: products, accumulate, adder, round, saturate    7         10
+alignment delay and output register with enable             18        16
 total, input edge to output register edge                   40        40
 ==========================================================  ========  ==============
 
-The alignment delay is what each band adds to reach edge t + 40 exactly. The
-multipliers are split into two pipeline stages, since a 16 by 18 multiply does
-not fit one ``clk_f`` period at the slow corner.
+The alignment delay is what each band adds to reach edge t + 40 exactly. Every
+multiplier starts from registered operands, reduces its radix-4 Booth rows to
+two carry-save rows in the next stage, and adds them in the stage after, since
+a 16 by 18 multiply with its final adder does not fit one ``clk_f`` period at
+the slow corner.
 
 Time sharing
 ~~~~~~~~~~~~

@@ -40,7 +40,7 @@ module dpd_path
   output logic [3:0]  scan_out
 );
 
-  localparam int FAST_TAPS = 7 + MEMORY_DEPTH;
+  localparam int FAST_TAPS = 8 + MEMORY_DEPTH;
   localparam int SLOW_TAPS = 4 + MEMORY_DEPTH;
 
   logic                                    clk_fg;
@@ -59,9 +59,9 @@ module dpd_path
   logic                                    accepted_a;
   logic                                    accepted_b;
   logic                                    accepted_c;
-  logic [MEMORY_DEPTH+2:0][15:0]           envelope_a;
-  logic [MEMORY_DEPTH:0][15:0]             envelope_b;
-  logic [MEMORY_DEPTH:0][15:0]             envelope_c;
+  logic [MEMORY_DEPTH+3:0][15:0]           envelope_a;
+  logic [MEMORY_DEPTH+1:0][15:0]           envelope_b;
+  logic [MEMORY_DEPTH+1:0][15:0]           envelope_c;
   logic [15:0]                             a_to_slow;
   logic [15:0]                             b_to_fast;
   logic [15:0]                             c_to_fast;
@@ -116,8 +116,9 @@ module dpd_path
   always_ff @(posedge clk_q) enable <= rst_n_q & out_enable;
 
   // Every band follows one schedule from its input edge t. The envelope enters its band
-  // register at t+4 and the resampled envelopes at t+8. The gain unit starts at t+9 and
-  // the MAC engine at t+14, and the result enters the output delay at t+20.
+  // register at t+4 and the resampled envelopes at t+8. The gain unit registers its first
+  // operands at t+9 on band A and t+8 on bands B and C, the MAC engine at t+16, and the
+  // result enters the output delay at t+24.
 
   // Input stages
   path_input_stage #(.DEPTH(FAST_TAPS)) u_input_a (
@@ -148,7 +149,7 @@ module dpd_path
   );
 
   // Envelopes
-  path_envelope #(.DEPTH(MEMORY_DEPTH + 3)) u_envelope_a (
+  path_envelope #(.DEPTH(MEMORY_DEPTH + 4)) u_envelope_a (
     .clk_fg    (clk_fg),
     .clk_band  (clk_h),
     .odd_cycle (cycle[0]),
@@ -156,7 +157,7 @@ module dpd_path
     .history   (envelope_a)
   );
 
-  path_envelope #(.DEPTH(MEMORY_DEPTH + 1)) u_envelope_b (
+  path_envelope #(.DEPTH(MEMORY_DEPTH + 2)) u_envelope_b (
     .clk_fg    (clk_fg),
     .clk_band  (clk_q),
     .odd_cycle (cycle[0]),
@@ -164,7 +165,7 @@ module dpd_path
     .history   (envelope_b)
   );
 
-  path_envelope #(.DEPTH(MEMORY_DEPTH + 1)) u_envelope_c (
+  path_envelope #(.DEPTH(MEMORY_DEPTH + 2)) u_envelope_c (
     .clk_fg    (clk_fg),
     .clk_band  (clk_q),
     .odd_cycle (cycle[0]),
@@ -205,7 +206,7 @@ module dpd_path
   path_gain_unit #(.SLOTS(2)) u_gain_a (
     .clk          (clk_fg),
     .cycle        (cycle),
-    .envelope     (envelope_a[MEMORY_DEPTH+2:2]),
+    .envelope     (envelope_a[MEMORY_DEPTH+3:2]),
     .other_first  (b_to_fast),
     .other_second (c_to_fast),
     .coef         (coef[0]),
@@ -215,9 +216,9 @@ module dpd_path
   path_gain_unit #(.SLOTS(4)) u_gain_b (
     .clk          (clk_fg),
     .cycle        (cycle),
-    .envelope     (envelope_b[MEMORY_DEPTH:1]),
+    .envelope     (envelope_b[MEMORY_DEPTH+1:0]),
     .other_first  (a_to_slow),
-    .other_second (envelope_c[0]),
+    .other_second (envelope_c[1:0]),
     .coef         (coef[1]),
     .gain         (gain_b)
   );
@@ -225,9 +226,9 @@ module dpd_path
   path_gain_unit #(.SLOTS(4)) u_gain_c (
     .clk          (clk_fg),
     .cycle        (cycle),
-    .envelope     (envelope_c[MEMORY_DEPTH:1]),
+    .envelope     (envelope_c[MEMORY_DEPTH+1:0]),
     .other_first  (a_to_slow),
-    .other_second (envelope_b[0]),
+    .other_second (envelope_b[1:0]),
     .coef         (coef[2]),
     .gain         (gain_c)
   );
@@ -237,7 +238,7 @@ module dpd_path
     .clk    (clk_fg),
     .clk_h  (clk_h),
     .cycle  (cycle),
-    .sample (sample_a[MEMORY_DEPTH+6:6]),
+    .sample (sample_a[MEMORY_DEPTH+7:7]),
     .gain   (gain_a),
     .word   (word_a)
   );
@@ -261,7 +262,7 @@ module dpd_path
   );
 
   // Output stages
-  path_output_stage #(.DELAY(10), .VALID_DELAY(19)) u_output_a (
+  path_output_stage #(.DELAY(8), .VALID_DELAY(19)) u_output_a (
     .clk          (clk_h),
     .rst_n        (rst_n),
     .rst_n_q      (rst_n_q),
@@ -276,7 +277,7 @@ module dpd_path
     .sat          (sat[0])
   );
 
-  path_output_stage #(.DELAY(5), .VALID_DELAY(9)) u_output_b (
+  path_output_stage #(.DELAY(4), .VALID_DELAY(9)) u_output_b (
     .clk          (clk_q),
     .rst_n        (rst_n),
     .rst_n_q      (rst_n_q),
@@ -291,7 +292,7 @@ module dpd_path
     .sat          (sat[1])
   );
 
-  path_output_stage #(.DELAY(5), .VALID_DELAY(9)) u_output_c (
+  path_output_stage #(.DELAY(4), .VALID_DELAY(9)) u_output_c (
     .clk          (clk_q),
     .rst_n        (rst_n),
     .rst_n_q      (rst_n_q),

@@ -21,10 +21,9 @@ module path_coef_bank
   logic        commit_second;
   logic        commit_third;
   logic        commit_fourth;
-  logic        load_cross;
-  logic        load_product;
+  logic        load_slow_product;
+  logic        load_fast_product;
   logic        load_inner;
-  logic        load_offset;
   logic [3:0]  commit_guard;
 
   // Register the write port
@@ -43,12 +42,12 @@ module path_coef_bank
   end
 
   // Load each word as the first new sample reaches the stage that reads it. Bands B
-  // and C read their d words two cycles around the c5 read, so they load earlier.
+  // and C start their gain a cycle ahead of band A, so their product words load a
+  // cycle earlier and their c3 words with the band-A product words.
   always_ff @(posedge clk_fg) begin
-    load_cross <= commit_third & (cycle == 2'd1);
-    load_product <= commit_third & (cycle == 2'd3);
+    load_slow_product <= commit_third & (cycle == 2'd2);
+    load_fast_product <= commit_third & (cycle == 2'd3);
     load_inner <= commit_third & (cycle == 2'd0);
-    load_offset <= commit_fourth & (cycle == 2'd1);
   end
 
   for (genvar band = 0; band < 3; band++) begin : g_band
@@ -66,16 +65,14 @@ module path_coef_bank
         end
 
         // Pick the load edge of the word
-        if (index == C1_0) begin : g_offset
-          assign load = load_offset;
-        end else if (index == C1_1) begin : g_outer
-          always_ff @(posedge clk_fg) load <= commit_fourth & (cycle == 2'd2);
-        end else if (index == C3_0 || index == C3_1) begin : g_inner
+        if (index == C1_1) begin : g_outer
+          always_ff @(posedge clk_fg) load <= commit_fourth & (cycle == (band == 0 ? 2'd3 : 2'd2));
+        end else if (index == C1_0) begin : g_offset
           assign load = load_inner;
-        end else if (band != 0 && (index == D_1 || index == D_2)) begin : g_cross
-          assign load = load_cross;
+        end else if (index == C3_0 || index == C3_1) begin : g_inner
+          assign load = band == 0 ? load_inner : load_fast_product;
         end else begin : g_product
-          assign load = load_product;
+          assign load = band == 0 ? load_fast_product : load_slow_product;
         end
 
         // Copy it to the active word

@@ -1,6 +1,8 @@
 // Envelope unit
 
-module path_envelope #(
+module path_envelope
+  import dpd_pkg::*;
+#(
   parameter int DEPTH = 4
 ) (
   input  logic                   clk_fg,
@@ -10,34 +12,38 @@ module path_envelope #(
   output logic [DEPTH-1:0][15:0] history
 );
 
-  logic signed [15:0] operand;
-  logic signed [24:0] square_low;
-  logic signed [24:0] square_high;
-  logic        [31:0] square;
-  logic        [30:0] first_square;
-  logic        [31:0] total;
-  logic        [15:0] envelope;
+  logic        [15:0]      operand;
+  logic                    operand_in_phase;
+  logic        [1:0][35:0] rows;
+  logic        [31:0]      square_sum;
+  logic        [31:0]      square_carry;
+  logic                    square_in_phase;
+  logic        [30:0]      first_square;
+  logic        [31:0]      total;
 
-  // Square I on odd cycles and Q on even cycles
-  assign operand = odd_cycle ? sample[15:0] : sample[31:16];
-
+  // Take I on odd cycles and Q on even cycles
   always_ff @(posedge clk_fg) begin
-    square_low <= operand * $signed({1'b0, operand[7:0]});
-    square_high <= operand * $signed(operand[15:8]);
+    operand <= odd_cycle ? sample[15:0] : sample[31:16];
+    operand_in_phase <= odd_cycle;
   end
 
-  assign square = {square_high[23:0], 8'd0} + {{7{square_low[24]}}, square_low};
+  // Reduce the square to two rows
+  assign rows = booth_product(18'($signed(operand)), operand, 1'b1);
 
-  always_ff @(posedge clk_fg) first_square <= square[30:0];
+  always_ff @(posedge clk_fg) begin
+    square_sum <= rows[0][31:0];
+    square_carry <= rows[1][31:0];
+    square_in_phase <= operand_in_phase;
+  end
 
-  // Sum, shift and clamp
-  assign total = square + {1'b0, first_square};
+  // Keep the I square and add it to the Q square
+  assign total = square_sum + square_carry + (square_in_phase ? 32'd0 : {1'b0, first_square});
 
-  always_ff @(posedge clk_fg) envelope <= total[31] ? 16'hffff : total[30:15];
+  always_ff @(posedge clk_fg) first_square <= total[30:0];
 
-  // Hold each envelope for its slot
+  // Clamp the envelope into the band register, one clk_f cycle after the Q square
   always_ff @(posedge clk_band) begin
-    history[0] <= envelope;
+    history[0] <= total[31] ? 16'hffff : total[30:15];
     for (int tap = 1; tap < DEPTH; tap++) begin
       history[tap] <= history[tap-1];
     end

@@ -4,20 +4,20 @@ module path_gain_unit
   import dpd_pkg::*;
 #(
   parameter int SLOTS = 2,
-  localparam int WINDOW = SLOTS == 2 ? MEMORY_DEPTH + 1 : MEMORY_DEPTH
+  localparam int WINDOW = MEMORY_DEPTH + 2,
+  localparam int CROSS = SLOTS == 2 ? 1 : 2
 ) (
-  input  logic                                 clk,
-  input  logic [1:0]                           cycle,
-  input  logic [WINDOW-1:0][15:0]              envelope,
-  input  logic [15:0]                          other_first,
-  input  logic [15:0]                          other_second,
-  input  logic [COEF_WORDS-1:0][31:0]          coef,
+  input  logic                                    clk,
+  input  logic [1:0]                              cycle,
+  input  logic [WINDOW-1:0][15:0]                 envelope,
+  input  logic [15:0]                             other_first,
+  input  logic [CROSS-1:0][15:0]                  other_second,
+  input  logic [COEF_WORDS-1:0][31:0]             coef,
   output logic [MEMORY_DEPTH-1:0][GAIN_WIDTH-1:0] gain
 );
 
   logic signed [20:0] cross_first;
   logic signed [20:0] cross_second;
-  logic signed [18:0] offset;
   logic signed [18:0] final_addend [MEMORY_DEPTH];
 
   // Take one part of a complex word
@@ -33,68 +33,43 @@ module path_gain_unit
     return {value[20], {17{~value[20]}}};
   endfunction
 
-  // Cross-band terms
-  if (SLOTS == 2) begin : g_fast_cross
+  if (SLOTS == 2) begin : g_fast
+    logic signed [18:0] offset;
+
+    // Cross-band terms, real part first. The first one takes c1 as its addend, which
+    // the rounding leaves exact.
     path_horner_step #(.WIDTH(16)) u_cross_first (
       .clk          (clk),
       .multiplicand (pick(coef[D_1], ~cycle[0])),
       .envelope     (other_first),
-      .addend       (19'sd0),
+      .addend       (19'(pick(coef[C1_0], cycle[0]))),
       .result       (cross_first)
     );
 
     path_horner_step #(.WIDTH(16)) u_cross_second (
       .clk          (clk),
       .multiplicand (pick(coef[D_2], ~cycle[0])),
-      .envelope     (other_second),
+      .envelope     (other_second[0]),
       .addend       (19'sd0),
       .result       (cross_second)
     );
-  end else begin : g_slow_cross
-    logic signed [20:0] cross_product;
-    logic signed [20:0] cross_held;
 
-    // One multiplier takes d2 on cycles 3 and 0 and d1 on cycles 1 and 2, so the
-    // second envelope is read two cycles ahead of the first.
-    path_horner_step #(.WIDTH(16)) u_cross (
-      .clk          (clk),
-      .multiplicand (pick((cycle[1] ^ cycle[0]) ? coef[D_1] : coef[D_2], ~cycle[0])),
-      .envelope     ((cycle[1] ^ cycle[0]) ? other_first : other_second),
-      .addend       (19'sd0),
-      .result       (cross_product)
-    );
+    // Add the cross terms
+    always_ff @(posedge clk) offset <= 19'(cross_first) + 19'($signed(cross_second[16:0]));
 
-    // Hold the d2 terms until the d1 terms arrive
-    always_ff @(posedge clk) begin
-      cross_held <= cross_product;
-      cross_second <= cross_held;
+    // The cross terms read their envelope before it moves on, so the offset is ready a
+    // cycle ahead of the outer step and waits in the step's addend register
+    assign final_addend[0] = offset;
+
+    if (MEMORY_DEPTH == 2) begin : g_tap1_addend
+      assign final_addend[1] = 19'(pick(coef[C1_1], ~cycle[0]));
     end
 
-    assign cross_first = cross_product;
-  end
+    // Horner steps, real part first
+    for (genvar tap = 0; tap < MEMORY_DEPTH; tap++) begin : g_tap
+      localparam int C5 = tap == 0 ? C5_0 : C5_1;
+      localparam int C3 = tap == 0 ? C3_0 : C3_1;
 
-  // Add c1 to both cross terms
-  always_ff @(posedge clk) begin
-    offset <= 19'(pick(coef[C1_0], ~cycle[0])) + 19'($signed(cross_first[16:0])) + 19'($signed(cross_second[16:0]));
-  end
-
-  // Final addend of each tap
-  assign final_addend[0] = offset;
-
-  if (MEMORY_DEPTH == 2) begin : g_tap1_addend
-    assign final_addend[1] = 19'(pick(coef[C1_1], cycle[0]));
-  end
-
-  // Horner steps, real part first
-  for (genvar tap = 0; tap < MEMORY_DEPTH; tap++) begin : g_tap
-    localparam int C5 = tap == 0 ? C5_0 : C5_1;
-    localparam int C3 = tap == 0 ? C3_0 : C3_1;
-
-    logic signed [18:0] c3_part;
-
-    assign c3_part = 19'(pick(coef[C3], cycle[0]));
-
-    if (SLOTS == 2) begin : g_fast
       logic signed [20:0] inner;
       logic signed [20:0] outer;
 
@@ -102,32 +77,60 @@ module path_gain_unit
         .clk          (clk),
         .multiplicand (pick(coef[C5], ~cycle[0])),
         .envelope     (envelope[tap]),
-        .addend       (c3_part),
+        .addend       (19'(pick(coef[C3], cycle[0]))),
         .result       (inner)
       );
 
+      // The imaginary part starts after the band clock edge, so it reads one tap further
       path_horner_step u_outer (
         .clk          (clk),
         .multiplicand (inner[17:0]),
-        .envelope     (envelope[tap+1]),
+        .envelope     (cycle[0] ? envelope[tap+2] : envelope[tap+1]),
         .addend       (final_addend[tap]),
         .result       (outer)
       );
 
       always_ff @(posedge clk) gain[tap] <= saturate(outer);
-    end else begin : g_slow
-      logic signed [17:0] c5_part;
+    end
+  end else begin : g_slow
+    logic signed [20:0] cross_product;
+
+    // One multiplier takes d2 and d1 in turn, real parts on cycles 0 and 1 and imaginary
+    // parts on cycles 2 and 3. The d1 term also takes c1, and the d2 term waits a cycle
+    // for it.
+    path_horner_step #(.WIDTH(16)) u_cross (
+      .clk          (clk),
+      .multiplicand (pick(cycle[0] ? coef[D_1] : coef[D_2], cycle[1])),
+      .envelope     (cycle[0] ? other_first : cycle[1] ? other_second[1] : other_second[0]),
+      .addend       (cycle[0] ? 19'sd0 : 19'(pick(coef[C1_0], ~cycle[1]))),
+      .result       (cross_product)
+    );
+
+    always_ff @(posedge clk) cross_second <= cross_product;
+
+    assign cross_first = cross_product;
+
+    // Add the cross terms on the way into the step's addend register
+    assign final_addend[0] = 19'(cross_first) + 19'($signed(cross_second[16:0]));
+
+    if (MEMORY_DEPTH == 2) begin : g_tap1_addend
+      assign final_addend[1] = 19'(pick(coef[C1_1], cycle[1]));
+    end
+
+    // Bands B and C use one step twice per part. The real part enters on cycle 0 and
+    // returns on cycle 3, the imaginary part enters on cycle 2 and returns on cycle 1,
+    // so the envelope is read from three taps.
+    for (genvar tap = 0; tap < MEMORY_DEPTH; tap++) begin : g_tap
+      localparam int C5 = tap == 0 ? C5_0 : C5_1;
+      localparam int C3 = tap == 0 ? C3_0 : C3_1;
+
       logic signed [20:0] step;
 
-      assign c5_part = 18'(pick(coef[C5], ~cycle[0]));
-
-      // Band B and C use one step twice per part, first on c5 and c3 and then
-      // on the inner result and the final addend.
       path_horner_step u_step (
         .clk          (clk),
-        .multiplicand ((cycle[1] ~^ cycle[0]) ? step[17:0] : c5_part),
-        .envelope     (envelope[tap]),
-        .addend       (cycle[1] ? c3_part : final_addend[tap]),
+        .multiplicand (cycle[0] ? step[17:0] : 18'(pick(coef[C5], cycle[1]))),
+        .envelope     (cycle[1] ? envelope[tap+1] : cycle[0] ? envelope[tap+2] : envelope[tap]),
+        .addend       (cycle[0] ? 19'(pick(coef[C3], cycle[1])) : final_addend[tap]),
         .result       (step)
       );
 

@@ -1,6 +1,8 @@
 // Gain multiply-add step
 
-module path_horner_step #(
+module path_horner_step
+  import dpd_pkg::*;
+#(
   parameter int WIDTH = 18
 ) (
   input  logic                    clk,
@@ -10,23 +12,33 @@ module path_horner_step #(
   output logic signed [20:0]      result
 );
 
-  localparam int PRODUCT = WIDTH + 8;
+  logic signed [WIDTH-1:0] multiplicand_held;
+  logic        [15:0]      envelope_held;
+  logic signed [18:0]      addend_held;
+  logic        [1:0][35:0] rows;
+  logic        [35:0]      product_sum;
+  logic        [35:0]      product_carry;
+  logic        [35:0]      total;
 
-  logic signed [PRODUCT-1:0] product_low;
-  logic signed [PRODUCT-1:0] product_high;
-  logic signed [35:0]        total;
-
-  // Form both halves of the product
+  // Register the operands after the select
   always_ff @(posedge clk) begin
-    product_low <= multiplicand * $signed({1'b0, envelope[7:0]});
-    product_high <= multiplicand * $signed({1'b0, envelope[15:8]});
+    multiplicand_held <= multiplicand;
+    envelope_held <= envelope;
   end
 
-  // Add the addend one cycle later, round and drop 15 bits
-  assign total = {{(28 - PRODUCT){product_high[PRODUCT-1]}}, product_high, 8'd0}
-               + {{(36 - PRODUCT){product_low[PRODUCT-1]}}, product_low}
-               + {{2{addend[18]}}, addend, 15'd0}
-               + 36'sd16384;
+  // Take the addend a cycle before the product rows are ready
+  always_ff @(posedge clk) addend_held <= addend;
+
+  // Reduce the product to two rows
+  assign rows = booth_product(18'(multiplicand_held), envelope_held, 1'b0);
+
+  always_ff @(posedge clk) begin
+    product_sum <= rows[0];
+    product_carry <= rows[1];
+  end
+
+  // Add the addend, round and drop 15 bits
+  assign total = product_sum + product_carry + {{2{addend_held[18]}}, addend_held, 15'd0} + 36'd16384;
 
   always_ff @(posedge clk) result <= total[35:15];
 

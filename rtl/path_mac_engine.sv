@@ -32,9 +32,9 @@ module path_mac_engine
       .clk     (clk),
       .sample  (real_sample),
       .gain    (gain),
-      .negate  (~cycle[0]),
-      .carry   (cycle[0]),
-      .first   (~cycle[0]),
+      .negate  (cycle[0]),
+      .carry   (~cycle[0]),
+      .first   (cycle[0]),
       .result  (real_result),
       .clamped (real_clamped)
     );
@@ -45,43 +45,49 @@ module path_mac_engine
       .gain    (gain),
       .negate  (1'b0),
       .carry   (1'b0),
-      .first   (~cycle[0]),
+      .first   (cycle[0]),
       .result  (imag_result),
       .clamped (imag_clamped)
     );
 
     always_ff @(posedge clk_h) word <= {real_clamped | imag_clamped, imag_result, real_result};
   end else begin : g_slow
-    logic [MEMORY_DEPTH-1:0][GAIN_WIDTH-1:0] gain_held;
-    logic [MEMORY_DEPTH-1:0][GAIN_WIDTH-1:0] gain_late;
+    logic [MEMORY_DEPTH-1:0][GAIN_WIDTH-1:0] real_gain;
+    logic [MEMORY_DEPTH-1:0][GAIN_WIDTH-1:0] imag_gain;
     logic [MEMORY_DEPTH-1:0][GAIN_WIDTH-1:0] lane_gain;
     logic [MEMORY_DEPTH-1:0][15:0]           lane_sample;
     logic [15:0]                             result;
     logic                                    clamped;
     logic [16:0]                             real_held;
 
-    // Keep each gain for its second use
+    // Keep each gain for its second use. Gre arrives for cycle 3 and Gim for cycle 1.
     always_ff @(posedge clk) begin
-      gain_held <= gain;
-      gain_late <= gain_held;
+      if (cycle == 2'd3) begin
+        real_gain <= gain;
+      end
+      if (cycle == 2'd1) begin
+        imag_gain <= gain;
+      end
     end
 
-    // One lane takes xI Gre, -xQ Gim, xQ Gre and xI Gim on cycles 2, 3, 0 and 1
+    // One lane takes xI Gre, -xQ Gim, xQ Gre and xI Gim on cycles 0, 1, 2 and 3
     for (genvar tap = 0; tap < MEMORY_DEPTH; tap++) begin : g_operand
-      assign lane_sample[tap] = cycle == 2'd1 ? sample[tap+1][15:0]
-                              : cycle == 2'd2 ? sample[tap][15:0]
-                              : sample[tap][31:16];
+      assign lane_sample[tap] = cycle == 2'd0 ? sample[tap][15:0]
+                              : cycle == 2'd3 ? sample[tap+1][15:0]
+                              : sample[tap+1][31:16];
 
-      assign lane_gain[tap] = cycle[1] ? gain[tap] : gain_late[tap];
+      assign lane_gain[tap] = cycle == 2'd1 ? gain[tap]
+                            : cycle == 2'd3 ? imag_gain[tap]
+                            : real_gain[tap];
     end
 
     path_mac_lane u_lane (
       .clk     (clk),
       .sample  (lane_sample),
       .gain    (lane_gain),
-      .negate  (cycle == 2'd0),
-      .carry   (cycle == 2'd1),
-      .first   (~cycle[0]),
+      .negate  (cycle == 2'd3),
+      .carry   (cycle == 2'd0),
+      .first   (cycle[0]),
       .result  (result),
       .clamped (clamped)
     );

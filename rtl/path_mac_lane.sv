@@ -13,40 +13,42 @@ module path_mac_lane
   output logic                                   clamped
 );
 
-  logic signed [24:0] product_low [MEMORY_DEPTH];
-  logic signed [24:0] product_high [MEMORY_DEPTH];
-  logic        [35:0] product [MEMORY_DEPTH];
-  logic        [35:0] product_sum;
-  logic        [35:0] addend;
-  logic        [35:0] kept_sum;
-  logic        [35:0] kept_carry;
-  logic        [35:0] majority;
-  logic        [35:0] acc_sum;
-  logic        [35:0] acc_carry;
-  logic        [35:0] total;
+  logic [35:0] row_sum [MEMORY_DEPTH];
+  logic [35:0] row_carry [MEMORY_DEPTH];
+  logic [35:0] product_sum;
+  logic [35:0] addend;
+  logic [35:0] kept_sum;
+  logic [35:0] kept_carry;
+  logic [35:0] majority;
+  logic [35:0] acc_sum;
+  logic [35:0] acc_carry;
+  logic [35:0] total;
 
-  // Form both halves of each product
   for (genvar tap = 0; tap < MEMORY_DEPTH; tap++) begin : g_tap
-    logic signed [15:0]           multiplier;
-    logic        [GAIN_WIDTH-1:0] multiplicand;
+    logic        [15:0]           sample_held;
+    logic signed [GAIN_WIDTH-1:0] gain_held;
+    logic        [1:0][35:0]      rows;
 
-    assign multiplier = sample[tap];
-    assign multiplicand = gain[tap];
-
+    // Register the operands after the select
     always_ff @(posedge clk) begin
-      product_low[tap] <= multiplier * $signed({1'b0, multiplicand[8:0]});
-      product_high[tap] <= multiplier * $signed(multiplicand[17:9]);
+      sample_held <= sample[tap];
+      gain_held <= gain[tap];
     end
 
-    // Join the halves
-    assign product[tap] = {{2{product_high[tap][24]}}, product_high[tap], 9'd0} + {{11{product_low[tap][24]}}, product_low[tap]};
+    // Reduce the product to two rows
+    assign rows = booth_product(gain_held, sample_held, 1'b1);
+
+    always_ff @(posedge clk) begin
+      row_sum[tap] <= rows[0];
+      row_carry[tap] <= rows[1];
+    end
   end
 
-  // Sum the taps and invert a subtracted product
+  // Resolve the rows of every tap and invert a subtracted product
   if (MEMORY_DEPTH == 2) begin : g_two_taps
-    assign product_sum = product[0] + product[1];
+    assign product_sum = row_sum[0] + row_carry[0] + row_sum[1] + row_carry[1];
   end else begin : g_one_tap
-    assign product_sum = product[0];
+    assign product_sum = row_sum[0] + row_carry[0];
   end
 
   always_ff @(posedge clk) addend <= negate ? ~product_sum : product_sum;
@@ -62,8 +64,9 @@ module path_mac_lane
     acc_carry <= {majority[34:0], carry};
   end
 
-  // Resolve, round and saturate
-  assign total = acc_sum + acc_carry;
+  // Resolve the accumulator, then round and saturate
+  always_ff @(posedge clk) total <= acc_sum + acc_carry;
+
   assign clamped = (total[35:28] != 8'h00) && (total[35:28] != 8'hff);
   assign result = clamped ? {total[35], {15{~total[35]}}} : total[28:13];
 
