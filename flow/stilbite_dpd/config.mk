@@ -1,0 +1,53 @@
+# stilbite_dpd flow settings
+
+DESIGN := stilbite_dpd
+DESIGN_JSON := designs/stilbite_dpd.json
+SDC_FILES := constraints/stilbite_dpd.func.sdc
+STAGES := floorplan macros pins pdn place
+
+# Partition views, from the placed partition once it has them
+PARTITION_DIR := build/flow/dpd_path
+PARTITION_LEF ?= $(PARTITION_DIR)/dpd_path.lef
+PARTITION_SLOW_LIB ?= $(wildcard $(PARTITION_DIR)/dpd_path_slow.lib)
+PARTITION_FAST_LIB ?= $(wildcard $(PARTITION_DIR)/dpd_path_fast.lib)
+
+# Synthesis
+SYNTH_VT := L
+SYNTH_BLACKBOXES := dpd_path
+SRAM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_LIBS := $(SRAM_DIR)/lib/NLDM/fakeram_256x64.lib $(SRAM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+MACRO_LIBS := $(SRAM_LIBS)
+MACRO_LEFS := $(PARTITION_LEF) $(SRAM_DIR)/lef/fakeram_256x64.lef $(SRAM_DIR)/lef/fakeregfile_128x64.lef
+# The SRAMs have a single typical view, which stands in for both corners
+MACRO_SLOW_LIBS := $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
+MACRO_FAST_LIBS := $(SRAM_LIBS) $(PARTITION_FAST_LIB)
+
+# Floorplan: strips stacked from the north with channels of at least 5 um,
+# outline 1.6 times as tall as wide
+STRIP_CHANNEL_UM := 5.0
+CORE_MARGIN_X_UM := 4.32
+CORE_MARGIN_Y_UM := 2.16
+OUTLINE_ASPECT := 1.6
+
+# Macros: keep-out around every macro, channel between facing Gram stores,
+# and the shortest row beside a macro that still gets taps
+MACRO_HALO_X_UM := 1.0
+MACRO_HALO_Y_UM := 0.54
+GRAM_CHANNEL_UM := 20.0
+MIN_ROW_UM := 14.0
+
+# Pins
+PIN_LAYER_SOUTH := M5
+PIN_LAYER_NORTH := M5
+
+# Power grid: M9 straps on the bump columns, each rail's bumps 40 um apart
+BUMP_PITCH_UM := 40.0
+BUMP_PAD_UM := 16.0
+
+# Placement
+PLACE_DENSITY := 0.55
+SCAN_COLUMN_UM := 2.0
+
+# Routing
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7

@@ -1,0 +1,105 @@
+# stilbite_dpd floorplan
+
+source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
+
+# Read the netlist
+read_layouts
+read_timing_libraries
+read_verilog $::env(STAGE_INPUT)
+link_design $::env(DESIGN)
+restrict_cells
+read_constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc gcd {a b} {
+    while {$b != 0} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+
+proc lcm {a b} {
+    return [expr {$a / [gcd $a $b] * $b}]
+}
+
+# Find the grid that keeps strip pins on the top's tracks.
+# A strip stands on a row boundary and on a multiple of the pitch of every
+# layer that carries its pins, so that those pins lie on the top's own tracks.
+set strip [$db findMaster dpd_path]
+set strip_width [$strip getWidth]
+set strip_height [$strip getHeight]
+set site [core_site]
+set grid_x [$site getWidth]
+set grid_y [$site getHeight]
+foreach mterm [$strip getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set grid_y [lcm $grid_y [$layer getPitch]]
+            } else {
+                set grid_x [lcm $grid_x [$layer getPitch]]
+            }
+        }
+    }
+}
+puts [format "floorplan: strip %.3f x %.3f um on a grid of %.3f x %.3f um" \
+    [um $strip_width] [um $strip_height] [um $grid_x] [um $grid_y]]
+
+# Size the south region for two capture tiers and the Gram store above them
+set gram_height [[$db findMaster fakeregfile_128x64] getHeight]
+set south_height [expr {[gram_store_bottom] + $gram_height + [dbu $::env(MACRO_HALO_Y_UM)]}]
+
+# Stack the strips above it, each channel rounded up to the strip grid
+set margin_x [round_up [dbu $::env(CORE_MARGIN_X_UM)] $grid_x]
+set margin_y [round_up [dbu $::env(CORE_MARGIN_Y_UM)] $grid_y]
+set channel [dbu $::env(STRIP_CHANNEL_UM)]
+set strip_pitch [round_up [expr {$strip_height + $channel}] $grid_y]
+set channel [expr {$strip_pitch - $strip_height}]
+set lowest_strip [round_up [expr {$margin_y + $south_height + $channel}] $grid_y]
+set core_top [expr {$lowest_strip + 7 * $strip_pitch + $strip_height}]
+set die_height [expr {$core_top + $margin_y}]
+
+# Widen the core to the outline ratio. The room left beside the strips forms
+# an east gutter, whose rows must stay long enough for taps once the keep-out
+# and the site grid have taken their share.
+set core_width [expr {(round($die_height / $::env(OUTLINE_ASPECT)) - 2 * $margin_x) / $grid_x * $grid_x}]
+set gutter [expr {[dbu $::env(MACRO_HALO_X_UM)] + [dbu $::env(MIN_ROW_UM)] + [$site getWidth]}]
+set min_width [round_up [expr {$strip_width + $gutter}] $grid_x]
+set core_width [expr {max($core_width, $min_width)}]
+set core_right [expr {$margin_x + $core_width}]
+set die_width [expr {$core_right + $margin_x}]
+puts [format "floorplan: die %.3f x %.3f um (%.3f), core %.3f x %.3f um, channel %.3f um, gutter %.3f um, south region %.3f um" \
+    [um $die_width] [um $die_height] [expr {double($die_height) / $die_width}] [um $core_width] \
+    [um [expr {$core_top - $margin_y}]] [um $channel] [um [expr {$core_width - $strip_width}]] \
+    [um [expr {$lowest_strip - $channel - $margin_y}]]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [um $die_width] [um $die_height]] \
+    -core_area [list [um $margin_x] [um $margin_y] [um $core_right] [um $core_top]]
+source $::platform/openRoad/make_tracks.tcl
+
+# Remove synthesis buffers, which repair rebuilds from placement
+remove_buffers
+
+# Swap in scan flops before any placement so that every stage sees their area and setup
+replace_scan_flops scan_en
+
+# Stack the strips in path order, path 0 at the north, flush with the west core edge
+set strips [instances_of dpd_path]
+if {[llength $strips] != 8} {
+    utl::error FLW 901 "expected 8 dpd_path instances, found [llength $strips]"
+}
+set y [expr {$core_top - $strip_height}]
+foreach inst $strips {
+    $inst setOrient R0
+    $inst setLocation $margin_x $y
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s at (%.3f, %.3f)" [$inst getName] [um $margin_x] [um $y]]
+    set y [expr {$y - $strip_pitch}]
+}
+
+report_stage floorplan
+save_stage

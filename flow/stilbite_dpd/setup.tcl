@@ -1,0 +1,49 @@
+# stilbite_dpd setup
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+
+# Instances of a master, in dictionary order of their names
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+proc core_site {} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite asap7sc7p5t]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    utl::error FLW 900 "no asap7sc7p5t site"
+}
+
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc round_up {value step} {
+    return [expr {(($value + $step - 1) / $step) * $step}]
+}
+
+# Height of the Gram store's bottom edge over the core's south edge.
+# It stands one keep-out above the first row clear of the two capture tiers and
+# their keep-out, so that no row is cut by both kinds of macro into short pieces.
+proc gram_store_bottom {} {
+    set db [ord::get_db]
+    set row [[core_site] getHeight]
+    set halo_y [dbu $::env(MACRO_HALO_Y_UM)]
+    set capture_height [[$db findMaster fakeram_256x64] getHeight]
+    return [expr {[round_up [expr {2 * $capture_height + $halo_y}] $row] + $halo_y}]
+}
