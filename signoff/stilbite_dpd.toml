@@ -1,0 +1,106 @@
+include = "signoff/stilbite_dpd.limits.toml"
+design = "designs/stilbite_dpd.json"
+patience = 4
+
+[files]
+synth = "build/flow/stilbite_dpd/synth.v"
+odb = "build/flow/stilbite_dpd/final.odb"
+gds = "build/flow/stilbite_dpd/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stilbite_dpd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stilbite_dpd.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for scan flops and stitches chains 32 to 35; chains 0 to 31 belong to the partitions"
+
+# Divider phase, scan ports, and every port in scan shift, with the constraints' budgets
+[[timing.port]]
+name = ["sync"]
+modes = ["func"]
+input_ns = [0.0, 0.325]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.325]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.325]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Memories of the kit with models of their own
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# The hardened partition, placed eight times
+[[macro]]
+name = "dpd_path"
+lef = "build/flow/dpd_path/dpd_path.lef"
+gds = "build/flow/dpd_path/final.gds"
+lib = { slow = "build/flow/dpd_path/dpd_path_slow.lib", typical = "build/flow/dpd_path/dpd_path_typical.lib", fast = "build/flow/dpd_path/dpd_path_fast.lib" }
+
+# Resets from outside pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the sample-clock reset is an outside pin, taken by a two-register synchronizer on clk_f"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset is an outside pin, taken by two-register synchronizers on pclk and clk_q"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are links of their chains, which the scan shift simulation covers"
+
+# APB handshake between pclk and clk_q
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_request.req$*"]
+reason = "four-phase request level into a two-register synchronizer on clk_q"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_acknowledge.ack$*"]
+reason = "four-phase acknowledge level into a two-register synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_*"]
+reason = "request payload, held while the request is up and used only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_acknowledge.ack_data*", "u_acknowledge.ack_error*"]
+reason = "acknowledge payload, held while the acknowledge is up and read only after the synchronized acknowledge"
+
+# Sample-side levels read on pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.rst_n_q$*", "u_capture.busy$*", "u_gram.busy$*", "u_regfile.sat_any$*", "u_regfile.slip_any$*"]
+reason = "slow status levels, each into a two-register synchronizer on pclk"
