@@ -154,7 +154,8 @@ any sample-side access while ``STATUS[2]`` reads 1              ``apb_pslverr``,
                                                                 has no effect; one already carried out ends without error
 ``presetn`` asserted while a sample-side access is pending      both halves of the handshake clear; a write that has
                                                                 reached the sample side is carried out exactly once
-first access after ``presetn`` is released                      served normally from the first cycle
+first access after ``presetn`` is released                      served normally from the first cycle (the ``pclk`` side
+                                                                leaves reset on the synchronized release or on ``apb_psel``)
 first access after ``rst_n`` is released                        ``apb_pslverr`` until ``STATUS[2]`` reads 0, at most
                                                                 8 ``pclk`` cycles after the sample side leaves reset
 coefficient write just after a commit                           held by the top until 8 ``clk_q`` cycles after the last

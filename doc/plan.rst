@@ -218,6 +218,32 @@ therefore gives ``clk_q`` edges at t0 + 7 + 4j in all nine dividers. The port
 is timed on ``clk_f`` with an input delay of 0 to 325 ps (40% of the period),
 which chip integration must provide.
 
+Clock tree
+~~~~~~~~~~
+
+At the top, a balanced trunk on M7, with its buffers in the channels, brings
+``clk_f`` to every partition's ``clk_f`` pin at the same delay. The top's own
+sinks in the south region are balanced to the same arrival as the partitions'
+sinks. The budget below, from the top's ``clk_f`` port at the slow corner,
+leaves 60 ps under the 590 ps limit for ``clk_f`` and 170 ps under the 700 ps
+limit for the divided clocks.
+
+=====================================================  ======
+budget                                                 ps
+=====================================================  ======
+top trunk to a partition's ``clk_f`` pin               220
+divider gate (ICG)                                     50
+partition gate output to its sinks, all three clocks   260
+common sink arrival, every clock at every level        530
+skew within a partition                                80
+skew at each crossing, across levels too               100
+=====================================================  ======
+
+The tree builder balances each gate's branch on its own and never weighs a
+``clk_f`` launch against a ``clk_q`` capture, so the three gate outputs of a
+level must be balanced to one arrival by the flow's clock script, and the
+crossings between them are checked by the project's insertion and skew report.
+
 Scan shift
 ~~~~~~~~~~
 
@@ -280,8 +306,8 @@ is the output slot at ``clk_q`` edge S + n, and of band A the output slot at
 slots of band b later, to take out the loop delay through the upconverter, the
 amplifier and the observation receiver, which firmware measures from a trial
 capture. With a loop of zero delay, an offset of zero pairs the samples
-exactly. A capture is complete when the last feedback sample, after its
-offset, is written.
+exactly. A capture is complete when its last sample, reference or feedback
+after its offset, is written.
 
 Gram engine
 -----------
@@ -329,3 +355,50 @@ band a cycle, which takes 2,048 x 44 = 90,112 cycles. Each entry is a
 read-modify-write of its two memories, and the first sample of a run writes
 its product without reading. The run's cycle count, start request to done, is
 readable in ``GRAM_CYCLES``.
+
+Floorplan
+---------
+
+The partition is a strip with its data flowing west to east. Band inputs enter
+on the west edge in three lanes (A at the north, then B and C), the outputs
+leave on the east edge in the same lanes, and ``clk_f``, ``sync``, ``rst_n``,
+the reference tap, the coefficient bus, ``out_enable``, ``sat``,
+``sync_slip`` and the scan ports are on the south edge, facing the top's
+logic. The strip is routed on M1 to M6 and its supply pins are on M6.
+
+The strip is sized from the synthesized cell area, so that the cells fill 58%
+of its core at the start. Its height follows from the top outline. The top is
+1.6 times as tall as wide, and its height is the stack of eight strips with
+5.4 um channels plus the south region, so a strip of h um gives a top about
+8h + 168 um tall and (8h + 168) / 1.6 um wide, which must hold the strip, a
+gutter of at least 15 um on the east side and the core margins. With about
+9,300 um2 of strip core this needs h of about 36.5 um, or 135 rows of 0.27 um.
+The flow's ``DIE_ROWS`` setting holds the value in use.
+
+The eight strips are stacked in one column in path order, path 0 at the north,
+all in R0. Each strip takes its band inputs straight from its path's
+``cfr_*`` pins on the top's west edge and drives its path's ``uc_*`` pins on
+the east edge, each pin level with the strip pin that it serves, so no band
+signal crosses another path. The channels between strips hold trunk buffers
+and repeaters only.
+
+The south region holds the 16 capture memories as four columns of facing
+pairs (feedback memory k with reference memory k + 8 above it), the six Gram
+stores as three real and imaginary pairs above the capture tier, the Gram
+engine and the reference select between them, the APB register file, the top
+divider and the clock entry. Every memory has its pins on one edge on M4 and
+faces its logic, with room for about five hold buffers on each input. The
+feedback, clock and test pins are on the south edge under the capture
+columns, and the APB pins on the north edge.
+
+Power
+-----
+
+Each partition has M1 rails with M5 and M6 straps and its supply pins on M6.
+The top grid uses M7 straps every 10.8 um and M8 and M9 straps of 1.6 um, with
+M9 pairs every 40 um, one under each bump column, and reaches every memory and
+every partition. The chip feeds the block through bumps at 40 um on each rail,
+each given to sign-off as five source points across its 16 um pad. The 3%
+static drop is shared as 0.5% inside a partition and 2.5% from the bumps to
+the partition pins and the top's cells. Each capture memory adds 1.8 mW and
+each Gram store 1.2 mW.

@@ -48,6 +48,7 @@ module apb_slave
   localparam logic [4:0] GRAM_START    = 5'h11;
   localparam logic [4:0] GRAM_CYCLES   = 5'h12;
 
+  logic        presetn_bus;
   logic        bus_select;
   logic        bus_enable;
   logic        bus_write;
@@ -93,9 +94,16 @@ module apb_slave
   logic [1:0]  irq_event;
   logic [1:0]  irq_clear;
 
+  // Leave reset with the first setup phase
+  // psel ends the reset of the bus side, because presetn_p rises two cycles
+  // after the port and the first access must be served from its first cycle.
+  // A master drives psel only once it is out of reset itself. The request
+  // half keeps presetn_p, so a sample-side access still waits for it.
+  assign presetn_bus = presetn_p || apb_psel;
+
   // Register the bus
   always_ff @(posedge pclk) begin
-    if (!presetn_p)
+    if (!presetn_bus)
       bus_select <= 1'b0;
     else
       bus_select <= apb_psel;
@@ -183,7 +191,7 @@ module apb_slave
   assign respond = respond_local || respond_refused || respond_ack || cancel;
 
   always_ff @(posedge pclk) begin
-    if (!presetn_p) begin
+    if (!presetn_bus) begin
       answered <= 1'b0;
       pending <= 1'b0;
     end else begin
@@ -222,7 +230,7 @@ module apb_slave
 
   // Drive the response
   always_ff @(posedge pclk) begin
-    if (!presetn_p) begin
+    if (!presetn_bus) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
@@ -244,7 +252,7 @@ module apb_slave
   assign local_write = respond_local && !local_error && bus_write;
 
   always_ff @(posedge pclk) begin
-    if (!presetn_p) begin
+    if (!presetn_bus) begin
       irq_enable <= '0;
       coef_address <= '0;
       coef_paths <= '0;
@@ -264,7 +272,7 @@ module apb_slave
   assign irq_clear = local_write && index == IRQ_STATUS ? bus_wdata[1:0] : 2'b00;
 
   always_ff @(posedge pclk) begin
-    if (!presetn_p) begin
+    if (!presetn_bus) begin
       capture_busy_last <= 1'b0;
       gram_busy_last <= 1'b0;
       irq_status <= '0;

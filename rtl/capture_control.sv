@@ -34,6 +34,7 @@ module capture_control (
   logic [31:0]       fb_a_last;
   logic [31:0]       fb_a_before;
   logic [31:0]       ref_a_last;
+  logic [31:0]       ref_a_before;
   logic [31:0]       fb_b;
   logic [31:0]       fb_b_last;
   logic [31:0]       fb_c;
@@ -68,6 +69,7 @@ module capture_control (
     fb_a_last <= fb_a;
     fb_a_before <= fb_a_last;
     ref_a_last <= ref_a;
+    ref_a_before <= ref_a_last;
   end
 
   always_ff @(posedge clk_q) begin
@@ -82,10 +84,12 @@ module capture_control (
   // Pair the samples of a word
   // An odd band-A feedback offset starts the word on an odd slot, so the
   // pair is taken one clk_h cycle earlier and the first write one clk_q later.
+  // The reference streams start one clk_q later and band A pairs one clk_h
+  // back, to take out the slot that the reference-select register adds.
   assign write_data[0] = fb_offset_a[0] ? {fb_a_last, fb_a_before} : {fb_a, fb_a_last};
   assign write_data[1] = {fb_b, fb_b_last};
   assign write_data[2] = {fb_c, fb_c_last};
-  assign write_data[3] = {ref_a, ref_a_last};
+  assign write_data[3] = {ref_a_last, ref_a_before};
   assign write_data[4] = {ref_b, ref_b_last};
   assign write_data[5] = {ref_c, ref_c_last};
 
@@ -126,7 +130,7 @@ module capture_control (
     .clk_q         (clk_q),
     .rst_n_q       (rst_n_q),
     .start         (start),
-    .delay         (12'd0),
+    .delay         (12'd1),
     .busy          (stream_busy[3]),
     .write_enable  (write_enable[11:8]),
     .write_address (write_address[3])
@@ -136,7 +140,7 @@ module capture_control (
     .clk_q         (clk_q),
     .rst_n_q       (rst_n_q),
     .start         (start),
-    .delay         (12'd0),
+    .delay         (12'd1),
     .busy          (stream_busy[4]),
     .write_enable  (write_enable[13:12]),
     .write_address (write_address[4])
@@ -146,7 +150,7 @@ module capture_control (
     .clk_q         (clk_q),
     .rst_n_q       (rst_n_q),
     .start         (start),
-    .delay         (12'd0),
+    .delay         (12'd1),
     .busy          (stream_busy[5]),
     .write_enable  (write_enable[15:14]),
     .write_address (write_address[5])

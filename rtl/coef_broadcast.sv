@@ -1,6 +1,7 @@
 // Coefficient broadcast
 module coef_broadcast (
   input  logic        clk_q,
+  input  logic        rst_n_path,
   input  logic        rst_n_q,
   input  logic        write,
   input  logic        commit,
@@ -31,7 +32,11 @@ module coef_broadcast (
   end
 
   // Hold a write for 8 cycles after a commit
-  assign write_issued = rst_n_q && pending && holdoff == 4'd0;
+  // Issue a write only while rst_n_path is high. A partition gates coef_wen
+  // with its own reset register, which loads rst_n_path on the edge that loads
+  // coef_wen, so a write issued after rst_n_path falls would be acknowledged
+  // and then dropped.
+  assign write_issued = rst_n_q && rst_n_path && pending && holdoff == 4'd0;
 
   // The holdoff also restarts with every reset, to cover a commit issued
   // just before it.

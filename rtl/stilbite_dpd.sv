@@ -565,6 +565,7 @@ module stilbite_dpd (
 
   coef_broadcast u_coef (
     .clk_q        (clk_q),
+    .rst_n_path   (rst_n_path),
     .rst_n_q      (rst_n_q),
     .write        (coef_write_request),
     .commit       (coef_commit_request),

@@ -1467,7 +1467,7 @@ module stilbite_dpd_tb;
     apb_op = 0;
   end
 
-  task automatic apb_call(input int op, input int a0, input int a1, input int a2, input int a3);
+  task automatic bench_call(input int op, input int a0, input int a1, input int a2, input int a3);
     apb_arg[0] = a0;
     apb_arg[1] = a1;
     apb_arg[2] = a2;
@@ -1477,80 +1477,80 @@ module stilbite_dpd_tb;
   endtask
 
   task automatic read_status(output logic [31:0] value);
-    apb_call(OP_READ_STATUS, 0, 0, 0, 0);
+    bench_call(OP_READ_STATUS, 0, 0, 0, 0);
     value = apb_result;
   endtask
 
   task automatic check_sat_register();
-    apb_call(OP_CHECK_SAT, 0, 0, 0, 0);
+    bench_call(OP_CHECK_SAT, 0, 0, 0, 0);
   endtask
 
   task automatic check_slip_register();
-    apb_call(OP_CHECK_SLIP, 0, 0, 0, 0);
+    bench_call(OP_CHECK_SLIP, 0, 0, 0, 0);
   endtask
 
   task automatic sat_clear(input logic [23:0] bits);
-    apb_call(OP_SAT_CLEAR, int'(bits), 0, 0, 0);
+    bench_call(OP_SAT_CLEAR, int'(bits), 0, 0, 0);
   endtask
 
   task automatic slip_clear(input logic [8:0] bits);
-    apb_call(OP_SLIP_CLEAR, int'(bits), 0, 0, 0);
+    bench_call(OP_SLIP_CLEAR, int'(bits), 0, 0, 0);
   endtask
 
   task automatic set_irq_enable(input logic [3:0] value);
-    apb_call(OP_IRQ_ENABLE, int'(value), 0, 0, 0);
+    bench_call(OP_IRQ_ENABLE, int'(value), 0, 0, 0);
   endtask
 
   task automatic wait_events();
-    apb_call(OP_WAIT_EVENTS, 0, 0, 0, 0);
+    bench_call(OP_WAIT_EVENTS, 0, 0, 0, 0);
   endtask
 
   task automatic set_out_enable(input logic [7:0] value);
-    apb_call(OP_OUT_ENABLE, int'(value), 0, 0, 0);
+    bench_call(OP_OUT_ENABLE, int'(value), 0, 0, 0);
   endtask
 
   task automatic commit(input logic [7:0] mask);
-    apb_call(OP_COMMIT, int'(mask), 0, 0, 0);
+    bench_call(OP_COMMIT, int'(mask), 0, 0, 0);
   endtask
 
   task automatic coef_write(input logic [7:0] paths, input logic [4:0] address, input logic [31:0] value);
-    apb_call(OP_COEF_WRITE, int'(paths), int'(address), int'(value), 0);
+    bench_call(OP_COEF_WRITE, int'(paths), int'(address), int'(value), 0);
   endtask
 
   task automatic coef_target(input logic [7:0] paths, input logic [4:0] address);
-    apb_call(OP_COEF_TARGET, int'(paths), int'(address), 0, 0);
+    bench_call(OP_COEF_TARGET, int'(paths), int'(address), 0, 0);
   endtask
 
   task automatic load_set(input logic [7:0] paths, input int set, input logic [2:0] bands);
-    apb_call(OP_LOAD_SET, int'(paths), set, int'(bands), 0);
+    bench_call(OP_LOAD_SET, int'(paths), set, int'(bands), 0);
   endtask
 
   task automatic poll_status_clear(input int bit_index, input int limit);
-    apb_call(OP_POLL_STATUS, bit_index, limit, 0, 0);
+    bench_call(OP_POLL_STATUS, bit_index, limit, 0, 0);
   endtask
 
   task automatic final_checks();
-    apb_call(OP_FINAL, 0, 0, 0, 0);
+    bench_call(OP_FINAL, 0, 0, 0, 0);
   endtask
 
   task automatic start_capture();
-    apb_call(OP_START_CAPTURE, 0, 0, 0, 0);
+    bench_call(OP_START_CAPTURE, 0, 0, 0, 0);
   endtask
 
   task automatic wait_capture_done();
-    apb_call(OP_WAIT_CAPTURE, 0, 0, 0, 0);
+    bench_call(OP_WAIT_CAPTURE, 0, 0, 0, 0);
   endtask
 
   task automatic set_fb_offsets(input int a, input int b, input int c);
-    apb_call(OP_FB_OFFSETS, a, b, c, 0);
+    bench_call(OP_FB_OFFSETS, a, b, c, 0);
   endtask
 
   task automatic check_capture_sample(input int band, input bit feedback, input int n, input int offset);
-    apb_call(OP_CAPTURE_SAMPLE, band, int'(feedback), n, offset);
+    bench_call(OP_CAPTURE_SAMPLE, band, int'(feedback), n, offset);
   endtask
 
   task automatic locate_burst(input int band, input bit feedback, output int found);
-    apb_call(OP_LOCATE_BURST, band, int'(feedback), 0, 0);
+    bench_call(OP_LOCATE_BURST, band, int'(feedback), 0, 0);
     found = apb_value;
   endtask
 
