@@ -46,7 +46,7 @@
                          "+test=capture", "+test=saturation", "+test=sync_slip", "+test=collisions"]},
   "spec": "doc/plan.rst",
   "model": "model/dpd_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x64", "fakeregfile_128x64", "dpd_path"],
   "platform": "asap7",
   "flow": {"config": "flow/stilbite_dpd/config.mk", "sdc": ["constraints/stilbite_dpd.func.sdc"]},
   "goal": {"figure": "bench_throughput_msps", "claimed": null},

@@ -131,7 +131,11 @@ Start-up
 --------
 
 Bring the block up in this order: start ``clk_f`` and ``pclk``, pulse
-``sync`` once, then release ``rst_n`` and ``presetn``. Write and commit a
+``sync`` once, then release ``rst_n`` and ``presetn``. ``rst_n`` must stay low
+for at least 8 ``clk_q`` cycles after the ``sync``, because its synchronizer is
+clocked only once the first ``sync`` has opened the clock gates, and every
+later assertion of ``rst_n`` must also last at least 8 ``clk_q`` cycles
+(26 ns). A shorter pulse is outside the specification. Write and commit a
 coefficient set for each path, then set its bit in ``OUT_ENABLE``. Until then
 the path sends zero samples.
 
