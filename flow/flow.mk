@@ -18,7 +18,7 @@ SHELL := bash
 unexport hashed stage_rule progress
 
 # Show a session's own progress lines, and keep the rest in its log
-progress := grep --line-buffered -E '^(flow|synth|scan|floorplan|pins|pdn|place|clock|picture)[: ]|ERROR|Error' || true
+progress := grep --line-buffered -E '^(flow|synth|scan|floorplan|pins|pdn|place|clock|abstract|picture)[: ]|ERROR|Error' || true
 
 # Run a step unless the sha of its inputs equals the one stamped by its last good run.
 # $(1) stamp, $(2) inputs, $(3) command
@@ -52,7 +52,7 @@ synth:
 define stage_rule
 .PHONY: $(1)
 $(1): $(2)
-	$$(call hashed,$(BLOCK_BUILD)/$(1).sha,$(3) flow/$(BLOCK)/$(1).tcl flow/$(BLOCK)/setup.tcl $(wildcard flow/common/*.tcl) $(SDC_FILES) $(CONFIG),\
+	$$(call hashed,$(BLOCK_BUILD)/$(1).sha,$(3) flow/$(BLOCK)/$(1).tcl flow/$(BLOCK)/setup.tcl $(wildcard flow/common/*.tcl) $(SDC_FILES) $(CONFIG) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS),\
 	  STAGE_INPUT=$(3) STAGE_OUTPUT=$(BLOCK_BUILD)/$(1).odb \
 	  openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/$(1).log flow/$(BLOCK)/$(1).tcl | { $$(progress); })
 endef
@@ -63,6 +63,14 @@ $(foreach stage,$(STAGES),\
   $(eval $(call stage_rule,$(stage),$(previous),$(previous_output)))\
   $(eval previous := $(stage))\
   $(eval previous_output := $(BLOCK_BUILD)/$(stage).odb))
+
+# Abstract views of the placed block, one session a corner
+.PHONY: abstract
+abstract: place
+	$(call hashed,$(BLOCK_BUILD)/abstract.sha,$(BLOCK_BUILD)/place.odb flow/$(BLOCK)/abstract.tcl flow/$(BLOCK)/setup.tcl $(wildcard flow/common/*.tcl) $(SDC_FILES) $(CONFIG),\
+	  $(foreach corner,$(ABSTRACT_CORNERS),\
+	    STAGE_INPUT=$(BLOCK_BUILD)/place.odb ABSTRACT_CORNER=$(corner) \
+	    openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/abstract_$(corner).log flow/$(BLOCK)/abstract.tcl | { $(progress); } &&) true)
 
 # Layout picture of the placed block
 .PHONY: picture

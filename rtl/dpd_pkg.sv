@@ -60,7 +60,7 @@ package dpd_pkg;
       end
       row[digit] = row[digit] | ((negative ? ~selected : selected) << (2 * digit));
       if (digit < 8) begin
-        row[digit + 1][2 * digit] = negative;
+        row[digit + 1] = row[digit + 1] | (36'(negative) << (2 * digit));
       end
     end
 

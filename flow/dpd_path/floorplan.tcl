@@ -12,7 +12,13 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the strip from the synthesized cell area
+# Remove synthesis buffers, which repair rebuilds from placement
+remove_buffers
+
+# Swap in scan flops before any placement so that every stage sees their area and setup
+replace_scan_flops scan_en
+
+# Size the strip from the cell area of the scan netlist
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -31,12 +37,6 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::platform/openRoad/make_tracks.tcl
-
-# Remove synthesis buffers, which repair rebuilds from placement
-remove_buffers
-
-# Swap in scan flops before any placement so that every stage sees their area and setup
-replace_scan_flops scan_en
 
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

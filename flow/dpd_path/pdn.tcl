@@ -6,7 +6,7 @@ load_stage
 # Connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build M1 rails, doubled on M2, under M5 and M6 straps; the M6 straps are the block's supply pins
@@ -19,5 +19,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
+check_supply_grid
 
 save_stage

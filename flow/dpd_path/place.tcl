@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/dpd_path/setup.tcl
 load_stage
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Place for timing and routability, leaving room for repair buffers above the present utilization
 set utilization [core_utilization]
@@ -29,6 +30,9 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
+
+# Connect the supplies of the repair buffers
+connect_supplies
 
 estimate_parasitics -placement
 report_stage place

@@ -3,13 +3,18 @@
 DESIGN := stilbite_dpd
 DESIGN_JSON := designs/stilbite_dpd.json
 SDC_FILES := constraints/stilbite_dpd.func.sdc
+# Inputs whose endpoints the flow leaves unconstrained: the test inputs, which
+# the flow's SDC leaves free, and the asynchronous resets. A set_max_delay
+# bounds each reset to its synchronizers, but OpenSTA counts no constraint at
+# an endpoint that only an input without an input delay reaches.
+FREE_INPUTS := scan_en test_mode rst_n presetn
 STAGES := floorplan macros pins pdn place
 
-# Partition views, from the placed partition once it has them
+# Partition views, from make abstract-path
 PARTITION_DIR := build/flow/dpd_path
-PARTITION_LEF ?= $(PARTITION_DIR)/dpd_path.lef
-PARTITION_SLOW_LIB ?= $(wildcard $(PARTITION_DIR)/dpd_path_slow.lib)
-PARTITION_FAST_LIB ?= $(wildcard $(PARTITION_DIR)/dpd_path_fast.lib)
+PARTITION_LEF := $(PARTITION_DIR)/dpd_path.lef
+PARTITION_SLOW_LIB := $(PARTITION_DIR)/dpd_path_slow.lib
+PARTITION_FAST_LIB := $(PARTITION_DIR)/dpd_path_fast.lib
 
 # Synthesis
 SYNTH_VT := L

@@ -65,5 +65,6 @@ for {set pair 0} {$pair < 3} {incr pair} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $::env(MACRO_HALO_X_UM) -halo_width_y $::env(MACRO_HALO_Y_UM)
 puts "floorplan: [llength [$block getRows]] rows after the macro keep-outs"
+check_macros
 
 save_stage

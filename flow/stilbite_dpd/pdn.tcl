@@ -6,7 +6,7 @@ load_stage
 # Connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build M1 rails, doubled on M2, under M5 and M6 straps where the top has rows,
@@ -45,12 +45,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 pdngen
-
-# Check that every supply pin reaches the grid
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-    puts "pdn: $net grid is connected"
-}
+check_supply_grid
 
 # Write the bump model for sign-off's drop analysis.
 # Each rail has a bump every bump pitch along each of its M9 straps, VSS

@@ -116,6 +116,7 @@ foreach bterm [$block getBTerms] {
 puts "place: $band_nets band nets left unbuffered"
 
 # Place the top's own cells for timing and routability
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set density $::env(PLACE_DENSITY)
 puts [format "place: global placement at density %.2f, utilization %.2f" $density [core_utilization]]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
@@ -145,6 +146,7 @@ puts "place: detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement
+check_macros
 
 # Release the band nets for later repair
 foreach bterm [$block getBTerms] {
@@ -152,6 +154,9 @@ foreach bterm [$block getBTerms] {
         [$bterm getNet] setDoNotTouch 0
     }
 }
+
+# Connect the supplies of the repair buffers
+connect_supplies
 
 estimate_parasitics -placement
 report_stage place

@@ -47,3 +47,40 @@ proc gram_store_bottom {} {
     set capture_height [[$db findMaster fakeram_256x64] getHeight]
     return [expr {[round_up [expr {2 * $capture_height + $halo_y}] $row] + $halo_y}]
 }
+
+# Stop unless every macro is fixed inside the core, on the manufacturing grid and clear of the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set placed {}
+    set problems {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend problems "$name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "$name leaves the core"
+        }
+        if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+            lappend problems "$name is off the manufacturing grid"
+        }
+        foreach {other other_box} $placed {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend problems "$name overlaps $other"
+            }
+        }
+        lappend placed $name $box
+    }
+    foreach problem $problems {
+        puts "flow: $problem"
+    }
+    if {[llength $problems] > 0} {
+        utl::error FLW 106 "[llength $problems] macro placement errors"
+    }
+    puts "flow: [expr {[llength $placed] / 2}] macros fixed inside the core, clear of each other"
+}
