@@ -23,8 +23,8 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
        were never written, and a band-A update put B and C on stale sets.
      - One ``coef_commit`` per path. A commit copies the whole shadow bank
        into the active bank, so the shadow bank always holds the newest set.
-     - ``stilbite_dpd`` bench, ``test=commit_one_path``: path 3 alone is
-       committed in traffic, the other paths and bands stay bit-exact.
+     - ``stilbite_dpd`` bench, ``test=commit``: path 3 alone is committed in
+       traffic, the other paths and bands stay bit-exact.
    * - DR-02
      - high
      - A divider count held in reset stopped ``clk_q``, so the ``clk_q``
@@ -32,7 +32,7 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
      - The counters are never reset. ``sync`` loads them, and the bring-up
        order is ``clk_f``, one ``sync``, then ``rst_n`` high.
      - ``dpd_path`` bench, ``test=reset`` and ``test=sync`` (phase kept
-       through a reset); the four-state and divider phase simulations.
+       through a reset); ``make fourstate`` and ``make divider-phase``.
    * - DR-03
      - high
      - Handshake halves reset on one side only committed twice after
@@ -46,14 +46,16 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
        10,579 ps where 3,255 ps is real.
      - Inputs ``-setup N -end`` and ``-hold N-1 -end``, outputs
        ``-setup N -start`` and ``-hold N-1 -start``.
-     - Top SDC, compared path by path with the flat timing run.
+     - Top SDC (early sign-off in CI). The flat timing run that compares
+       it path by path is not written yet.
    * - DR-05
      - high
      - The trunk, a register-based divider and the partition tree left 5 ps
        under the 590 ps insertion cap.
      - Divided clocks are ICG outputs on ``clk_f``, and ``clk_f`` passes an
        equal gate, so every clock passes one gate.
-     - Trial tree and the insertion and skew report of the first full run.
+     - Not yet covered: the trial tree and the insertion and skew report
+       belong to the first full pass, which has not been made.
    * - DR-06
      - medium
      - A commit inside one sample's Horner pipeline mixed two sets.
@@ -64,7 +66,7 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
      - Feedback sample n was paired with reference sample n across a loop
        delay of 307 band-A samples.
      - A per-band offset register starts the feedback capture later.
-     - ``stilbite_dpd`` bench, ``test=capture_gram``.
+     - ``stilbite_dpd`` bench, ``test=capture``.
    * - DR-08
      - medium
      - ``rst_n`` reached some ``tready`` registers a cycle late, and a
@@ -72,7 +74,7 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
      - ``rst_n`` is synchronized once and reaches every sample-clock register
        on one ``clk_q`` edge, where ``tready`` falls.
      - ``dpd_path`` bench, ``test=reset``; ``stilbite_dpd`` bench,
-       ``test=reset_traffic``.
+       ``test=rst_traffic``.
    * - DR-09
      - medium
      - Sticky saturation bits in the partition had no clear, and a divider
@@ -80,7 +82,8 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
      - Per-sample ``sat[2:0]`` and a ``sync_slip`` pulse. The sticky bits sit
        in the top, write 1 to clear.
      - ``dpd_path`` bench, ``test=saturate`` and ``test=sync``;
-       ``stilbite_dpd`` bench, ``test=status``.
+       ``stilbite_dpd`` bench, ``test=saturation`` and
+       ``test=sync_slip``.
    * - DR-10
      - medium
      - The outline of 240 by 385 um gave 44.6% utilization.
@@ -90,18 +93,19 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
      - medium
      - The south region had no room for the macro hold buffers.
      - The south region leaves room for about five buffers an input.
-     - Top placement run.
+     - Top placement run (``make place-top``); the hold-buffer count at
+       the macro inputs needs the clock tree and is not measured yet.
    * - DR-12
      - medium
      - A 1% and 2% split of the static drop did not fit the macros' density.
      - 0.5% inside a partition and 2.5% above it, with each bump given as
        several source points.
-     - Sign-off ``ir`` at both levels (first full run).
+     - Not yet covered: sign-off ``ir`` needs the routed levels.
    * - DR-13
      - medium
      - At depth 2 the Gram engine needed 180,224 cycles.
      - At depth 2 the three bands accumulate side by side (90,112 cycles).
-     - ``stilbite_dpd`` bench, ``test=capture_gram`` prints the cycle count.
+     - ``stilbite_dpd`` bench, ``test=capture`` prints the cycle count.
    * - DR-14
      - high
      - Separate reset synchronizers at each level could release two paths on
@@ -110,7 +114,7 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
      - The top synchronizes ``rst_n`` once and aligns it to ``clk_q``. Every
        partition takes the same register's output, so all leave reset on one
        edge.
-     - ``stilbite_dpd`` bench, ``test=reset_traffic``: every path's
+     - ``stilbite_dpd`` bench, ``test=rst_traffic``: every path's
        ``tready`` rises on the same edge.
    * - DR-15
      - high
@@ -127,7 +131,7 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
        path interpolates, so it trained a different cross-band basis.
      - The Gram engine forms cross-band envelopes with the path's resampler
        filters, with samples outside the capture taken as zero.
-     - ``stilbite_dpd`` bench, ``test=capture_gram``, against the model,
+     - ``stilbite_dpd`` bench, ``test=capture``, against the model,
        whose path and Gram parts share one resampler function.
    * - DR-17
      - medium
@@ -144,8 +148,8 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
        coefficients until firmware had loaded all eight.
      - A per-path output enable, cleared by ``rst_n``, forces zero samples
        until firmware sets it.
-     - ``dpd_path`` bench, ``test=enable``; ``stilbite_dpd`` bench,
-       ``test=workload`` (zero outputs before the enable).
+     - ``dpd_path`` bench, ``test=enable`` (zero samples while the enable
+       is low, exact on the enable edges).
    * - DR-19
      - medium
      - At depth 2 the cross-band term sat in both G_0 and G_1, which doubled

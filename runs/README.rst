@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner. The
+records beside this file give the reports and the diagnosis.
+
+=======================  ========  ===============  =========  ===========  =====  ========  =====  =================
+run                      commit    stage reached    WNS (ps)   TNS (ps)     hold   overflow  DRC    cell area (um2)
+=======================  ========  ===============  =========  ===========  =====  ========  =====  =================
+first synthesis          dbc52c8   synthesis        n/a        n/a          n/a    n/a       n/a    5,770 (partition)
+partition placement 1    dbc52c8   placement        -271.6     -83,947      n/a    n/a       n/a    7,085.6
+partition placement 2    6b186a3   placement        +51.1      0            n/a    n/a       n/a    5,614.4
+partition placement 3    2164166   placement        +78.5      0            n/a    n/a       n/a    5,597.6 (134 rows)
+top placement            2164166   placement        -281.5     -3,760       n/a    n/a       n/a    3,441.3 (own)
+=======================  ========  ===============  =========  ===========  =====  ========  =====  =================
+
+Hold, global-route overflow and DRC are not reported before the clock tree and
+routing, which no run has reached yet.
+
+Records:
+
+- ``first_synthesis.rst``: cell counts at both levels and the choice of
+  ``MEMORY_DEPTH``.
+- ``path_placement.rst``: the first two partition placements and the RTL
+  pipelining between them.
+- ``top_placement.rst``: the strip shape for the 1.6 outline and the top placed
+  on the partition's views.
