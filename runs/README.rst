@@ -11,7 +11,7 @@ first synthesis          dbc52c8   synthesis        n/a        n/a          n/a 
 partition placement 1    dbc52c8   placement        -271.6     -83,947      n/a    n/a       n/a    7,085.6
 partition placement 2    6b186a3   placement        +51.1      0            n/a    n/a       n/a    5,614.4
 partition placement 3    2164166   placement        +78.5      0            n/a    n/a       n/a    5,597.6 (134 rows)
-top placement            2164166   placement        -281.5     -3,760       n/a    n/a       n/a    3,441.3 (own)
+top placement            2164166   placement        -374.7     -4,289       n/a    n/a       n/a    3,405.7 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree and

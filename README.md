@@ -27,7 +27,7 @@ Slow corner is SS, 0.63 V, 100 C. "CI" is `make ci` at commit 2164166;
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1228.8 MHz | `dpd_path` placed at SS with ideal clocks: WNS +78.5 ps (`clk_f` +78.5, `clk_h` +79.2, `clk_q` +122.8), TNS 0 | CI |
-| top timing at placement | met | `clk_f` -281.5 ps on scan feed-throughs only; `clk_h` +174.0, `clk_q` +359.6 | top run |
+| top timing at placement | met | `clk_f` -374.7 ps on scan feed-throughs only; `clk_h` +173.8, `clk_q` +357.7 | top run |
 | uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV | in every SDC; early sign-off `sdc` passes at both levels | CI |
 | port budgets | 40% in, 45% out, 55% feedback, APB 5 ns | in the SDC through `at_mean_arrival`; early sign-off passes | CI |
 | latency | at most 12 `clk_q`, equal for all bands | 10 `clk_q` (40 `clk_f`) on every band, checked on every sample | `dpd_path` bench |
@@ -36,7 +36,7 @@ Slow corner is SS, 0.63 V, 100 C. "CI" is `make ci` at commit 2164166;
 | partition cells | about 26,000 (ceiling 52,000) | 40,408 synthesized at `MEMORY_DEPTH` 1 | CI |
 | top's own cells | about 16,000 (ceiling 32,000) | 25,474 synthesized | CI |
 | memories | 22 | 16 `fakeram_256x64`, 6 `fakeregfile_128x64`, all placed legally | top run |
-| starting utilization | partition 58%, top 52% | partition 58.3% (60.2% after repair); top 44.5% (flat measure) | CI, top run |
+| starting utilization | partition 58%, top 52% | partition 58.3% (60.2% after repair); top 44.5% (flat measure; the floorplan check reads 52% as a ceiling and passes it) | CI, top run |
 | channels | at most 12 um | 7.02 um | top run |
 | outline | 1.6 times as tall as wide | 293.868 x 470.340 um (1.601) | top run |
 | pin sides, macro facing, routing layers | as specified | floorplan check 8 of 8 (partition), 10 of 10 (top) | CI, top run |
@@ -108,7 +108,7 @@ Open:
   built a separate tree for each divider gate, with sink arrivals spread from
   311 to 672 ps (a scratch run whose script is not in the repository), so the
   clock script that balances the three gated branches is the next work.
-- The top's scan feed-throughs miss by 281.5 ps at the functional clock in the
+- The top's scan feed-throughs miss by 374.7 ps at the functional clock in the
   flow's own timing, and the top's place stage has no timing repair.
 - Flat top utilization is 44.5% against 52%, with one floorplan tried.
 - The insertion and skew report, the flat timing script, the IR-drop shares
