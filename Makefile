@@ -2,14 +2,19 @@
 
 BLOCK_FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 CHECK_FLOORPLAN := openroad -threads 4 -no_splash -python -exit scripts/check_floorplan.py
+CHECK_TARGETS := openroad -threads 4 -no_splash -python -exit scripts/check_targets.py
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # Top database that check-top and check-bad read: place, or pdn in CI
 TOP_STAGE ?= place
+# Partition views that the top reads: those of the routed partition (final),
+# or of the placed one (place), which CI uses
+PARTITION_STAGE ?= final
+export PARTITION_STAGE
 
-.PHONY: synth-path floorplan-path place-path abstract-path picture-path check-path early-path function-path \
-        synth-top floorplan-top place-top picture-top check-top check-bad early-top function-top \
-        fourstate divider-phase ci
+.PHONY: synth-path floorplan-path place-path abstract-path layout-path signoff-path picture-path check-path early-path function-path \
+        synth-top floorplan-top place-top layout-top signoff-top picture-top check-top check-bad early-top function-top \
+        fourstate divider-phase scan-shift flat-timing targets signoff handoff ci
 
 # Partition dpd_path
 synth-path:
@@ -22,7 +27,15 @@ place-path:
 	$(BLOCK_FLOW) BLOCK=dpd_path place
 
 abstract-path:
-	$(BLOCK_FLOW) BLOCK=dpd_path abstract
+	$(BLOCK_FLOW) BLOCK=dpd_path abstract ABSTRACT_STAGE=$(PARTITION_STAGE)
+
+# Clock tree, routing, GDS and the views of the routed partition
+layout-path:
+	$(BLOCK_FLOW) BLOCK=dpd_path gds
+	$(BLOCK_FLOW) BLOCK=dpd_path abstract ABSTRACT_STAGE=final
+
+signoff-path: layout-path
+	signoff run signoff/dpd_path.toml -j 8 --out build/signoff/dpd_path
 
 picture-path:
 	$(BLOCK_FLOW) BLOCK=dpd_path picture
@@ -49,6 +62,13 @@ place-top: abstract-path
 picture-top: abstract-path
 	$(BLOCK_FLOW) BLOCK=stilbite_dpd picture
 
+# Clock tree, routing and GDS of the top, on the routed partition's views
+layout-top: layout-path
+	$(BLOCK_FLOW) BLOCK=stilbite_dpd gds
+
+signoff-top: layout-top
+	signoff run signoff/stilbite_dpd.toml -j 8 --out build/signoff/stilbite_dpd
+
 check-top: abstract-path
 	$(BLOCK_FLOW) BLOCK=stilbite_dpd $(TOP_STAGE)
 	$(CHECK_FLOORPLAN) --config flow/stilbite_dpd/config.mk --odb build/flow/stilbite_dpd/$(TOP_STAGE).odb
@@ -72,7 +92,49 @@ fourstate:
 divider-phase:
 	scripts/divider_phase_sim.sh
 
+# Scan shift through every chain of the final netlists, and once through a broken chain, which must fail
+scan-shift: layout-top
+	scripts/scan_shift_sim.sh dpd_path
+	scripts/scan_shift_sim.sh stilbite_dpd
+	! scripts/scan_shift_sim.sh dpd_path --break 2
+
+# Flat timing across the hierarchy, with the clock insertion and skew report, each mode and corner in a session of its own
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+flat-timing: layout-top
+	mkdir -p build/flat
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=build/flat/$$run \
+	    openroad -threads 8 -no_splash -exit -log build/flat/$$run.log scripts/flat_timing.tcl | grep '^flat_timing' || status=1; \
+	  grep -q '^clock_plan_misses 0$$' build/flat/$$run/summary.txt || status=1; \
+	done; \
+	exit $$status
+
+# Targets that sign-off does not measure, on the final databases
+targets: layout-top
+	$(CHECK_TARGETS) --odb build/flow/dpd_path/final.odb
+	$(CHECK_TARGETS) --odb build/flow/stilbite_dpd/final.odb --partition-odb build/flow/dpd_path/final.odb
+
+# Every level from a clean checkout to GDS, the sign-off runs and the project's own scripts.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	status=0; \
+	for step in layout-top signoff-path signoff-top scan-shift flat-timing targets fourstate divider-phase; do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlists, SPEF and constraints
+handoff: layout-top
+	mkdir -p build/handoff
+	cp build/flow/dpd_path/final.gds build/flow/dpd_path/final.v build/flow/dpd_path/final.spef build/handoff/
+	cp build/flow/dpd_path/views_final/dpd_path.lef build/flow/dpd_path/views_final/dpd_path_*.lib build/handoff/
+	for f in gds v spef; do cp build/flow/stilbite_dpd/final.$$f build/handoff/stilbite_dpd.$$f; done
+	for f in gds v spef; do mv build/handoff/final.$$f build/handoff/dpd_path.$$f; done
+	cp constraints/*.sdc build/handoff/
+
 # Continuous integration, one step at a time, stopping at the first failure
+ci: export PARTITION_STAGE = place
 ci:
 	$(MAKE) --no-print-directory function-path
 	$(MAKE) --no-print-directory function-top

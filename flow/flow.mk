@@ -2,6 +2,8 @@
 
 BLOCK ?= dpd_path
 include flow/$(BLOCK)/config.mk
+# Clock tree and routing settings, read by the stages after placement only
+include flow/$(BLOCK)/layout.mk
 
 THREADS := 4
 FLOW_DIR := flow
@@ -18,7 +20,7 @@ SHELL := bash
 unexport hashed stage_rule progress
 
 # Show a session's own progress lines, and keep the rest in its log
-progress := grep --line-buffered -E '^(flow|synth|scan|floorplan|pins|pdn|place|clock|abstract|picture)[: ]|ERROR|Error' || true
+progress := grep --line-buffered -E '^(flow|synth|scan|floorplan|pins|pdn|place|clock|route|final|abstract|picture)[: ]|ERROR|Error' || true
 
 # Run a step unless the sha of its inputs equals the one stamped by its last good run.
 # $(1) stamp, $(2) inputs, $(3) command
@@ -47,29 +49,38 @@ synth:
 	$(call hashed,$(BLOCK_BUILD)/synth.sha,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(CONFIG),\
 	  yosys -q -l $(BLOCK_BUILD)/logs/synth.log -c flow/synth.tcl)
 
+# Scripts that every stage reads, and those that the stages after placement read too
+EARLY_COMMON := flow/common/reports.tcl flow/common/scan.tcl flow/common/setup.tcl
+LATE_COMMON := flow/common/clock.tcl flow/common/route.tcl flow/$(BLOCK)/layout.mk
+stage_inputs = flow/$(BLOCK)/$(1).tcl flow/$(BLOCK)/setup.tcl $(EARLY_COMMON) $(if $(filter $(1),$(LATE_STAGES)),$(LATE_COMMON))
+
 # One rule a stage, each reading the previous stage's output
 # $(1) stage, $(2) previous stage, $(3) previous output
 define stage_rule
 .PHONY: $(1)
 $(1): $(2)
-	$$(call hashed,$(BLOCK_BUILD)/$(1).sha,$(3) flow/$(BLOCK)/$(1).tcl flow/$(BLOCK)/setup.tcl $(wildcard flow/common/*.tcl) $(SDC_FILES) $(CONFIG) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS),\
+	$$(call hashed,$(BLOCK_BUILD)/$(1).sha,$(3) $(call stage_inputs,$(1)) $(SDC_FILES) $(CONFIG) $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS),\
 	  STAGE_INPUT=$(3) STAGE_OUTPUT=$(BLOCK_BUILD)/$(1).odb \
-	  openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/$(1).log flow/$(BLOCK)/$(1).tcl | { $$(progress); })
+	  openroad -threads $(if $(filter $(1),$(LATE_STAGES)),$(LAYOUT_THREADS),$(THREADS)) -no_splash -exit -log $(BLOCK_BUILD)/logs/$(1).log flow/$(BLOCK)/$(1).tcl | { $$(progress); })
 endef
 
 previous := synth
 previous_output := $(BLOCK_BUILD)/synth.v
-$(foreach stage,$(STAGES),\
+$(foreach stage,$(STAGES) $(LATE_STAGES),\
   $(eval $(call stage_rule,$(stage),$(previous),$(previous_output)))\
   $(eval previous := $(stage))\
   $(eval previous_output := $(BLOCK_BUILD)/$(stage).odb))
 
-# Abstract views of the placed block, one session a corner
+# Abstract views of the block, from the stage that ABSTRACT_STAGE names, one
+# session a corner, in a folder of their own: views_place or views_final
+ABSTRACT_STAGE ?= final
+ABSTRACT_DIR := $(BLOCK_BUILD)/views_$(ABSTRACT_STAGE)
 .PHONY: abstract
-abstract: place
-	$(call hashed,$(BLOCK_BUILD)/abstract.sha,$(BLOCK_BUILD)/place.odb flow/$(BLOCK)/abstract.tcl flow/$(BLOCK)/setup.tcl $(wildcard flow/common/*.tcl) $(SDC_FILES) $(CONFIG),\
+abstract: $(ABSTRACT_STAGE)
+	@mkdir -p $(ABSTRACT_DIR)
+	$(call hashed,$(ABSTRACT_DIR)/abstract.sha,$(BLOCK_BUILD)/$(ABSTRACT_STAGE).odb flow/$(BLOCK)/abstract.tcl flow/$(BLOCK)/setup.tcl $(EARLY_COMMON) $(SDC_FILES) $(CONFIG),\
 	  $(foreach corner,$(ABSTRACT_CORNERS),\
-	    STAGE_INPUT=$(BLOCK_BUILD)/place.odb ABSTRACT_CORNER=$(corner) \
+	    STAGE_INPUT=$(BLOCK_BUILD)/$(ABSTRACT_STAGE).odb ABSTRACT_CORNER=$(corner) \
 	    openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/abstract_$(corner).log flow/$(BLOCK)/abstract.tcl | { $(progress); } &&) true)
 
 # Layout picture of the placed block
@@ -78,3 +89,20 @@ picture: place
 	$(call hashed,$(BLOCK_BUILD)/picture.sha,$(BLOCK_BUILD)/place.def flow/$(BLOCK)/picture.py,\
 	  PICTURE_DEF=$(BLOCK_BUILD)/place.def PICTURE_PNG=$(BLOCK_BUILD)/reports/place.png \
 	  klayout -zz -r flow/$(BLOCK)/picture.py 2>&1 | tee $(BLOCK_BUILD)/logs/picture.log | { $(progress); })
+
+# GDS of the routed block, streamed by the flow's KLayout script from the final
+# DEF with the cells' and macros' layouts merged in. The technology file and
+# its LEF copy are made at run time in the build folder, since the stream's
+# LEF paths count from the DEF's folder.
+GDS_FILES := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(MACRO_GDS)
+.PHONY: gds
+gds: final
+	$(call hashed,$(BLOCK_BUILD)/gds.sha,$(BLOCK_BUILD)/final.def $(GDS_FILES) $(MACRO_LEFS),\
+	  cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BLOCK_BUILD)/klayout_tech.lef && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BLOCK_BUILD)/klayout.lyt --reference-dir $(BLOCK_BUILD) \
+	    --lef-files $(BLOCK_BUILD)/klayout_tech.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS) \
+	    > $(BLOCK_BUILD)/logs/gds.log 2>&1 && \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BLOCK_BUILD)/final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd out_file=$(BLOCK_BUILD)/final.gds \
+	    -rd tech_file=$(BLOCK_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >> $(BLOCK_BUILD)/logs/gds.log 2>&1)

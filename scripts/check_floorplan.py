@@ -589,8 +589,7 @@ def main():
     print(f"check_floorplan: {level} from {arguments.odb}", flush=True)
 
     start = arguments.start or os.path.join(os.path.dirname(arguments.odb), "floorplan.odb")
-    partition_start = arguments.partition_start or os.path.join(
-        settings.get("PARTITION_DIR", "build/flow/dpd_path"), "floorplan.odb")
+    partition_start = arguments.partition_start or "build/flow/dpd_path/floorplan.odb"
     strips = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION),
                     key=lambda inst: path_index(inst.getName()))
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() in SRAMS]

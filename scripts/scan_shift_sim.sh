@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 usage="usage: scripts/scan_shift_sim.sh dpd_path|stilbite_dpd [--break CHAIN]"
 block=${1:?$usage}
 shift
+# The final databases unless SCAN_STAGE names another stage, such as place
+stage=${SCAN_STAGE:-final}
 out=build/scan/$block
 break_args=()
 if [ $# -gt 0 ]; then
@@ -23,11 +25,11 @@ fail() {
 mkdir -p "$out"
 start=$(date +%s)
 
-# Write the placed netlists
+# Write the netlists
 write_netlist() {
-  [ -f "build/flow/$1/place.odb" ] || fail "build/flow/$1/place.odb is missing"
-  echo "scan_shift: writing $2 from build/flow/$1/place.odb ($(sha256sum "build/flow/$1/place.odb" | cut -c1-12))"
-  printf 'read_db build/flow/%s/place.odb\nwrite_verilog %s\n' "$1" "$2" > "$out/write_netlist.tcl"
+  [ -f "build/flow/$1/$stage.odb" ] || fail "build/flow/$1/$stage.odb is missing"
+  echo "scan_shift: writing $2 from build/flow/$1/$stage.odb ($(sha256sum "build/flow/$1/$stage.odb" | cut -c1-12))"
+  printf 'read_db build/flow/%s/%s.odb\nwrite_verilog %s\n' "$1" "$stage" "$2" > "$out/write_netlist.tcl"
   openroad -threads 3 -no_init -no_splash -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
     || fail "write_verilog failed, see $out/write_netlist.log"
 }

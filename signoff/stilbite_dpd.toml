@@ -55,9 +55,9 @@ model = ["sim/fakeregfile_128x64.v"]
 # The hardened partition, placed eight times
 [[macro]]
 name = "dpd_path"
-lef = "build/flow/dpd_path/dpd_path.lef"
+lef = "build/flow/dpd_path/views_final/dpd_path.lef"
 gds = "build/flow/dpd_path/final.gds"
-lib = { slow = "build/flow/dpd_path/dpd_path_slow.lib", typical = "build/flow/dpd_path/dpd_path_typical.lib", fast = "build/flow/dpd_path/dpd_path_fast.lib" }
+lib = { slow = "build/flow/dpd_path/views_final/dpd_path_slow.lib", typical = "build/flow/dpd_path/views_final/dpd_path_typical.lib", fast = "build/flow/dpd_path/views_final/dpd_path_fast.lib" }
 
 # Resets from outside pins
 [[crossing]]

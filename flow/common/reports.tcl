@@ -106,7 +106,8 @@ proc report_stage {stage} {
         [format "cell_area_um2 %.1f" [dict get $counts area]] \
         [format "utilization_pct %.1f" [expr {100.0 * [core_utilization]}]] \
         [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
-        [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]] {
+        [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]] {
         puts "$stage: $line"
         puts $summary $line
     }

@@ -67,6 +67,8 @@ proc read_constraints {{files ""}} {
         }
     }
     source $::platform/setRC.tcl
+    # Clock nets run on M5, whose resistance is 19 ohm/um, not the platform's 51
+    set_wire_rc -clock -layer M5
     check_timing_setup
 }
 
@@ -136,12 +138,19 @@ proc check_supply_grid {} {
     }
 }
 
-# Open the previous stage's database
-proc load_stage {} {
+# Open the previous stage's database; once the clock tree stands, clocks
+# are propagated and port budgets count from their mean arrival
+proc load_stage {{tree 0}} {
     read_timing_libraries
     read_db $::env(STAGE_INPUT)
     restrict_cells
+    if {$tree} {
+        set ::clock_tree_built 1
+    }
     read_constraints
+    if {$tree} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc save_stage {} {

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/dpd_path/setup.tcl
 set corner $::env(ABSTRACT_CORNER)
-set out $::env(BLOCK_BUILD)
+set out $::env(ABSTRACT_DIR)
 
 # Load one corner alone. With several loaded, write_timing_model gives the
 # fast view the slow corner's clock-to-output, which hides hold at the top.
@@ -29,47 +29,56 @@ foreach sdc $::env(SDC_FILES) {
 close $copy
 read_sdc $views_sdc
 source $::platform/setRC.tcl
-estimate_parasitics -placement
+set routed [expr {$::env(ABSTRACT_STAGE) eq "final"}]
+if {$routed} {
+    # The routed partition: its clock tree propagated, its own extraction read
+    set_propagated_clock [all_clocks]
+    read_spef $::env(BLOCK_BUILD)/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
-# Write the timing view of this corner. It comes from the placed partition,
-# with ideal clocks and wires estimated from placement, before the clock tree
-# and routing, so every figure in it is an estimate.
+# Write the timing view of this corner
 set view $out/dpd_path_$corner.lib
 write_timing_model -library_name dpd_path_$corner -cell_name dpd_path $view
 
-# Drop the clock tree path groups from the view. write_timing_model measures
-# the latency on the unbuffered clock nets (8.8 ns at the slow corner), and
-# the top would take every output arc that much early. Without them the view
-# times each arc from an ideal clock pin, as the partition was placed.
-set source [open $view]
-set lines [split [read $source] "\n"]
-close $source
-set kept {}
-set group {}
-set depth 0
-foreach line $lines {
-    if {$depth == 0 && [regexp {^\s*timing\s*\(\)\s*\{} $line]} {
-        set group [list $line]
-        set depth 1
-        continue
+# Before the tree, drop the clock tree path groups from the view.
+# write_timing_model measures the latency on the unbuffered clock nets (8.8 ns
+# at the slow corner), and the top would take every output arc that much early.
+# Without them the view times each arc from an ideal clock pin, as the
+# partition was placed. The routed view keeps them: they give the top's tree
+# the partition's own insertion delay.
+if {!$routed} {
+    set source [open $view]
+    set lines [split [read $source] "\n"]
+    close $source
+    set kept {}
+    set group {}
+    set depth 0
+    foreach line $lines {
+        if {$depth == 0 && [regexp {^\s*timing\s*\(\)\s*\{} $line]} {
+            set group [list $line]
+            set depth 1
+            continue
+        }
+        if {$depth == 0} {
+            lappend kept $line
+            continue
+        }
+        lappend group $line
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {$depth == 0 && ![regexp {timing_type\s*:\s*(min|max)_clock_tree_path} [join $group "\n"]]} {
+            lappend kept {*}$group
+        }
     }
-    if {$depth == 0} {
-        lappend kept $line
-        continue
-    }
-    lappend group $line
-    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if {$depth == 0 && ![regexp {timing_type\s*:\s*(min|max)_clock_tree_path} [join $group "\n"]]} {
-        lappend kept {*}$group
-    }
+    set target [open $view w]
+    puts -nonewline $target [join $kept "\n"]
+    close $target
 }
-set target [open $view w]
-puts -nonewline $target [join $kept "\n"]
-close $target
 puts "abstract: wrote $view"
 
 # Write the layout view once. Every layer that the strip uses (M1 to M6) is
-# blocked whole, since its own routing is not done yet.
+# blocked whole, so that the top routes over it on M7 only.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/dpd_path.lef
     puts "abstract: wrote $out/dpd_path.lef"

@@ -10,8 +10,10 @@ SDC_FILES := constraints/stilbite_dpd.func.sdc
 FREE_INPUTS := scan_en test_mode rst_n presetn
 STAGES := floorplan macros pins pdn place
 
-# Partition views, from make abstract-path
-PARTITION_DIR := build/flow/dpd_path
+# Partition views, from make abstract-path: those of the routed partition,
+# or of the placed one where PARTITION_STAGE is place
+PARTITION_STAGE ?= final
+PARTITION_DIR := build/flow/dpd_path/views_$(PARTITION_STAGE)
 PARTITION_LEF := $(PARTITION_DIR)/dpd_path.lef
 PARTITION_SLOW_LIB := $(PARTITION_DIR)/dpd_path_slow.lib
 PARTITION_FAST_LIB := $(PARTITION_DIR)/dpd_path_fast.lib

@@ -1,0 +1,20 @@
+# stilbite_dpd clock tree and routing settings
+
+LATE_STAGES := cts grt drt final
+
+# Clock nets on M4 and above
+MIN_CLOCK_LAYER := M4
+# Hold margin of the repairs
+HOLD_MARGIN_PS := 10
+# Share of each layer's tracks that global routing leaves free
+ROUTE_ADJUSTMENT := 0.25
+# Threads of the stages after placement, fixed so that runs repeat exactly
+LAYOUT_THREADS := 8
+
+# Layouts merged into the GDS: the routed partition's. The memories of the kit
+# have no layout of their own, so their cells stay empty.
+MACRO_GDS := build/flow/dpd_path/final.gds
+GDS_ALLOW_EMPTY := fake.*
+
+# The partition's register latencies behind its clock pin, from its final stage
+PARTITION_LATENCY_FILE := build/flow/dpd_path/reports/final_latency.txt
