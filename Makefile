@@ -105,9 +105,15 @@ flat-timing: layout-top
 	status=0; \
 	for run in $(FLAT_RUNS); do \
 	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=build/flat/$$run \
-	    openroad -threads 8 -no_splash -exit -log build/flat/$$run.log scripts/flat_timing.tcl | grep '^flat_timing' || status=1; \
-	  grep -q '^clock_plan_misses 0$$' build/flat/$$run/summary.txt || status=1; \
+	    openroad -threads 8 -no_splash -exit -log build/flat/$$run.log scripts/flat_timing.tcl > build/flat/$$run.out 2>&1; \
+	  code=$$?; grep '^flat_timing' build/flat/$$run.out; \
+	  [ $$code -eq 0 ] || { echo "flat_timing: $$run exited with $$code"; status=1; }; \
 	done; \
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=build/flat/bad FLAT_BAD=1 \
+	  openroad -threads 8 -no_splash -exit -log build/flat/bad.log scripts/flat_timing.tcl > build/flat/bad.out 2>&1; \
+	code=$$?; grep '^flat_timing' build/flat/bad.out; \
+	if [ $$code -eq 1 ] && grep -q '^miss: .*u_path3' build/flat/bad/summary.txt; then echo "flat_timing: the bad case failed on u_path3, as it must"; \
+	else echo "flat_timing: the bad case exited with $$code, not 1"; status=1; fi; \
 	exit $$status
 
 # Targets that sign-off does not measure, on the final databases

@@ -4,9 +4,11 @@
 create_clock -name clk_f -period 813.802 [get_ports clk_f]
 
 # clk_h and clk_q leave the top divider's gates, which pass every second and every fourth clk_f pulse.
-# The gate output keeps the high phase of the clk_f pulse that it passes.
-create_generated_clock -name clk_h -source [get_ports clk_f] -edges {1 2 5} [get_pins u_divider/u_gate_h/u_icg/GCLK]
-create_generated_clock -name clk_q -source [get_ports clk_f] -edges {1 2 9} [get_pins u_divider/u_gate_q/u_icg/GCLK]
+# The gate output keeps the high phase of the clk_f pulse that it passes. The clock tree stage
+# places copies of a gate beside far groups of its registers (u_icg_copy1 and on), which carry
+# the same clock.
+create_generated_clock -name clk_h -source [get_ports clk_f] -edges {1 2 5} [get_pins u_divider/u_gate_h/u_icg*/GCLK]
+create_generated_clock -name clk_q -source [get_ports clk_f] -edges {1 2 9} [get_pins u_divider/u_gate_q/u_icg*/GCLK]
 
 # pclk, 100 MHz, asynchronous to the sample clocks
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -86,9 +88,12 @@ for {set chain 0} {$chain < 35} {incr chain} {
 }
 set clk_f_scan_in [get_ports [lmap chain $clk_f_chains {string cat "scan_in\[$chain\]"}]]
 set clk_f_scan_out [get_ports [lmap chain $clk_f_chains {string cat "scan_out\[$chain\]"}]]
-set_input_delay {*}$clk_f_mean -max 325 $clk_f_scan_in
+# The chains of the strips cross up to 430 um of the top between their pins and
+# the strips, and carry nothing in this mode, so their ports take no share of
+# the clk_f period here. The shift constraints give them the tester's budget.
+set_input_delay {*}$clk_f_mean -max 0 $clk_f_scan_in
 set_input_delay {*}$clk_f_mean -min 0 $clk_f_scan_in
-set_output_delay {*}$clk_f_mean -max 325 $clk_f_scan_out
+set_output_delay {*}$clk_f_mean -max 0 $clk_f_scan_out
 set_output_delay {*}$clk_f_mean -min 0 $clk_f_scan_out
 set_input_delay {*}$pclk_mean -max 5000 [get_ports {scan_in[35]}]
 set_input_delay {*}$pclk_mean -min 0 [get_ports {scan_in[35]}]

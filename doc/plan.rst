@@ -221,28 +221,47 @@ which chip integration must provide.
 Clock tree
 ~~~~~~~~~~
 
-At the top, a balanced trunk on M7, with its buffers in the channels, brings
-``clk_f`` to every partition's ``clk_f`` pin at the same delay. The top's own
-sinks in the south region are balanced to the same arrival as the partitions'
-sinks. The budget below, from the top's ``clk_f`` port at the slow corner,
-leaves 60 ps under the 590 ps limit for ``clk_f`` and 170 ps under the 700 ps
-limit for the divided clocks.
-
-=====================================================  ======
-budget                                                 ps
-=====================================================  ======
-top trunk to a partition's ``clk_f`` pin               220
-divider gate (ICG)                                     50
-partition gate output to its sinks, all three clocks   260
-common sink arrival, every clock at every level        530
-skew within a partition                                80
-skew at each crossing, across levels too               100
-=====================================================  ======
-
 The tree builder balances each gate's branch on its own and never weighs a
-``clk_f`` launch against a ``clk_q`` capture, so the three gate outputs of a
-level must be balanced to one arrival by the flow's clock script, and the
-crossings between them are checked by the project's insertion and skew report.
+``clk_f`` launch against a ``clk_q`` capture, so the flow's clock stage builds
+the trees in three steps at each level.
+
+1. A tree is built below each divider gate only. The tree builder's own
+   latency balancing is not used: it takes the gates for macros and, in the
+   partition's first run, put 300 ps of delay ahead of ``clk_h`` and
+   ``clk_q``.
+2. At the top, the port drives one root buffer beside the pin. A binary trunk
+   of buffers in the channels that the strips' ``clk_f`` pins face carries
+   the clock to the eight strips, fed from the root by repeaters up the stack.
+   The divider's gates are sized up to ``ICGx4``, registers and gates far from
+   the root are moved onto the nearest trunk net, and a gate that the tree
+   builder copies beside far registers is kept and named ``u_icg_copy1`` and
+   on, which the generated clocks match. The memories' clock pins are held
+   back while the trees are built and then join the leaf net of their clock
+   nearest to them.
+3. Every group of sinks (the registers below each gate, the registers on the
+   root and trunk nets, and each strip, counted with the strip's own mean
+   register latency) gets delay buffers ahead of it up to the latest group's
+   mean latency. The mean is taken midway between the slow and fast corners,
+   because a delay buffer gains less from slow to fast than a deep tree does.
+   At the top the latest strip sets the target, and a branch that is later
+   still is left as it is.
+
+The budget below is from the top's ``clk_f`` port at the slow corner against
+the 590 ps limit for ``clk_f`` and the 700 ps limit for the divided clocks.
+The partition's figure is measured on its routed layout (make layout-path).
+
+=====================================================  ==========  ============
+budget                                                 planned ps  measured ps
+=====================================================  ==========  ============
+top trunk to a partition's ``clk_f`` pin               220         see below
+divider gate (ICG) and partition tree to its sinks     310         245
+common sink arrival, every clock at every level        530         see below
+skew within a partition                                80          46 (slow), 61 (fast)
+skew at each crossing, across levels too               100         see below
+=====================================================  ==========  ============
+
+The insertion and skew report (``make flat-timing``) measures every register
+of the top and of each placement from the top's ports, at both corners.
 
 Scan shift
 ~~~~~~~~~~

@@ -49,10 +49,14 @@ synth:
 	$(call hashed,$(BLOCK_BUILD)/synth.sha,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(CONFIG),\
 	  yosys -q -l $(BLOCK_BUILD)/logs/synth.log -c flow/synth.tcl)
 
-# Scripts that every stage reads, and those that the stages after placement read too
+# Scripts that every stage reads, and those that each stage after placement reads too
 EARLY_COMMON := flow/common/reports.tcl flow/common/scan.tcl flow/common/setup.tcl
-LATE_COMMON := flow/common/clock.tcl flow/common/route.tcl flow/$(BLOCK)/layout.mk
-stage_inputs = flow/$(BLOCK)/$(1).tcl flow/$(BLOCK)/setup.tcl $(EARLY_COMMON) $(if $(filter $(1),$(LATE_STAGES)),$(LATE_COMMON))
+late_common_cts := flow/common/clock.tcl
+late_common_grt := flow/common/route.tcl
+late_common_drt := flow/common/route.tcl
+late_common_eco := flow/common/route.tcl
+late_common_final := flow/common/route.tcl flow/common/clock.tcl
+stage_inputs = flow/$(BLOCK)/$(1).tcl flow/$(BLOCK)/setup.tcl $(EARLY_COMMON) $(if $(filter $(1),$(LATE_STAGES)),$(late_common_$(1)) flow/$(BLOCK)/layout.mk)
 
 # One rule a stage, each reading the previous stage's output
 # $(1) stage, $(2) previous stage, $(3) previous output
@@ -82,6 +86,13 @@ abstract: $(ABSTRACT_STAGE)
 	  $(foreach corner,$(ABSTRACT_CORNERS),\
 	    STAGE_INPUT=$(BLOCK_BUILD)/$(ABSTRACT_STAGE).odb ABSTRACT_CORNER=$(corner) \
 	    openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/abstract_$(corner).log flow/$(BLOCK)/abstract.tcl | { $(progress); } &&) true)
+
+# Layout picture of the routed block
+.PHONY: picture-final
+picture-final: final
+	$(call hashed,$(BLOCK_BUILD)/picture_final.sha,$(BLOCK_BUILD)/final.def flow/$(BLOCK)/picture.py,\
+	  PICTURE_ROUTED=1 PICTURE_DEF=$(BLOCK_BUILD)/final.def PICTURE_PNG=$(BLOCK_BUILD)/reports/final.png \
+	  klayout -zz -r flow/$(BLOCK)/picture.py 2>&1 | tee $(BLOCK_BUILD)/logs/picture_final.log | { $(progress); })
 
 # Layout picture of the placed block
 .PHONY: picture

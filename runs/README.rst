@@ -12,10 +12,14 @@ partition placement 1    dbc52c8   placement        -271.6     -83,947      n/a 
 partition placement 2    6b186a3   placement        +51.1      0            n/a    n/a       n/a    5,614.4
 partition placement 3    2164166   placement        +78.5      0            n/a    n/a       n/a    5,597.6 (134 rows)
 top placement            2164166   placement        -374.7     -4,289       n/a    n/a       n/a    3,405.7 (own)
+partition layout 1       4686ac0   clock tree       +14.3      0            +9.8   n/a       n/a    6,101.1
+partition layout 2       4686ac0   GDS, sign-off    +42.6      0            -4.8   0         0      6,122.2
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
-Hold, global-route overflow and DRC are not reported before the clock tree and
-routing, which no run has reached yet.
+Hold, global-route overflow and DRC are not reported before the clock tree
+and routing. The second partition layout row is the whole sign-off run (setup
+at SS, hold in ``shift`` at FF, the router's and the deck's DRC); its first
+tree stage, which failed, is in the record.
 
 Records:
 
@@ -25,3 +29,5 @@ Records:
   pipelining between them.
 - ``top_placement.rst``: the strip shape for the 1.6 outline and the top placed
   on the partition's views.
+- ``path_layout.rst``: the partition's clock tree, routing and whole sign-off
+  run.

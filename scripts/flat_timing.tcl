@@ -95,6 +95,15 @@ if {$mode eq "func"} {
 close $copy
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The bad case: 150 ps more on the wire into one placement's clock pin, which
+# the skew limits must catch
+if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "1"} {
+    set pin [get_pins [lindex $paths 3]/clk_f]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set_annotated_delay -net -from $driver -to $pin 150
+    puts "flat_timing: bad case, 150 ps added ahead of [get_full_name $pin]"
+}
 puts "flat_timing: $mode at $corner, $dropped multicycle lines on partition pins left out"
 
 set summary [open $out/summary.txt w]

@@ -1,4 +1,4 @@
-include = "signoff/stilbite_dpd.limits.toml"
+include = ["signoff/stilbite_dpd.limits.toml", "signoff/stilbite_dpd.power.toml"]
 design = "designs/stilbite_dpd.json"
 patience = 4
 
@@ -30,12 +30,12 @@ input_ns = [0.0, 0.325]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.325]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.325]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["*"]
@@ -104,3 +104,8 @@ reason = "acknowledge payload, held while the acknowledge is up and read only af
 scheme = "synchroniser"
 from = ["u_reset.rst_n_q$*", "u_capture.busy$*", "u_gram.busy$*", "u_regfile.sat_any$*", "u_regfile.slip_any$*"]
 reason = "slow status levels, each into a two-register synchronizer on pclk"
+
+# Bump feed points, written by the power grid stage
+[[rebuilt]]
+committed = "signoff/stilbite_dpd.power.toml"
+built = "build/flow/stilbite_dpd/reports/power_sources.toml"

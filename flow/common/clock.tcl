@@ -172,14 +172,17 @@ proc mean_latency {pins} {
 }
 
 # Put a chain of delay buffers ahead of the given clock pins, each beside the
-# first pin. The buffers are made in the database, since insert_buffer lost
+# first pin's shape. The buffers are made in the database, since insert_buffer lost
 # track of a net's loads after the first buffer on it.
 set ::delay_chains 0
 proc delay_clock_pins {pins count} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::delay_buffer]
     set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
-    lassign [[[lindex $iterms 0] getInst] getLocation] x y
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    if {!$found} {
+        lassign [[[lindex $iterms 0] getInst] getLocation] x y
+    }
     for {set step 0} {$step < $count} {incr step} {
         incr ::delay_chains
         set net [[lindex $iterms 0] getNet]
@@ -206,12 +209,17 @@ set ::delay_buffer BUFx4_ASAP7_75t_L
 
 # Bring each group of clock pins to the latest group's mean latency with delay buffers ahead of the group's insertion pins: a first
 # chain from an estimate, then a second from the delay that the first gave.
-# groups: name {clock pins measured} {pins to delay} {latency inside the pins, ps}
-proc balance_clock_groups {groups} {
+# groups: name {clock pins measured} {pins to delay} {latency inside the pins, ps}.
+# Moving loads off a net speeds up everything else on it, so a first chain can
+# seem to add little; least_per_buffer keeps the second chain from overshooting.
+proc balance_clock_groups {groups {least_per_buffer 0.0}} {
     estimate_parasitics -placement
     set means {}
     foreach {name measured delayed inside} $groups {
         dict set means $name [expr {[mean_latency $measured] + $inside}]
+    }
+    dict for {name mean} $means {
+        puts [format "clock: round 0, %-26s  0 buffers, mean %.1f ps" $name $mean]
     }
     set target [tcl::mathfunc::max {*}[dict values $means]]
     puts [format "clock: balancing to %.1f ps" $target]
@@ -240,7 +248,11 @@ proc balance_clock_groups {groups} {
             set after [expr {[mean_latency $measured] + $inside}]
             set count [dict get $added $name]
             if {$count > 0} {
-                dict set per_buffer $name [expr {($after - $before) / $count}]
+                set per [expr {($after - $before) / $count}]
+                if {$least_per_buffer > 0} {
+                    set per [expr {max($per, $least_per_buffer)}]
+                }
+                dict set per_buffer $name $per
             }
             dict set means $name $after
             puts [format "clock: round %d, %-26s %2d buffers, mean %.1f ps" $round $name $count $after]
@@ -269,8 +281,13 @@ proc divider_groups {port} {
         set gate_name [string map {\\ ""} [$gate getName]]
         lappend groups $gate_name [register_clock_pins $net] [get_pins $gate_name/CLK] 0.0
     }
-    set root [[[ord::get_db_block] findBTerm $port] getNet]
-    set divider [register_clock_pins $root]
+    set divider {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend divider [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+        }
+    }
     lappend groups divider $divider $divider 0.0
     return $groups
 }

@@ -23,7 +23,6 @@ proc repair_after_global_route {} {
 # Detailed route, antenna repair, and a stop on any violation left
 proc route_in_detail {} {
     set args [list -output_drc $::reports/route_drc.rpt -output_maze $::env(BLOCK_BUILD)/maze.log \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter 64 -or_seed 7 -verbose 1]
     detailed_route {*}$args
     for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
@@ -34,13 +33,16 @@ proc route_in_detail {} {
     check_antennas -report_file $::reports/antennas.rpt
 }
 
-# Fill the rows with decap and filler cells of the first flavour
+# Fill the rows with decap and filler cells. Each flavour's implant needs
+# fillers of its own beside its cells, so all three are offered.
 proc fill_rows {} {
     set cells {}
-    foreach size {10 6 4 2 1} {
-        lappend cells DECAPx${size}_ASAP7_75t_L
+    foreach flavour {L R SL} {
+        foreach size {10 6 4 2 1} {
+            lappend cells DECAPx${size}_ASAP7_75t_$flavour
+        }
+        lappend cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
     }
-    lappend cells FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     filler_placement $cells
     connect_supplies
 }
@@ -58,7 +60,7 @@ proc write_final_views {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $out/final.spef
     # The kit has one set of extraction rules, so both corners read the same file
-    foreach corner [sta::corner_names] {
+    foreach corner {slow fast} {
         read_spef -corner $corner $out/final.spef
     }
 }

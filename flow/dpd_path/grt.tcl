@@ -1,7 +1,6 @@
 # dpd_path global route
 
 source $::env(FLOW_DIR)/dpd_path/setup.tcl
-source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 load_stage 1
 

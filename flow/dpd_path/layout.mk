@@ -14,3 +14,9 @@ LAYOUT_THREADS := 8
 # Layouts merged into the GDS: the cells' only
 MACRO_GDS :=
 GDS_ALLOW_EMPTY :=
+
+# Hold repair in scan shift on the routed database, for the eco stage. The
+# stage is not in LATE_STAGES yet: its detailed route stopped without a
+# message in the only run so far.
+SHIFT_SDC := constraints/dpd_path.shift.sdc
+ECO_HOLD_MARGIN_PS := 10

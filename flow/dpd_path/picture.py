@@ -23,8 +23,13 @@ view.set_config("min-inst-label-size", "10000")
 view.clear_layers()
 
 # Draw the placed cells as grey frames, then the outline, the M5 and M6 straps and the pins
-for name, colour, pattern in (("OUTLINE", 0x404040, 1), ("M5", 0x3060c0, 5), ("M6", 0x30a050, 5),
-                              ("M3.PIN", 0xd02020, 0), ("M4.PIN", 0xd02020, 0)):
+# A routed block also shows its signal wires, lower layers first
+wires = []
+if os.environ.get("PICTURE_ROUTED") == "1":
+    wires = [("M2", 0xe0c080, 1), ("M3", 0xc0a0e0, 1), ("M4", 0x90c0e0, 1), ("M5", 0xa0d0a0, 1),
+             ("M6", 0xe0a0a0, 1), ("M7", 0xd0d070, 1)]
+for name, colour, pattern in wires + list((("OUTLINE", 0x404040, 1), ("M5", 0x3060c0, 5), ("M6", 0x30a050, 5),
+                              ("M3.PIN", 0xd02020, 0), ("M4.PIN", 0xd02020, 0))):
     found = [one for one in layout.layer_indexes() if layout.get_info(one).name == name]
     if not found:
         continue

@@ -27,35 +27,116 @@ if {[llength $memory_clocks] != 2 * (16 + 2 * 6)} {
 }
 puts "clock: [expr {[llength $memory_clocks] / 2}] memory clock pins held back"
 
-# Give the strips' clock pins a net of their own behind one root buffer, so
-# that the trunk to the eight strips is a tree of its own. The divider's gates
-# and registers stay on the port's net, near the clk_f pin.
+# Build the trunk to the strips by hand, as a binary tree whose buffers stand
+# in the channels that the strips' clock pins face. A chain of repeaters
+# carries clk_f from the port to the root at the middle of the stack. The
+# tree builder's own trunk left its last buffers up to 140 um from the pins
+# (125 ps of wire), and a single spine up the stack took 250 ps more to the
+# far strip than to the near one.
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set row [[core_site] getHeight]
+
+# Give the port a single load, a root buffer beside the pin that takes over
+# the port net's loads: the divider's gates and registers, and the trunk
 set port_net [[$block findBTerm clk_f] getNet]
-set strips [instances_of dpd_path]
-set trunk [odb::dbNet_create $block clk_f_strips]
-$trunk setSigType CLOCK
-foreach strip $strips {
-    set pin [$strip findITerm clk_f]
-    $pin disconnect
-    $pin connect $trunk
-}
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_f_strips_root]
-[$root findITerm A] connect $port_net
-[$root findITerm Y] connect $trunk
 set port_box [[lindex [[$block findBTerm clk_f] getBPins] 0] getBBox]
-$root setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + 2000}]
+set root_net [odb::dbNet_create $block clk_f_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_f_root]
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+$root setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + $row}]
 $root setPlacementStatus PLACED
+
+# Pin position and the channel spot beside it, for each strip, south first
+set spots {}
+foreach strip [instances_of dpd_path] {
+    lassign [[$strip findITerm clk_f] getAvgXY] found x y
+    set box [$strip getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set spot_y [expr {[$box yMin] - 3 * $row}]
+    } else {
+        set spot_y [expr {[$box yMax] + 2 * $row}]
+    }
+    lappend spots [list $strip $x $spot_y]
+}
+set spots [lsort -integer -index 2 $spots]
+
+set ::trunk_buffers 0
+proc trunk_buffer {driver x y} {
+    set block [ord::get_db_block]
+    incr ::trunk_buffers
+    set buffer [odb::dbInst_create $block $::trunk_master clk_f_trunk_$::trunk_buffers]
+    set net [odb::dbNet_create $block clk_f_trunk_$::trunk_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: trunk buffer %d at (%.1f, %.1f)" $::trunk_buffers [um $x] [um $y]]
+    return $net
+}
+
+# Each group's buffer stands at the spot of its middle strip, and a strip's
+# own buffer drives its pin
+proc trunk_tree {driver group} {
+    set count [llength $group]
+    lassign [lindex $group [expr {$count / 2}]] strip x y
+    set net [trunk_buffer $driver $x $y]
+    if {$count == 1} {
+        set pin [$strip findITerm clk_f]
+        $pin disconnect
+        $pin connect $net
+        return
+    }
+    trunk_tree $net [lrange $group 0 [expr {$count / 2 - 1}]]
+    trunk_tree $net [lrange $group [expr {$count / 2}] end]
+}
+
+# Repeaters from the port up the stack, at every second channel below the root
+set root_index [expr {[llength $spots] / 2}]
+set driver $root_net
+for {set index 0} {$index < $root_index} {incr index 2} {
+    lassign [lindex $spots $index] strip x y
+    set driver [trunk_buffer $driver $x $y]
+}
+trunk_tree $driver $spots
 global_connect
 detailed_placement
 
-# Build the trunk, a tree below each gate, and the pclk tree
-set nets [list clk_f_strips]
+# Build a tree below each gate, and the pclk tree
+set nets {}
 foreach net [clock_gate_nets] {
     lappend nets [$net getName]
 }
 lappend nets [[[$block findBTerm pclk] getNet] getName]
 puts "clock: building trees for $nets"
+
+# Size up the divider's gates, whose trees span the die, and keep the tree
+# builder from cloning them
+set gates [lmap net [clock_gate_nets] {clock_net_driver $net}]
+foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    $gate setDoNotTouch 1
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::clock_buffers -sink_clustering_enable -clk_nets $nets
+
+# Name each gate that the tree builder copied beside far registers after its
+# original, u_icg_copy1 and on, which the constraints' generated clocks match
+foreach gate $gates {
+    set original [$gate getName]
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {![string match clone*$original [$inst getName]]} continue
+        incr copies
+        $inst rename ${original}_copy$copies
+        puts "clock: [$inst getName] copies $original"
+    }
+}
 
 # Hang each memory on the leaf net of its clock whose driver is nearest
 foreach {pin net} $memory_clocks {
@@ -78,8 +159,42 @@ foreach {pin net} $memory_clocks {
     $pin connect $best
     puts [format "clock: %s/%s on %s, %.1f um from its driver" [$inst getName] [[$pin getMTerm] getName] [$best getName] [um $best_distance]]
 }
+foreach gate $gates {
+    $gate setDoNotTouch 0
+}
+
+# Move each load of the root net that stands far from it, such as a gate that
+# the tree builder cloned beside its sinks or a sync register by its strip,
+# onto the trunk net whose buffer is nearest
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clk_f_trunk_* [$inst getName]]} {
+        lappend trunk_nets [[$inst findITerm Y] getNet]
+    }
+}
+lassign [$root getLocation] root_x root_y
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clk_f_trunk_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $root_x) + abs($y - $root_y) < [dbu $::env(CLOCK_ROOT_REACH_UM)]} continue
+    set best ""
+    foreach net $trunk_nets {
+        lassign [[clock_net_driver $net] getLocation] tx ty
+        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "clock: %s moved to %s, %.1f um from its driver" [$inst getName] [$best getName] [um $best_distance]]
+}
+global_connect
+
 read_constraints_with_tree
-repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 report_clock_latencies $::reports/cts_tree_latency.txt {slow fast}
@@ -100,13 +215,49 @@ foreach line [lrange [split [read $source] "\n"] 1 end] {
 }
 close $source
 set inside [expr {([dict get $sums slow] / [dict get $counts slow] + [dict get $sums fast] / [dict get $counts fast]) / 2}]
-set groups [divider_groups clk_f]
-foreach strip $strips {
+set groups {}
+foreach net [clock_gate_nets] {
+    set gate [string map {\\ ""} [[clock_net_driver $net] getName]]
+    lappend groups $gate [register_clock_pins $net] [get_pins $gate/CLK] 0.0
+}
+foreach net [concat [list $root_net] $trunk_nets] {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend registers [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $registers]} {
+        lappend groups "registers on [$net getName]" $registers $registers 0.0
+    }
+}
+foreach strip [instances_of dpd_path] {
     set pin [get_pins [$strip getName]/clk_f]
     lappend groups [$strip getName] $pin $pin $inside
 }
+# Balance to the latest strip. Branches of the top that are later still,
+# such as a gate that the tree builder cloned by far sinks, are left as they
+# are, since delaying everything else to them would break the insertion limit.
+set target 0.0
+foreach {name measured delayed offset} $groups {
+    set mean [expr {[mean_latency $measured] + $offset}]
+    dict set means $name $mean
+    if {[string match u_path* $name]} {
+        set target [expr {max($target, $mean)}]
+    }
+}
+set kept {}
+foreach {name measured delayed offset} $groups {
+    if {[dict get $means $name] > $target} {
+        puts [format "clock: %s left at %.1f ps, %.1f ps after the latest strip" $name [dict get $means $name] [expr {[dict get $means $name] - $target}]]
+        continue
+    }
+    lappend kept $name $measured $delayed $offset
+}
 puts [format "clock: balancing, %.1f ps inside each strip" $inside]
-balance_clock_groups $groups
+balance_clock_groups $kept 12.0
 report_clock_latencies $::reports/cts_latency.txt {slow fast}
 
 puts "clock: repair timing"

@@ -1,7 +1,6 @@
 # stilbite_dpd detailed route and fill
 
 source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
-source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 load_stage 1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -1,7 +1,6 @@
 # stilbite_dpd global route
 
 source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
-source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 load_stage 1
 

@@ -18,3 +18,6 @@ GDS_ALLOW_EMPTY := fake.*
 
 # The partition's register latencies behind its clock pin, from its final stage
 PARTITION_LATENCY_FILE := build/flow/dpd_path/reports/final_latency.txt
+
+# Loads of the clock root farther than this go on the nearest trunk net
+CLOCK_ROOT_REACH_UM := 60

@@ -135,6 +135,18 @@ if {[dict size $groups] != 2} {
 stitch_top_chains [dict get $groups clk_f] {32 33 34}
 stitch_top_chains [dict get $groups pclk] {35}
 
+# Keep repair off the clock nets and the divider's gates, which the tree stage builds
+set clock_nets [list [[$block findBTerm clk_f] getNet] [[$block findBTerm pclk] getNet]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend clock_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+foreach net $clock_nets {
+    $net setDoNotTouch 1
+}
+
 # Buffer ports and repair slew, capacitance and fanout
 puts "place: repair design"
 estimate_parasitics -placement
@@ -148,7 +160,15 @@ optimize_mirroring
 check_placement
 check_macros
 
-# Release the band nets for later repair
+# Release the clock and band nets for later stages
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
 foreach bterm [$block getBTerms] {
     if {[string match cfr_* [$bterm getName]] || [string match uc_* [$bterm getName]]} {
         [$bterm getNet] setDoNotTouch 0

@@ -1,0 +1,98 @@
+# dpd_path hold repair in scan shift, on the routed database
+
+source $::env(FLOW_DIR)/dpd_path/setup.tcl
+source $::env(FLOW_DIR)/common/route.tcl
+
+# Load the layout under the shift constraints. There every divider gate is
+# open, so the inputs that the functional constraints time against clk_h or
+# clk_q are timed against clk_f, whose mean arrival is earlier at the fast
+# corner, and a few port inputs miss hold by a few ps.
+# The shift constraints are read as they stand: with scan_en held high every
+# functional D input is unconstrained, so the flow's endpoint check does not
+# apply.
+# Load the fast corner alone, as sign-off does for hold: with both loaded,
+# the port budgets count from another reference register and the misses hide.
+read_timing_libraries {fast}
+read_db $::env(STAGE_INPUT)
+restrict_cells
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+source $::platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Time the routed wires from their own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::env(BLOCK_BUILD)/eco.spef
+read_spef $::env(BLOCK_BUILD)/eco.spef
+# Repair only the paths from input ports. The scan chains' hold was repaired
+# in the tree stage.
+set_false_path -hold -from [all_registers -clock_pins]
+
+# Sign-off times the registers' functional D inputs in shift, and times the
+# registers behind the divider gates, whose test enable is held high. OpenSTA
+# passes no edge through a gate held open and drops the D checks under
+# scan_en, so here the gates are left free and scan_en low, with the shift
+# clock and port budgets kept.
+set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+puts [format "route: shift hold at the inputs before the repair %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Note every cell and its master, so that the changed ones can be found
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair hold with the fillers out of the way
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+
+# Place only the new and resized cells, and free the wires of their nets
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "route: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route: [dict size $nets] nets to route again"
+connect_supplies
+global_route -end_incremental -congestion_report_file $::reports/congestion_eco.rpt
+
+# Route the freed nets, then fill the rows again
+route_in_detail
+fill_rows
+check_placement
+save_stage

@@ -1,0 +1,91 @@
+Partition clock tree, routing and sign-off
+==========================================
+
+``dpd_path`` was taken from placement through the clock tree, global and
+detailed routing, extraction and GDS by ``make layout-path``, and then through
+the whole ``signoff run signoff/dpd_path.toml`` (``make signoff-path``). The
+figures are from the commit that adds this record.
+
+Clock tree
+----------
+
+The first tree stage ran the tree builder on ``clk_f`` with its own latency
+balancing. The builder took the three divider gates for macros and balanced
+their branches against the six divider registers on the port's net by putting
+13 delay buffers ahead of the gates of ``clk_h`` and ``clk_q``:
+
+.. code-block:: text
+
+   corner  clock  registers  least_ps  mean_ps  most_ps
+   slow    clk_f  2989       260.6     270.7    280.0
+   slow    clk_q  1307       463.6     484.7    520.5
+   slow    clk_h   785       461.5     474.2    515.7
+
+The 200 ps between ``clk_f`` and the divided clocks turned every scan link
+from a ``clk_f`` register to a divided one into a hold miss (1,511 endpoints,
+-386 ps), and hold repair stopped at its buffer limit (RSZ-0060).
+
+The tree stage now builds a tree below each gate only (``-clk_nets``), then
+delays the early gates, and the divider's own registers on the port's net,
+with buffers to the latest branch's mean latency. The mean is taken midway
+between the slow and fast corners, since a delay buffer gains less from slow
+to fast than a five-level tree does. After routing and extraction:
+
+.. code-block:: text
+
+   corner  clock  registers  least_ps  mean_ps  most_ps  spread_ps
+   slow    clk_f  2989       204.6     217.1    226.7    22.2
+   slow    clk_q  1307       201.4     217.8    245.4    44.0
+   slow    clk_h   785       199.6     213.3    235.2    35.6
+   fast    clk_f  2989       119.3     127.9    137.3    18.0
+   fast    clk_q  1307       140.1     158.7    180.4    40.4
+   fast    clk_h   785       144.0     155.6    171.9    27.9
+
+Every register of the partition lies within 46 ps of every other at the slow
+corner and within 61 ps at the fast corner, under the 80 ps of the clock plan.
+The insertion delay from the partition's pin is 245 ps at most, against the
+260 ps that the plan's budget gives a partition.
+
+Routing
+-------
+
+Global routing on M2 to M6 left no overflow (M2 55% used, M3 26%, M4 31%).
+Detailed routing converged to 0 violations in about 33 minutes on 8 threads.
+The cells and buffers stage by stage:
+
+=========  =======  ========  ============  ========  ========
+stage      cells    buffers   area (um2)    WNS (ps)  hold (ps)
+=========  =======  ========  ============  ========  ========
+place      38,966   1,541     5,597.6       +78.5     n/a
+cts        44,838   7,257     6,101.1       +14.3     +9.8
+grt        45,123   7,542     6,121.9       +2.4      +10.0
+final      45,123   7,542     6,121.9       +34.8     +4.0
+=========  =======  ========  ============  ========  ========
+
+Most of the 5,700 buffers added at the tree stage are hold buffers on scan
+links between branches, which the flow times with ``scan_en`` free. The
+``final`` row is timed on the layout's own extraction. The tree and global
+route stages were run twice with the same scripts, and the second runs gave a
+hold slack 0.1 ps apart at global route; detailed routing was not repeated.
+
+Sign-off
+--------
+
+The whole sign-off run passes every check but two:
+
+- ``slack``: hold in ``shift`` at FF misses by 4.8 ps at six band-A inputs
+  (``in_a_tdata`` to ``u_input_a/history``, 23.5 ps in all). In ``shift`` the
+  ports are timed against ``clk_f``, whose mean arrival at FF is 28 ps earlier
+  than that of the ``clk_h`` registers behind them. Setup slack is +42.6 ps.
+- ``record``: the first run with ``--record`` writes ``runs/signoff.csv``.
+
+``drc`` passes with 11,685 markers in 14 rules that stock blocks break too
+(the deck ran on 36 of the die's 108 windows), ``lvs`` traced every wire to
+the cells' pins, ``ir`` and ``power`` pass at 28.2 mW, ``equiv``, ``rtl`` and
+``gatesim`` pass on the final netlist with ``scan_en`` at 0.
+
+The ``eco`` stage (``flow/dpd_path/eco.tcl``) repairs the shift hold on the
+routed database. It found 52 input paths under its 10 ps margin and put a
+buffer on each, but its detailed route of the 104 freed nets stopped without
+a message in its only run, so it is not yet in the flow's stage list and the
+miss stands in ``signoff/pending``.
