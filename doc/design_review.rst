@@ -54,8 +54,12 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
        under the 590 ps insertion cap.
      - Divided clocks are ICG outputs on ``clk_f``, and ``clk_f`` passes an
        equal gate, so every clock passes one gate.
-     - Not yet covered: the trial tree and the insertion and skew report
-       belong to the first full pass, which has not been made.
+     - Partition tree on the routed layout: 245 ps from its pin, 46 ps of
+       skew (``make layout-path``). The top's tree on placement parasitics:
+       about 600 ps to the strips' registers and up to 693 ps to the top's
+       ``clk_f`` registers at SS, over the limit (``make layout-top``,
+       ``runs/top_layout.rst``); the insertion and skew report needs the
+       routed top.
    * - DR-06
      - medium
      - A commit inside one sample's Horner pipeline mixed two sets.
@@ -93,8 +97,9 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
      - medium
      - The south region had no room for the macro hold buffers.
      - The south region leaves room for about five buffers an input.
-     - Top placement run (``make place-top``); the hold-buffer count at
-       the macro inputs needs the clock tree and is not measured yet.
+     - Top placement run (``make place-top``). The top's hold stage adds
+       3,929 buffers in all at the fast corner; the count at the memory
+       inputs (``make targets``) needs the routed top.
    * - DR-12
      - medium
      - A 1% and 2% split of the static drop did not fit the macros' density.

@@ -30,7 +30,7 @@ port                       dir    width   clock        description
 ``rst_n``                  in     1       async        sample-clock reset, active low
 ``scan_en``                in     1                    scan shift enable
 ``test_mode``              in     1                    opens the divider gates in shift mode
-``scan_in``                in     36                   chains: [4p+3:4p] path p, [34:32] top ``clk_f``, [35] top ``pclk``
+``scan_in``                in     36                   chains: [4p+3:4p] path p, [32] top ``clk_q``, [33] top ``clk_h``, [34] top ``clk_f``, [35] top ``pclk``
 ``scan_out``               out    36
 ``pclk``                   in     1                    APB clock, 100 MHz, north edge
 ``presetn``                in     1       async        APB reset, active low

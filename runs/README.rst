@@ -13,7 +13,9 @@ partition placement 2    6b186a3   placement        +51.1      0            n/a 
 partition placement 3    2164166   placement        +78.5      0            n/a    n/a       n/a    5,597.6 (134 rows)
 top placement            2164166   placement        -374.7     -4,289       n/a    n/a       n/a    3,405.7 (own)
 partition layout 1       4686ac0   clock tree       +14.3      0            +9.8   n/a       n/a    6,101.1
-partition layout 2       4686ac0   GDS, sign-off    +42.6      0            -4.8   0         0      6,122.2
+partition layout 2       70e783f   GDS, sign-off    +42.6      0            -4.8   0         0      6,122.2
+top layout 1             next      hold repair      -14.4      -14          +9.0   n/a       n/a    3,501.1 (own, cts)
+top layout 2             next      global route     n/a        n/a          n/a    93,038    n/a    n/a
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -31,3 +33,6 @@ Records:
   on the partition's views.
 - ``path_layout.rst``: the partition's clock tree, routing and whole sign-off
   run.
+- ``top_layout.rst``: the top's clock tree, its hold repair at the fast corner
+  alone, and the global route that does not converge. Its rows name the
+  commit that adds that record as "next".

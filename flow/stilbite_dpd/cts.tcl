@@ -260,9 +260,12 @@ puts [format "clock: balancing, %.1f ps inside each strip" $inside]
 balance_clock_groups $kept 12.0
 report_clock_latencies $::reports/cts_latency.txt {slow fast}
 
-puts "clock: repair timing"
+# Repair setup here and hold in a stage of its own: with both corners loaded,
+# the divided clocks get the slow corner's latency up to their gates at the
+# fast corner too, and hold repair chased misses of up to -316 ps that the fast
+# corner alone does not have (7,132 buffers when it stopped at its limit)
+puts "clock: repair setup"
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
 detailed_placement
 check_placement
 check_macros

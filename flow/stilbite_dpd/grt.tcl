@@ -6,8 +6,14 @@ load_stage 1
 
 puts "route: global route"
 route_globally $::env(ROUTE_ADJUSTMENT)
-puts "route: repair timing on global-route parasitics"
-repair_after_global_route
+puts "route: repair setup on global-route parasitics"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $::reports/congestion_incremental.rpt
+connect_supplies
+estimate_parasitics -global_routing
 check_placement
 check_macros
 

@@ -29,6 +29,27 @@ proc clock_port {inst} {
     return unknown
 }
 
+# The clock gate that a register's clock passes first, or none
+proc clock_gate_of {inst} {
+    set pin [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64 && $pin ne "NULL"} {incr depth} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set pin [$driver findITerm A]
+    }
+    return none
+}
+
 # Instance nearest a port's pin, passing over synchronizer first stages if asked
 proc nearest {insts port {skip_synchronizers 0}} {
     set pin [[lindex [$port getBPins] 0] getBBox]
@@ -121,8 +142,11 @@ set density $::env(PLACE_DENSITY)
 puts [format "place: global placement at density %.2f, utilization %.2f" $density [core_utilization]]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
-# Stitch the top's own chains in placement order: chains 32 to 34 take the
-# registers on clk_f and the clocks divided from it, chain 35 those on pclk
+# Stitch the top's own chains in placement order, one chain for the registers
+# behind each of the divider's gates and one for pclk: chain 32 takes clk_q,
+# 33 clk_h, 34 clk_f and the divider's own registers, 35 pclk. A chain that
+# mixed the gated branches would need hold buffers for the skew between them
+# on every link that crosses.
 set groups [dict create clk_f {} pclk {}]
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -132,7 +156,14 @@ foreach inst [$block getInsts] {
 if {[dict size $groups] != 2} {
     utl::error FLW 931 "scan flops on clocks other than clk_f and pclk: [dict keys $groups]"
 }
-stitch_top_chains [dict get $groups clk_f] {32 33 34}
+set branches [dict create u_divider/u_gate_q/u_icg {} u_divider/u_gate_h/u_icg {} other {}]
+foreach inst [dict get $groups clk_f] {
+    set gate [clock_gate_of $inst]
+    dict lappend branches [expr {[dict exists $branches $gate] ? $gate : "other"}] $inst
+}
+stitch_top_chains [dict get $branches u_divider/u_gate_q/u_icg] {32}
+stitch_top_chains [dict get $branches u_divider/u_gate_h/u_icg] {33}
+stitch_top_chains [dict get $branches other] {34}
 stitch_top_chains [dict get $groups pclk] {35}
 
 # Keep repair off the clock nets and the divider's gates, which the tree stage builds

@@ -1,0 +1,82 @@
+Top clock tree and global route
+===============================
+
+The top was taken from placement into the clock tree by ``make layout-top``
+on the routed partition's views (``views_final``). Five tree runs decided the
+structure now in ``flow/stilbite_dpd/cts.tcl``; the global route that follows
+does not converge.
+
+Clock tree
+----------
+
+=====  ==============================================  =====================================
+run    change                                          outcome
+=====  ==============================================  =====================================
+1      tree builder's trunk to the strips              strip pins 125 ps behind their last
+                                                       buffer, placed up to 140 um away
+2      one spine buffer a channel                      250 ps more to the far strip than to
+                                                       the near one
+3      binary trunk in the channels, root at the port  strips within 21 ps of each other
+4      copies of the ``clk_q`` gate merged back        the far copy's 59 registers at 1,268 ps
+5      copies kept and named ``u_icg_copyN``           every group within 35 ps (mean of the
+                                                       two corners), except two gates
+=====  ==============================================  =====================================
+
+The place stage had buffered the clock port's net like any long net (five
+SLVT repeaters ahead of the trunk), so the clock nets and gates are now kept
+from repair until the tree stage, and the port drives a single root buffer. The tree builder copies the
+``clk_q`` gate beside the APB acknowledge registers at the north edge; the
+generated clocks match ``u_icg*`` so that the copy carries ``clk_q``. Run 5,
+from the top's ``clk_f`` port, on placement parasitics:
+
+.. code-block:: text
+
+   corner  clock  registers  least_ps  mean_ps  most_ps  spread_ps
+   slow    clk_q  1343       519.7     577.3    679.5    159.8
+   slow    clk_h   578       509.3     534.9    586.1     76.7
+   slow    clk_f    62       437.2     646.0    693.0    255.8
+   fast    clk_q  1343       479.5     499.9    577.9     98.4
+   fast    clk_h   578       451.5     472.7    509.1     57.6
+   fast    clk_f    62       283.4     405.9    437.9    154.5
+
+The ``clk_h`` and ``clk_q`` gates stay 39 ps and 72 ps after the latest strip
+(mean of the corners), since delaying everything to them would push the
+insertion further over the limit. The strips' registers sit about 600 ps from
+the port at SS, so ``clk_f`` insertion misses the specification's 590 ps.
+
+Hold
+----
+
+With both corners loaded, hold repair at the top stopped at its buffer limit
+(RSZ-0060) after 7,132 buffers with 3,641 endpoints still failing, down to
+-316 ps at the capture memories' data inputs. The report showed the capture
+clock's trunk at slow-corner delays inside a fast-corner path: with several
+corners in one session, the divided clocks take the slow corner's latency up
+to their gates. Hold is now repaired in a ``hold`` stage with the fast corner
+alone: -125.9 ps before, 3,929 buffers, +9.0 ps after.
+
+Global route
+------------
+
+The global route of the top on M2 to M7 did not finish within 40 minutes.
+Scratch runs of five rounds with ``-allow_congestion`` on the ``hold``
+database showed why it will not converge:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage   Overflow
+   M3      1659756    422157    25.4%   87358
+   M5      1365379    123751     9.1%    5552
+   M7       999658     15635     1.6%     126
+
+Every one of the first 10,000 overflow cells is a vertical one with no
+capacity, spread evenly over the strips' height and across the die, mostly
+with one net each (the band reference, coefficient and status buses between
+the south region and the strips). M7 is the only vertical layer that may
+cross a strip and it is almost unused. A layer adjustment of 0.10 instead of
+0.25 left M3's overflow at 85,838, and removing the M7 straps at 86,663, so
+neither capacity nor the grid is the cause. The next step is to find why the
+router assigns these crossings to M3 rather than M7 (the partition's
+abstract, the pins' access from the channels, or the router's layer
+assignment), and whether the strips' control and reference pins should move
+to the strips' east ends so that these buses run in the east gutter.

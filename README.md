@@ -14,40 +14,48 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 ![placed top level](doc/images/stilbite_dpd_place.png)
 
 **Status: not signed off.** Both levels are at full size and pass their
-testbenches. `dpd_path` is placed at the slow corner with positive slack and
-the top is placed with all eight partitions and all 22 memories. Clock trees,
-routing, GDS and a whole sign-off run are not done yet. The figures below come
-from commit 2164166 unless a row says otherwise.
+testbenches. `dpd_path` is routed, streamed to GDS and through a whole
+sign-off run, which gives SIGNOFF OPEN: 26 checks pass and one is open (hold
+in scan shift at FF misses by 4.8 ps at six inputs). The top has its clock
+tree and hold repair, but its global routing does not converge, so the top
+has no routed database, GDS or sign-off run yet. Figures come from commit
+70e783f and the commit that adds them unless a row says otherwise.
+
+![routed dpd_path](doc/images/dpd_path_routed.png)
 
 ## Targets
 
-Slow corner is SS, 0.63 V, 100 C. "CI" is `make ci` at commit 2164166;
-"top run" is `make place-top` at commit 2164166 ([runs/top_placement.rst](runs/top_placement.rst)).
+Slow corner is SS, 0.63 V, 100 C. "Path sign-off" is `make signoff-path`
+(`make layout-path` and the whole `signoff run`) at commit 70e783f, recorded in
+[runs/path_layout.rst](runs/path_layout.rst) and `runs/signoff.csv`; "top
+tree" is the top's clock tree and hold stages of `make layout-top` at the
+commit that adds this README; "CI" is `make ci` at commit 2164166; "top run" is
+`make place-top` at commit 2164166 ([runs/top_placement.rst](runs/top_placement.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1228.8 MHz | `dpd_path` placed at SS with ideal clocks: WNS +78.5 ps (`clk_f` +78.5, `clk_h` +79.2, `clk_q` +122.8), TNS 0 | CI |
-| top timing at placement | met | `clk_f` -374.7 ps on scan feed-throughs only; `clk_h` +173.8, `clk_q` +357.7 | top run |
-| uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV | in every SDC; early sign-off `sdc` passes at both levels | CI |
-| port budgets | 40% in, 45% out, 55% feedback, APB 5 ns | in the SDC through `at_mean_arrival`; early sign-off passes | CI |
+| clock, partition | 1228.8 MHz | `dpd_path` routed: setup +42.6 ps at SS, hold +4.0 ps in `func` at FF, hold -4.8 ps in `shift` at FF (6 endpoints) | path sign-off |
+| clock, top | 1228.8 MHz | after the tree: setup -14.4 ps (one gate enable), hold +9.0 ps at FF after repair; not routed | top tree |
+| uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV | in every SDC; sign-off `sdc` passes on the routed partition | path sign-off |
+| port budgets | 40% in, 45% out, 55% feedback, APB 5 ns | in the SDC through `at_mean_arrival`; port skew 24.6 ps in the partition | path sign-off |
 | latency | at most 12 `clk_q`, equal for all bands | 10 `clk_q` (40 `clk_f`) on every band, checked on every sample | `dpd_path` bench |
 | throughput | 1228.8 Msps a path, 9830.4 for eight | 1228.8 and 9830.4 | both benches, `test=workload` |
 | Gram run | about 80,000 `clk_h` cycles | 81,950 | `stilbite_dpd` bench, `test=capture` |
-| partition cells | about 26,000 (ceiling 52,000) | 40,408 synthesized at `MEMORY_DEPTH` 1 | CI |
-| top's own cells | about 16,000 (ceiling 32,000) | 25,474 synthesized | CI |
+| partition cells | about 26,000 (ceiling 52,000) | 40,375 synthesized at `MEMORY_DEPTH` 1; 45,130 placed after the tree and hold repair | path sign-off |
+| top's own cells | about 16,000 (ceiling 32,000) | 25,474 synthesized; 31,068 after the tree and hold repair | CI, top tree |
 | memories | 22 | 16 `fakeram_256x64`, 6 `fakeregfile_128x64`, all placed legally | top run |
-| starting utilization | partition 58%, top 52% | partition 58.3% (60.2% after repair); top 44.5% (flat measure; the floorplan check reads 52% as a ceiling and passes it) | CI, top run |
+| starting utilization | partition 58%, top 52% | partition 58.3%; top 44.5% (flat measure; the floorplan check reads 52% as a ceiling and passes it) | CI, top run |
 | channels | at most 12 um | 7.02 um | top run |
 | outline | 1.6 times as tall as wide | 293.868 x 470.340 um (1.601) | top run |
-| pin sides, macro facing, routing layers | as specified | floorplan check 8 of 8 (partition), 10 of 10 (top) | CI, top run |
-| SLVT share | at most 32% | 0% after placement | CI |
-| insertion delay | 590 ps `clk_f`, 700 ps divided | not measured: no clock tree yet | none |
-| skew | 100 ps at crossings, 80 ps in a partition | not measured: no clock tree yet | none |
-| static IR drop | 3% (0.5% partition, 2.5% above) | not measured: no routed grid analysis yet | none |
+| SLVT share | at most 32% | 0.1% in the routed partition (`make targets`) | path sign-off |
+| insertion delay | 590 ps `clk_f`, 700 ps divided | partition alone: 245 ps at SS from its pin. Top after the tree (placement parasitics, SS): `clk_f` registers up to 693 ps, `clk_q` 680, `clk_h` 586, strips about 600 | path sign-off, top tree |
+| skew | 100 ps at crossings, 80 ps in a partition | partition: 46 ps at SS, 61 ps at FF; sign-off's clock skew 56 ps. Top crossings not measured (the flat report needs the routed top) | path sign-off |
+| static IR drop | 3% (0.5% partition, 2.5% above) | partition 0.38% (2.67 mV); top not run | path sign-off |
+| power | none | partition 28.2 mW in the workload | path sign-off |
 | four-state start | no unknown control output after reset | none in 1,100 `clk_q` cycles | `make fourstate` in CI |
 | divider phase | nine dividers in phase after sync and a second sync | 1,000 edges, 0 mismatches | `make divider-phase` in CI |
-| scan | every chain shifts | 4 chains of 1,270 to 1,271 flops (partition), 36 at the top | `scripts/scan_shift_sim.sh` at commit 0c2da47 |
-| testbenches | pass, coverage 90%, mutants 26 of 30 and 14 of 20 | pass; 100% lines and branches; 29/30 and 19/20 (partition), 29/30 and 18/20 (top) | CI |
+| scan | every chain shifts | the routed partition's 4 chains of 1,270 and 1,271 flops flush with 0 mismatches; the top's final netlist does not exist yet | `scripts/scan_shift_sim.sh dpd_path` on the path sign-off database |
+| testbenches | pass, coverage 90%, mutants 26 of 30 and 14 of 20 | pass, also on the routed partition's netlist; 100% lines and branches; 29/30 and 19/20 (partition), 29/30 and 18/20 (top) | CI, path sign-off |
 
 ## Using it
 
@@ -63,15 +71,23 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is
 
 It runs the testbenches with coverage and mutants at both levels, synthesizes
 and places `dpd_path`, runs early sign-off on the placed partition and on the
-top's netlist, builds the top's floorplan and grid, holds both to the
-floorplan and scan targets, and runs the four-state and divider phase
-simulations. Other targets:
+top's netlist, builds the top's floorplan and grid on the placed partition's
+views, holds both to the floorplan and scan targets, and runs the four-state
+and divider phase simulations. It takes about 40 minutes. The layout and
+sign-off targets take hours and run outside CI:
 
 | target | what it does |
 |---|---|
 | `make place-path` | synthesis, floorplan, pins, grid and placement of `dpd_path` |
-| `make abstract-path` | the partition's LEF and one Liberty view a corner |
-| `make place-top` | the same for `stilbite_dpd` on the partition's views |
+| `make layout-path` | the partition's clock tree, routing, extraction, GDS, and its LEF and one Liberty view a corner from the routed layout |
+| `make signoff-path` | the whole `signoff run` of `dpd_path` |
+| `make place-top`, `make layout-top` | the same stages for `stilbite_dpd` on the routed partition's views |
+| `make signoff-top` | the whole `signoff run` of `stilbite_dpd` |
+| `make flat-timing` | flat timing of the top with all eight placements, each mode at SS and FF, and the insertion and skew report; fails on a clock plan miss, and checks that a bad case fails |
+| `make targets` | SLVT share and hold buffers at the memory inputs on the final databases, with a bad case that must fail |
+| `make scan-shift` | scan shift through every chain of both final netlists, and a broken chain that must fail |
+| `make signoff` | all of the above from a clean checkout, each step run even after a failure |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and constraints in `build/handoff` |
 | `make function-path`, `make function-top` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | Icarus run of the top: no unknown control output after reset |
 | `make divider-phase` | all nine dividers in phase after a sync and a second sync in traffic |
@@ -94,29 +110,40 @@ Closed:
 - RTL of both levels at full size, `MEMORY_DEPTH` 1, chosen from counted cells
   ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
 - Testbenches of both levels passing with coverage and mutants in CI.
-- Constraints by level and mode, with every exception's reason; early
-  sign-off passes at both levels.
-- `dpd_path` placed at SS with positive slack; the top placed with all eight
-  partitions and 22 memories legal, on the partition's LEF and Liberty views.
-- The four-state, divider phase and scan shift simulations.
+- Constraints by level and mode, with every exception's reason.
+- `dpd_path` routed on M1 to M6 with 0 router and deck violations, its GDS,
+  LEF and per-corner Liberty views written from the routed layout, and a whole
+  sign-off run with every check passing but the shift hold
+  ([runs/path_layout.rst](runs/path_layout.rst)).
+- The partition's clock tree: one tree below each divider gate, balanced by
+  the flow's clock script to within 46 ps (SS) and 61 ps (FF).
+- The four-state, divider phase and scan shift simulations; the scan shift
+  passes on the routed partition's netlist.
 
 Open:
 
-- Clock trees, routing, GDS, LEF, Liberty from routed partitions, SPEF and a
-  whole sign-off run at either level. Every check that needs them is listed
-  in [signoff/pending](signoff/pending). A trial tree on an earlier partition
-  built a separate tree for each divider gate, with sink arrivals spread from
-  311 to 672 ps (a scratch run whose script is not in the repository), so the
-  clock script that balances the three gated branches is the next work.
-- The top's scan feed-throughs miss by 374.7 ps at the functional clock in the
-  flow's own timing, and the top's place stage has no timing repair.
+- `dpd_path`: hold in `shift` at FF misses by 4.8 ps at six band-A inputs
+  (23.5 ps in all). The `eco` stage that repairs it on the routed database is
+  written, but its detailed route rerouted the whole strip in its one trial,
+  so it is not in the stage list ([signoff/pending](signoff/pending)).
+- `stilbite_dpd`: global routing does not converge. After five rounds, M3
+  overflows by 87,358 and M5 by 5,552 over the strips, while M7, the only
+  layer that may cross a strip, carries 1.6% of its capacity; lowering the
+  layer adjustment from 0.25 to 0.10, or removing the M7 straps, left M3's
+  overflow within 2% of that. The top therefore has no routed database, GDS,
+  SPEF or sign-off run, and every check that needs them is in
+  [signoff/pending](signoff/pending).
+- The top's clock insertion is over the specification's 590 ps for `clk_f`
+  after the tree (693 ps at SS on placement parasitics): the trunk to the far
+  strips takes about 340 ps, as against the plan's 220 ps.
+- The flat timing and the insertion and skew report of the top, its IR drop
+  share and the hold-buffer count at its memory inputs need the routed top.
 - Flat top utilization is 44.5% against 52%, with one floorplan tried.
-- The insertion and skew report, the flat timing script, the IR-drop shares
-  and the hold-buffer count at the macro inputs are not written yet.
-- Both levels synthesize well above their planned sizes at the smallest
-  accepted memory depth (40,408 and 25,474 cells against about 26,000 and
-  16,000), under the ceilings.
-- RTL freeze has not been declared.
+- Both levels synthesize above their planned sizes at the smallest accepted
+  memory depth (40,375 and 25,474 cells against about 26,000 and 16,000),
+  under the ceilings.
+- RTL freeze has not been declared: the top's routing may still call for RTL
+  or pin changes.
 
 Weaknesses found and not answered by a test:
 
@@ -129,10 +156,14 @@ Weaknesses found and not answered by a test:
   specification leaves free) and a Gram pair-read compare (adds reads whose
   data no output uses).
 - `scan_out` is not judged by the partition bench, because the RTL ties it low
-  and the flow stitches it.
-- The gate-level run of the synthesized partition passed in a scratch check
-  only. Gate-level runs of the final netlists wait for routing.
-- The timing views of the partition come from the placed partition with ideal
-  clocks, so the top's paths into and out of the strips are estimates.
+  and the flow stitches it. Sign-off's `equiv` and `rtl` compare the partition
+  with `scan_en` at 0 and leave the scan outputs out.
+- The flow repairs hold with both corners loaded at the partition, where the
+  divided clocks' latency up to their gates is short; at the top this mixing
+  of corners showed misses that the fast corner alone does not have, and the
+  top now repairs hold in a stage with the fast corner alone.
+- The tree and global route stages of the partition were run twice with the
+  same scripts and gave a hold slack 0.1 ps apart, so the runs do not repeat
+  exactly at 8 threads.
 - The memories have a typical Liberty view only, so every figure that times
   them is an estimate.
