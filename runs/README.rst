@@ -14,8 +14,8 @@ partition placement 3    2164166   placement        +78.5      0            n/a 
 top placement            2164166   placement        -374.7     -4,289       n/a    n/a       n/a    3,405.7 (own)
 partition layout 1       4686ac0   clock tree       +14.3      0            +9.8   n/a       n/a    6,101.1
 partition layout 2       70e783f   GDS, sign-off    +42.6      0            -4.8   0         0      6,122.2
-top layout 1             next      hold repair      -14.4      -14          +9.0   n/a       n/a    3,501.1 (own, cts)
-top layout 2             next      global route     n/a        n/a          n/a    93,038    n/a    n/a
+top layout 1             31be40c   hold repair      -14.4      -14          +9.0   n/a       n/a    3,501.1 (own, cts)
+top layout 2             31be40c   global route     n/a        n/a          n/a    93,038    n/a    n/a
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -34,5 +34,4 @@ Records:
 - ``path_layout.rst``: the partition's clock tree, routing and whole sign-off
   run.
 - ``top_layout.rst``: the top's clock tree, its hold repair at the fast corner
-  alone, and the global route that does not converge. Its rows name the
-  commit that adds that record as "next".
+  alone, and the global route that does not converge.

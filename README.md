@@ -19,7 +19,7 @@ sign-off run, which gives SIGNOFF OPEN: 26 checks pass and one is open (hold
 in scan shift at FF misses by 4.8 ps at six inputs). The top has its clock
 tree and hold repair, but its global routing does not converge, so the top
 has no routed database, GDS or sign-off run yet. Figures come from commit
-70e783f and the commit that adds them unless a row says otherwise.
+70e783f (partition) and 31be40c (top's tree) unless a row says otherwise.
 
 ![routed dpd_path](doc/images/dpd_path_routed.png)
 
@@ -28,8 +28,8 @@ has no routed database, GDS or sign-off run yet. Figures come from commit
 Slow corner is SS, 0.63 V, 100 C. "Path sign-off" is `make signoff-path`
 (`make layout-path` and the whole `signoff run`) at commit 70e783f, recorded in
 [runs/path_layout.rst](runs/path_layout.rst) and `runs/signoff.csv`; "top
-tree" is the top's clock tree and hold stages of `make layout-top` at the
-commit that adds this README; "CI" is `make ci` at commit 2164166; "top run" is
+tree" is the top's clock tree and hold stages of `make layout-top` at commit
+31be40c ([runs/top_layout.rst](runs/top_layout.rst)); "CI" is `make ci` at commit 2164166; "top run" is
 `make place-top` at commit 2164166 ([runs/top_placement.rst](runs/top_placement.rst)).
 
 | target | specification | measured | run |
