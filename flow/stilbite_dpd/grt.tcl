@@ -4,14 +4,21 @@ source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 load_stage 1
 
+# Route with the CUGR engine. FastRoute assigned the crossings over the
+# strips to M3, which the strips block, and after five rounds still overflowed
+# M3 by 87,358 with M7 1.6% used; CUGR's first route left 3,355. The rest is
+# left to detailed routing, so the stage goes on with some overflow.
 puts "route: global route"
-route_globally $::env(ROUTE_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -use_cugr -allow_congestion -congestion_report_file $::reports/congestion.rpt -verbose
 puts "route: repair setup on global-route parasitics"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $::reports/congestion_incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::reports/congestion_incremental.rpt
 connect_supplies
 estimate_parasitics -global_routing
 check_placement
