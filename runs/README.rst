@@ -16,6 +16,7 @@ partition layout 1       4686ac0   clock tree       +14.3      0            +9.8
 partition layout 2       70e783f   GDS, sign-off    +42.6      0            -4.8   0         0      6,122.2
 top layout 1             31be40c   hold repair      -14.4      -14          +9.0   n/a       n/a    3,501.1 (own, cts)
 top layout 2             31be40c   global route     n/a        n/a          n/a    93,038    n/a    n/a
+top layout 3             55c1f0a   detailed route   -290.7     -382         n/a    3,355     stops  3,787.7 (own, grt)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -34,4 +35,5 @@ Records:
 - ``path_layout.rst``: the partition's clock tree, routing and whole sign-off
   run.
 - ``top_layout.rst``: the top's clock tree, its hold repair at the fast corner
-  alone, and the global route that does not converge.
+  alone, the FastRoute global route that does not converge, and the CUGR route
+  whose detailed routing stops at the Gram stores' pins.

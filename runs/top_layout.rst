@@ -80,3 +80,32 @@ router assigns these crossings to M3 rather than M7 (the partition's
 abstract, the pins' access from the channels, or the router's layer
 assignment), and whether the strips' control and reference pins should move
 to the strips' east ends so that these buses run in the east gutter.
+
+CUGR
+----
+
+``global_route -use_cugr`` on the same database left 3,355 of wire overflow
+after its third stage, in 14 s, so the grt stage now uses it and goes on with
+the overflow. After repair at global route, setup misses at three endpoints
+only, all from the south edge into the far strips:
+
+.. code-block:: text
+
+   slack    stages arrival  required clock  start -> end
+   -290.7   3      1601.9   1311.2   clk_f  scan_in[2] -> u_path0/scan_in[2]
+   -48.7    2      1323.2   1274.5   clk_f  scan_in[15] -> u_path3/scan_in[3]
+   -43.0    2      1343.4   1300.4   clk_f  u_sync/sync_path[2] -> u_path2/sync
+
+Detailed routing then stopped after 217 s on DRT-0255 (the maze router found
+no path) for 8 nets at the Gram stores' pins, in the two 20 um channels
+between facing stores (x = 120 to 124 um and 136 to 140 um, y = 88 to 116 um):
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_gram/pairs\[0\].read_address\[5\]
+       in worker of routeBox ( 135660 103740 ) ( 139650 107730 ).
+
+The stores' pins lie on M4 along one edge, and the core grid's M5 straps cross
+that edge every 5.4 um; whether the straps leave the pins an access point, or
+CUGR's guides miss them, is the next thing to check. The top has no routed
+database yet.
