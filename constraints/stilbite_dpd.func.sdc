@@ -88,12 +88,9 @@ for {set chain 0} {$chain < 35} {incr chain} {
 }
 set clk_f_scan_in [get_ports [lmap chain $clk_f_chains {string cat "scan_in\[$chain\]"}]]
 set clk_f_scan_out [get_ports [lmap chain $clk_f_chains {string cat "scan_out\[$chain\]"}]]
-# The chains of the strips cross up to 430 um of the top between their pins and
-# the strips, and carry nothing in this mode, so their ports take no share of
-# the clk_f period here. The shift constraints give them the tester's budget.
-set_input_delay {*}$clk_f_mean -max 0 $clk_f_scan_in
+set_input_delay {*}$clk_f_mean -max 325 $clk_f_scan_in
 set_input_delay {*}$clk_f_mean -min 0 $clk_f_scan_in
-set_output_delay {*}$clk_f_mean -max 0 $clk_f_scan_out
+set_output_delay {*}$clk_f_mean -max 325 $clk_f_scan_out
 set_output_delay {*}$clk_f_mean -min 0 $clk_f_scan_out
 set_input_delay {*}$pclk_mean -max 5000 [get_ports {scan_in[35]}]
 set_input_delay {*}$pclk_mean -min 0 [get_ports {scan_in[35]}]

@@ -279,9 +279,8 @@ run at 100 MHz. Functional clock gates take ``scan_en`` on their test-enable
 pin. A chain never mixes ``clk_f`` and ``pclk`` registers. The top's own
 chains take one gated branch each (32 ``clk_q``, 33 ``clk_h``, 34 ``clk_f``,
 35 ``pclk``), so that no link crosses the skew between branches. In ``func``
-mode the chains carry nothing, so the top's scan ports get no share of the
-``clk_f`` period there (input and output delay 0), while the partition keeps
-its own 325 ps.
+mode the scan ports keep 325 ps of the ``clk_f`` period at both levels, since
+sign-off wants a budget above 0 on every timed port.
 
 Resets
 ------

@@ -13,13 +13,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -use_cugr -allow_congestion -congestion_report_file $::reports/congestion.rpt -verbose
-puts "route: repair setup on global-route parasitics"
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::reports/congestion_incremental.rpt
-connect_supplies
+
+# No repair here: the incremental route after it stopped on the overflow that
+# CUGR leaves (GRT-0232)
 estimate_parasitics -global_routing
 check_placement
 check_macros

@@ -6,7 +6,11 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [[core_site] getWidth]
 
+# The memories' pins lie on M4 every 0.144 um from 0.06 um above the origin,
+# so the origin goes on a multiple of the M4 track pitch to put every pin on
+# a track. Off the tracks, detailed routing found no path to some of them.
 proc place_sram {inst x y orient} {
+    set y [round_up $y [dbu 0.048]]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
