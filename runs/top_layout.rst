@@ -105,7 +105,26 @@ between facing stores (x = 120 to 124 um and 136 to 140 um, y = 88 to 116 um):
    [ERROR DRT-0255] Maze Route cannot find path of net u_gram/pairs\[0\].read_address\[5\]
        in worker of routeBox ( 135660 103740 ) ( 139650 107730 ).
 
-The stores' pins lie on M4 along one edge, and the core grid's M5 straps cross
-that edge every 5.4 um; whether the straps leave the pins an access point, or
-CUGR's guides miss them, is the next thing to check. The top has no routed
-database yet.
+Pin access on that database (``pin_access -verbose 1``) gave DRT-0418 for
+every pin of the six stores: no pin on the routing grid. Their pins lie on M4
+every 0.144 um from 0.06 um above the origin, and the stores' origin at
+y = 87.48 um put them half an M4 track off. The memories' origins now lie on
+a multiple of the 0.048 um M4 pitch, which moved the stores up by 24 nm; the
+floorplan check still passes 10 of 10.
+
+The incremental route after repair at global route then stopped on CUGR's
+overflow (GRT-0232), so the grt stage now only routes, and the scan ports
+have their 325 ps in ``func`` mode again, since sign-off's ``sdc`` check
+failed the 0 ps budget in CI's early run. With both, global route gives:
+
+.. code-block:: text
+
+   endpoints slack    launch -> capture
+   1         -1155.1  clk_f:scan_in -> clk_f:u_path1
+   3         -698.6   clk_f:scan_in -> clk_f:u_path0
+   1         -371.7   clk_q:u_coef/coef_wdata -> clk_f:u_path0
+   1         -331.0   clk_q:u_coef/coef_wdata -> clk_f:u_path1
+
+The long scan and coefficient paths into the northern strips follow the
+detours around CUGR's overflow. Hold at the fast corner went from -203.4 to
++7.6 ps with 5,582 buffers in the hold stage.

@@ -17,9 +17,8 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 testbenches. `dpd_path` is routed, streamed to GDS and through a whole
 sign-off run, which gives SIGNOFF OPEN: 26 checks pass and one is open (hold
 in scan shift at FF misses by 4.8 ps at six inputs). The top has its clock
-tree, hold repair and a global route, but its detailed routing stops at the
-Gram stores' pins, so the top has no routed database, GDS or sign-off run
-yet. Figures come from commit
+tree, hold repair and a global route, but no finished detailed route, so the
+top has no routed database, GDS or sign-off run yet. Figures come from commit
 70e783f (partition) and 31be40c (top's tree) unless a row says otherwise.
 
 ![routed dpd_path](doc/images/dpd_path_routed.png)
@@ -129,13 +128,15 @@ Open:
   so it is not in the stage list ([signoff/pending](signoff/pending)).
 - `stilbite_dpd`: the top is not routed. FastRoute did not converge (after
   five rounds M3 overflowed by 87,358 over the strips while M7, the only layer
-  that may cross a strip, carried 1.6%). CUGR leaves 3,355 of overflow, and
-  detailed routing then stops on DRT-0255 for 8 nets at the Gram stores' pins
-  in the channels between facing stores ([runs/top_layout.rst](runs/top_layout.rst)).
-  The top therefore has no routed database, GDS, SPEF or sign-off run, and
-  every check that needs them is in [signoff/pending](signoff/pending). At
-  global route the scan feed-through from `scan_in[2]` to the northmost strip
-  misses setup by 290.7 ps.
+  that may cross a strip, carried 1.6%). CUGR leaves about 3,500 of overflow,
+  and detailed routing stopped on DRT-0255 at the Gram stores' pins, which lay
+  half an M4 track off the grid. The memories now sit on the M4 pitch; the
+  detailed route that followed had not finished within this session's runs
+  ([runs/top_layout.rst](runs/top_layout.rst)). The top therefore has no
+  routed database, GDS, SPEF or sign-off run, and every check that needs them
+  is in [signoff/pending](signoff/pending). At global route the scan and
+  coefficient paths into the northern strips miss setup by up to 1,155 ps
+  along CUGR's detours.
 - The top's clock insertion is over the specification's 590 ps for `clk_f`
   after the tree (693 ps at SS on placement parasitics): the trunk to the far
   strips takes about 340 ps, as against the plan's 220 ps.
