@@ -73,7 +73,8 @@ It runs the testbenches with coverage and mutants at both levels, synthesizes
 and places `dpd_path`, runs early sign-off on the placed partition and on the
 top's netlist, builds the top's floorplan and grid on the placed partition's
 views, holds both to the floorplan and scan targets, and runs the four-state
-and divider phase simulations. It takes about 40 minutes. The layout and
+and divider phase simulations. It takes 25 to 40 minutes; the last clean
+checkout run with an empty HOME passed at commit 24c0795. The layout and
 sign-off targets take hours and run outside CI:
 
 | target | what it does |
