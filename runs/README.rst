@@ -17,6 +17,7 @@ partition layout 2       70e783f   GDS, sign-off    +42.6      0            -4.8
 top layout 1             31be40c   hold repair      -14.4      -14          +9.0   n/a       n/a    3,501.1 (own, cts)
 top layout 2             31be40c   global route     n/a        n/a          n/a    93,038    n/a    n/a
 top layout 3             55c1f0a   detailed route   -290.7     -382         n/a    3,355     stops  3,787.7 (own, grt)
+top layout 4             24c0795   GDS              -744.2     -4,102       n/a    ~3,500    8      3,934.8 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree

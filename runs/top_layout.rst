@@ -128,3 +128,24 @@ failed the 0 ps budget in CI's early run. With both, global route gives:
 The long scan and coefficient paths into the northern strips follow the
 detours around CUGR's overflow. Hold at the fast corner went from -203.4 to
 +7.6 ps with 5,582 buffers in the hold stage.
+
+Detailed route
+--------------
+
+With the memories on the M4 pitch, detailed routing of the top ran to its
+60th iteration in about 70 minutes and left 8 metal spacing violations.
+The final stage then extracted the layout and wrote the GDS (``make
+layout-top`` at commit 24c0795):
+
+.. code-block:: text
+
+   endpoints slack    launch -> capture
+   1         -744.2   clk_f:scan_in -> clk_f:u_path1
+   3         -600.7   clk_f:scan_in -> clk_f:u_path0
+   2         -192.4   clk_f:scan_in -> clk_f:u_path3
+   13        -176.3   clk_h:u_gram/units[0].u_mac/data_pair -> clk_h:u_gram/units[0].u_mac/write_im
+   2         -115.4   clk_f:u_path0 -> clk_f:scan_out
+
+The top has 32,751 cells of its own (9,368 buffers). Its hold figure in this
+report (-192.0 ps) comes from a session with both corners loaded and is not
+the fast corner's; no sign-off run has been made on the routed top yet.

@@ -16,9 +16,10 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 **Status: not signed off.** Both levels are at full size and pass their
 testbenches. `dpd_path` is routed, streamed to GDS and through a whole
 sign-off run, which gives SIGNOFF OPEN: 26 checks pass and one is open (hold
-in scan shift at FF misses by 4.8 ps at six inputs). The top has its clock
-tree, hold repair and a global route, but no finished detailed route, so the
-top has no routed database, GDS or sign-off run yet. Figures come from commit
+in scan shift at FF misses by 4.8 ps at six inputs). The top is routed and
+streamed to GDS (`make layout-top` at commit 24c0795) with 8 metal spacing
+violations left by the router and setup misses on the scan feed-throughs,
+and has had no sign-off run yet. Figures come from commit
 70e783f (partition) and 31be40c (top's tree) unless a row says otherwise.
 
 ![routed dpd_path](doc/images/dpd_path_routed.png)
@@ -127,17 +128,16 @@ Open:
   (23.5 ps in all). The `eco` stage that repairs it on the routed database is
   written, but its detailed route rerouted the whole strip in its one trial,
   so it is not in the stage list ([signoff/pending](signoff/pending)).
-- `stilbite_dpd`: the top is not routed. FastRoute did not converge (after
-  five rounds M3 overflowed by 87,358 over the strips while M7, the only layer
-  that may cross a strip, carried 1.6%). CUGR leaves about 3,500 of overflow,
-  and detailed routing stopped on DRT-0255 at the Gram stores' pins, which lay
-  half an M4 track off the grid. The memories now sit on the M4 pitch; the
-  detailed route that followed had not finished within this session's runs
-  ([runs/top_layout.rst](runs/top_layout.rst)). The top therefore has no
-  routed database, GDS, SPEF or sign-off run, and every check that needs them
-  is in [signoff/pending](signoff/pending). At global route the scan and
-  coefficient paths into the northern strips miss setup by up to 1,155 ps
-  along CUGR's detours.
+- `stilbite_dpd`: routed at commit 24c0795 with CUGR's global route (about
+  3,500 of overflow) after FastRoute did not converge, and with the memories
+  moved onto the M4 pitch, whose pins had been half a track off. Detailed
+  routing took about 70 minutes and left 8 metal spacing violations. The
+  flow's final timing at SS: setup -744.2 ps (TNS -4,102 ps) on the scan
+  feed-throughs into the northern strips and -176.3 ps in the Gram MAC on
+  `clk_h` ([runs/top_layout.rst](runs/top_layout.rst)). No sign-off run, flat
+  timing, insertion and skew report, IR share, hold-buffer count or scan
+  shift of the top's final netlist has been made yet; each is in
+  [signoff/pending](signoff/pending).
 - The top's clock insertion is over the specification's 590 ps for `clk_f`
   after the tree (693 ps at SS on placement parasitics): the trunk to the far
   strips takes about 340 ps, as against the plan's 220 ps.
