@@ -134,9 +134,13 @@ Open:
   routing took about 70 minutes and left 8 metal spacing violations. The
   flow's final timing at SS: setup -744.2 ps (TNS -4,102 ps) on the scan
   feed-throughs into the northern strips and -176.3 ps in the Gram MAC on
-  `clk_h` ([runs/top_layout.rst](runs/top_layout.rst)). No sign-off run, flat
-  timing, insertion and skew report, IR share, hold-buffer count or scan
-  shift of the top's final netlist has been made yet; each is in
+  `clk_h` ([runs/top_layout.rst](runs/top_layout.rst)). A partial sign-off
+  run (`--only` the timing, clock, electrical and layout checks) at 5d266eb
+  gives setup -744.2 ps at SS, hold -107.1 ps at FF (497 endpoints), a
+  `clk_f` port skew of 179.5 ps, clock slew up to 133.9 ps, data slew up to
+  1.84 ns, and 18 clock trunk nets without full parasitics. No whole sign-off
+  run, flat timing, insertion and skew report, IR share, hold-buffer count or
+  scan shift of the top's final netlist has been made yet; each is in
   [signoff/pending](signoff/pending).
 - The top's clock insertion is over the specification's 590 ps for `clk_f`
   after the tree (693 ps at SS on placement parasitics): the trunk to the far
