@@ -14,7 +14,7 @@ export PARTITION_STAGE
 
 .PHONY: synth-path floorplan-path place-path abstract-path layout-path signoff-path picture-path check-path early-path function-path \
         synth-top floorplan-top place-top layout-top signoff-top picture-top check-top check-bad early-top function-top \
-        fourstate divider-phase scan-shift flat-timing targets signoff handoff ci
+        fourstate divider-phase short-reset scan-shift flat-timing targets signoff handoff ci
 
 # Partition dpd_path
 synth-path:
@@ -93,6 +93,11 @@ fourstate:
 divider-phase:
 	scripts/divider_phase_sim.sh
 
+# Short rst_n pulses against sample-side writes, and the early answer that must fail
+short-reset:
+	scripts/short_reset_sim.sh
+	! scripts/short_reset_sim.sh --bad
+
 # Scan shift through every chain of the final netlists, and once through a broken chain, which must fail
 scan-shift: layout-top
 	scripts/scan_shift_sim.sh dpd_path
@@ -101,17 +106,20 @@ scan-shift: layout-top
 
 # Flat timing across the hierarchy, with the clock insertion and skew report, each mode and corner in a session of its own
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+# The kit and the memories' views; the partition is read as its netlist, not its views
+FLAT_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+FLAT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MACRO_SLOW_LIBS="$(FLAT_SRAM_LIBS)" MACRO_FAST_LIBS="$(FLAT_SRAM_LIBS)"
 flat-timing: layout-top
 	mkdir -p build/flat
 	status=0; \
 	for run in $(FLAT_RUNS); do \
-	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=build/flat/$$run \
-	    openroad -threads 8 -no_splash -exit -log build/flat/$$run.log scripts/flat_timing.tcl > build/flat/$$run.out 2>&1; \
+	  $(FLAT_ENV) FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=build/flat/$$run \
+	    sta -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/flat/$$run.out 2>&1; \
 	  code=$$?; grep '^flat_timing' build/flat/$$run.out; \
 	  [ $$code -eq 0 ] || { echo "flat_timing: $$run exited with $$code"; status=1; }; \
 	done; \
-	FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=build/flat/bad FLAT_BAD=1 \
-	  openroad -threads 8 -no_splash -exit -log build/flat/bad.log scripts/flat_timing.tcl > build/flat/bad.out 2>&1; \
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=build/flat/bad FLAT_BAD=1 \
+	  sta -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/flat/bad.out 2>&1; \
 	code=$$?; grep '^flat_timing' build/flat/bad.out; \
 	if [ $$code -eq 1 ] && grep -q '^miss: .*u_path3' build/flat/bad/summary.txt; then echo "flat_timing: the bad case failed on u_path3, as it must"; \
 	else echo "flat_timing: the bad case exited with $$code, not 1"; status=1; fi; \
@@ -132,7 +140,7 @@ targets: layout-top
 # Each step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	status=0; \
-	for step in layout-top signoff-path signoff-top scan-shift flat-timing targets fourstate divider-phase; do \
+	for step in layout-top signoff-path signoff-top scan-shift flat-timing targets fourstate divider-phase short-reset; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -162,6 +170,7 @@ ci:
 	$(MAKE) --no-print-directory check-bad TOP_STAGE=pdn
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory divider-phase
+	$(MAKE) --no-print-directory short-reset
 
 # Small copies of the layout pictures for the documents
 .PHONY: images

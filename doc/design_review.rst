@@ -38,8 +38,13 @@ run (``dpd_path`` or ``stilbite_dpd`` bench, by its plusargs) or the flow run.
      - Handshake halves reset on one side only committed twice after
        ``presetn``, and carried out a write that had ended in an error.
      - Four-phase handshake, both halves cleared by either reset, no new
-       request until the acknowledge reads low.
-     - ``stilbite_dpd`` bench, ``test=apb_resets``.
+       request until the acknowledge reads low. A launched request always
+       waits for the acknowledge: ending it early on the ``pclk`` view of
+       the sample side's reset answered an error for a write that a 26.5 to
+       30 ns ``rst_n`` pulse let through after its release (24 of 98 trials).
+     - ``stilbite_dpd`` bench, ``test=apb_resets``; ``make short-reset``
+       (98 writes against 26.5 and 30 ns pulses, and the early answer as a
+       bad case that must fail).
    * - DR-04
      - high
      - Multicycles on partition band ports without direction allowed

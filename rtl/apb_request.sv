@@ -3,7 +3,6 @@ module apb_request (
   input  logic pclk,
   input  logic presetn_p,
   input  logic launch,
-  input  logic cancel,
   input  logic ack,
   output logic req,
   output logic ack_seen,
@@ -19,11 +18,11 @@ module apb_request (
   );
 
   // Request level
-  // After a reset or a cancel, settle holds off the next request for two
-  // cycles. A request dropped in flight can still be carried out on clk_q,
-  // and its payload must stay put until then.
+  // After a reset, settle holds off the next request for two cycles. A
+  // request dropped in flight can still be carried out on clk_q, and its
+  // payload must stay put until then.
   always_ff @(posedge pclk) begin
-    if (!presetn_p || cancel) begin
+    if (!presetn_p) begin
       req <= 1'b0;
       settle <= 2'd2;
     end else begin

@@ -86,7 +86,6 @@ module apb_slave
   logic        respond_refused;
   logic        respond_ack;
   logic        launch;
-  logic        cancel;
   logic        respond;
   logic        request_ready;
   logic        ack_seen;
@@ -182,13 +181,16 @@ module apb_slave
   // Sequence the transfer
   // The input registers still show the finished access phase for two cycles
   // after pready. Answered masks it until the next setup phase or idle cycle.
+  // A launched request always waits for the acknowledge, which refuses it
+  // with an error while the sample side is in reset. Ending it early on the
+  // synchronized reset level answered an error for a write that a short
+  // rst_n pulse let through just after its release.
   assign transfer = bus_select && (!answered || !bus_enable) && !pending;
   assign respond_local = transfer && !sample_access;
   assign respond_refused = transfer && sample_access && !sample_ready_p;
   assign launch = transfer && sample_access && sample_ready_p && request_ready;
   assign respond_ack = pending && ack_seen;
-  assign cancel = pending && !ack_seen && !sample_ready_p;
-  assign respond = respond_local || respond_refused || respond_ack || cancel;
+  assign respond = respond_local || respond_refused || respond_ack;
 
   always_ff @(posedge pclk) begin
     if (!presetn_bus) begin
@@ -201,7 +203,7 @@ module apb_slave
         answered <= 1'b0;
       if (launch)
         pending <= 1'b1;
-      else if (respond_ack || cancel)
+      else if (respond_ack)
         pending <= 1'b0;
     end
   end
@@ -210,7 +212,6 @@ module apb_slave
     .pclk      (pclk),
     .presetn_p (presetn_p),
     .launch    (launch),
-    .cancel    (cancel),
     .ack       (ack),
     .req       (req),
     .ack_seen  (ack_seen),
@@ -235,7 +236,7 @@ module apb_slave
       apb_pslverr <= 1'b0;
     end else begin
       apb_pready <= respond;
-      apb_pslverr <= (respond_local && local_error) || respond_refused || cancel || (respond_ack && ack_error);
+      apb_pslverr <= (respond_local && local_error) || respond_refused || (respond_ack && ack_error);
     end
   end
 

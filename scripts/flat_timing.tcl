@@ -40,6 +40,10 @@ set limit_crossing 100.0
 set limit_partition 80.0
 
 set ::env(BLOCK_BUILD) $out
+# OpenSTA alone has no message filter, which the kit's Liberty settings call
+if {[info commands suppress_message] eq ""} {
+    proc suppress_message {args} {}
+}
 source flow/common/setup.tcl
 read_timing_libraries [list $corner]
 read_verilog $path_dir/final.v
@@ -213,10 +217,11 @@ foreach path $paths {
 # latency over the 500 worst setup and 500 worst hold paths through its pins
 puts $table "\n# Skew at the crossings between the top and each placement, capture less launch latency on the worst paths through its pins (limit $limit_crossing ps)"
 proc register_clock_pin {pin} {
-    if {[get_property $pin is_port]} {
+    # A port has no cell, and no clock pin of its own
+    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} {
         return ""
     }
-    set inst [get_full_name [get_property $pin instance]]
+    set inst [get_full_name $cell]
     foreach candidate {CLK clk rclk wclk} {
         set clock_pin "$inst/$candidate"
         if {[dict exists $::latency $clock_pin]} {

@@ -43,6 +43,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Short rst_n pulses against a sample-side write: an access that ends with
+# apb_pslverr must have no effect
+[[extra_bench]]
+top = "short_reset_tb"
+files = ["tb/short_reset_tb.sv"]
+plusargs = ["+test=short_reset"]
+
 # Memories of the kit with models of their own
 [[macro]]
 name = "fakeram_256x64"

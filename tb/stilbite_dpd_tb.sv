@@ -2194,11 +2194,16 @@ module stilbite_dpd_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
+
+    // Hold the design's own assertions until reset has acted, because a
+    // netlist run may start every register at any value
+    $assertoff;
     #0.1;
     load_vectors();
     note($sformatf("MEMORY_DEPTH %0d, clk_f period %0.6f ns", depth, period_ns));
     bring_up(test_name == "workload" || test_name == "capture" || test_name == "saturation" ? DENSE : BUBBLY,
              test_name == "capture" ? BURST : (test_name == "workload" || test_name == "saturation" ? DENSE : BUBBLY));
+    $asserton;
     if (test_name != "apb_resets") standard_start();
     case (test_name)
       "workload": test_workload();
