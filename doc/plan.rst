@@ -236,8 +236,10 @@ the trees in three steps at each level.
    the root are moved onto the nearest trunk net, and a gate that the tree
    builder copies beside far registers is kept and named ``u_icg_copy1`` and
    on, which the generated clocks match. The memories' clock pins are held
-   back while the trees are built and then join the leaf net of their clock
-   nearest to them.
+   back while the trees are built. Each memory then gets a clock buffer of
+   its own, a copy of the nearest leaf buffer of its clock placed beside that
+   buffer on the same input net, so that it has the leaf's arrival without
+   slowing the leaf's edges.
 3. Every group of sinks (the registers below each gate, the registers on the
    root and trunk nets, and each strip, counted with the strip's own mean
    register latency) gets delay buffers ahead of it up to the latest group's
@@ -410,7 +412,9 @@ all in R0. Each strip takes its band inputs straight from its path's
 ``cfr_*`` pins on the top's west edge and drives its path's ``uc_*`` pins on
 the east edge, each pin level with the strip pin that it serves, so no band
 signal crosses another path. The channels between strips hold trunk buffers
-and repeaters only.
+and repeaters only. Each strip's scan ports reach the south edge through a
+repeater in every channel below the strip, level with the strip pin, so that
+each link crosses one strip on M7.
 
 The south region holds the 16 capture memories as four columns of facing
 pairs (feedback memory k with reference memory k + 8 above it), the six Gram

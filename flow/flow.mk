@@ -53,6 +53,7 @@ synth:
 EARLY_COMMON := flow/common/reports.tcl flow/common/scan.tcl flow/common/setup.tcl
 late_common_cts := flow/common/clock.tcl
 late_common_grt := flow/common/route.tcl
+late_common_hold_grt := flow/common/route.tcl
 late_common_drt := flow/common/route.tcl
 late_common_eco := flow/common/route.tcl
 late_common_final := flow/common/route.tcl flow/common/clock.tcl

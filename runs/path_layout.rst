@@ -84,8 +84,53 @@ The whole sign-off run passes every check but two:
 the cells' pins, ``ir`` and ``power`` pass at 28.2 mW, ``equiv``, ``rtl`` and
 ``gatesim`` pass on the final netlist with ``scan_en`` at 0.
 
+ECO for the shift hold
+----------------------
+
 The ``eco`` stage (``flow/dpd_path/eco.tcl``) repairs the shift hold on the
-routed database. It found 52 input paths under its 10 ps margin and put a
-buffer on each, but its detailed route of the 104 freed nets stopped without
-a message in its only run, so it is not yet in the flow's stage list and the
-miss stands in ``signoff/pending``.
+routed database, with the fast corner alone, the shift constraints, and
+``scan_en`` low with the gates free so that OpenSTA times the paths that
+sign-off times. Only paths from the input ports are repaired.
+
+Its first run freed the wires of the 104 nets that the 52 new buffers
+touched and routed them incrementally. The incremental global route on the
+routed database left guides that missed the pins of many untouched nets, and
+the detailed router then stopped with a segmentation fault:
+
+.. code-block:: text
+
+   Error: u_gain_c/g_slow.u_cross/_0816_ 2 pin not visited #guides = 6
+   Error: checkConnectivity break, net u_gain_a/g_fast.u_cross_second/_0583_
+   bash: line 1: 22823 Segmentation fault ... flow/dpd_path/eco.tcl
+
+The stage now takes up the wires of every net after the repair and routes
+the whole strip again from a fresh global route, as the ``grt`` and ``drt``
+stages do. At commit 79afd15 with the stage in the list (``make
+layout-top``, which builds the partition first):
+
+.. code-block:: text
+
+   route: shift hold at the inputs before the repair -9.4 ps
+   [INFO RSZ-0046] Found 37 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 52 hold buffers.
+   [INFO DRT-0199]   Number of violations = 11736.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The stage took 22 minutes on 8 threads. The ``final`` stage's timing on the
+layout's own extraction, for the route at commit 70e783f and for the second
+route with the ECO:
+
+=================  ============  ==============
+figure             70e783f       second + ECO
+=================  ============  ==============
+setup WNS, SS      +34.8 ps      +33.6 ps
+hold, func         +4.0 ps       +4.9 ps
+cells              45,123        45,175
+router violations  0             0
+=================  ============  ==============
+
+Editing the shared routing script (a procedure that only the top uses) made
+the flow redo this partition's ``grt`` and ``drt`` stages before the ECO, so
+the routed database under the ECO is a second route of the same scripts;
+its detailed route took 21 minutes.

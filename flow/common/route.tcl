@@ -8,6 +8,14 @@ proc route_globally {adjustment} {
     global_route -congestion_iterations 100 -congestion_report_file $::reports/congestion.rpt -verbose
 }
 
+# Global route with the CUGR engine, going on with the overflow that it leaves
+proc route_with_cugr {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+    global_route -use_cugr -allow_congestion -congestion_report_file $::reports/congestion.rpt -verbose
+}
+
 # Repair with global-route parasitics, then put the moved cells back on the route
 proc repair_after_global_route {} {
     estimate_parasitics -global_routing

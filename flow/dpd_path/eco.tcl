@@ -50,10 +50,9 @@ foreach inst [$block getInsts] {
 
 # Repair hold with the fillers out of the way
 remove_fillers
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 
-# Place only the new and resized cells, and free the wires of their nets
+# Place only the new and resized cells
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -72,27 +71,25 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
+connect_supplies
+
+# Route every net again. An incremental global route on the routed database
+# left guides that missed the pins of untouched nets, and the detailed router
+# then stopped with a segmentation fault; a full route from fresh guides is
+# the stock grt and drt stages' own.
+set freed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr freed
     }
 }
-puts "route: [dict size $nets] nets to route again"
-connect_supplies
-global_route -end_incremental -congestion_report_file $::reports/congestion_eco.rpt
-
-# Route the freed nets, then fill the rows again
-route_in_detail
+puts "route: wires of $freed nets taken up"
+route_globally $::env(ROUTE_ADJUSTMENT)
 fill_rows
+check_placement
+route_in_detail
 check_placement
 save_stage

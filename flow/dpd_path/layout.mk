@@ -1,6 +1,6 @@
 # dpd_path clock tree and routing settings
 
-LATE_STAGES := cts grt drt final
+LATE_STAGES := cts grt drt eco final
 
 # Clock nets on M4 and above
 MIN_CLOCK_LAYER := M4
@@ -15,8 +15,6 @@ LAYOUT_THREADS := 8
 MACRO_GDS :=
 GDS_ALLOW_EMPTY :=
 
-# Hold repair in scan shift on the routed database, for the eco stage. The
-# stage is not in LATE_STAGES yet: its detailed route stopped without a
-# message in the only run so far.
+# Hold repair in scan shift on the routed database, in the eco stage
 SHIFT_SDC := constraints/dpd_path.shift.sdc
 ECO_HOLD_MARGIN_PS := 10

@@ -37,7 +37,10 @@ set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set row [[core_site] getHeight]
 
 # Give the port a single load, a root buffer beside the pin that takes over
-# the port net's loads: the divider's gates and registers, and the trunk
+# the port net's loads: the divider's gates and registers, and the trunk.
+# Buffers and nets take different names (clk_f_root_buf drives clk_f_root),
+# since a Verilog netlist or a SPEF cannot hold an instance and a net of one
+# name: the trunk nets lost their parasitics and the netlist its reader.
 set port_net [[$block findBTerm clk_f] getNet]
 set port_box [[lindex [[$block findBTerm clk_f] getBPins] 0] getBBox]
 set root_net [odb::dbNet_create $block clk_f_root]
@@ -46,7 +49,7 @@ foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $root_net
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_f_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_f_root_buf]
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $root_net
 $root setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + $row}]
@@ -70,7 +73,7 @@ set ::trunk_buffers 0
 proc trunk_buffer {driver x y} {
     set block [ord::get_db_block]
     incr ::trunk_buffers
-    set buffer [odb::dbInst_create $block $::trunk_master clk_f_trunk_$::trunk_buffers]
+    set buffer [odb::dbInst_create $block $::trunk_master clk_f_trunk_buf_$::trunk_buffers]
     set net [odb::dbNet_create $block clk_f_trunk_$::trunk_buffers]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver
@@ -138,8 +141,19 @@ foreach gate $gates {
     }
 }
 
-# Hang each memory on the leaf net of its clock whose driver is nearest
+# Hang each memory on a buffer of its own, a copy of the nearest leaf buffer
+# placed beside it on the same input net, so that the memory gets the leaf's
+# arrival without loading the leaf. Hung on the leaf nets themselves, the Gram
+# stores slowed the clock edges of five leaves to 134 ps against 60. A copy
+# placed beside the memory instead lengthened the leaf's input net by up to
+# 140 um and clocked a Gram store 200 ps after its registers.
+set memories [dict create]
 foreach {pin net} $memory_clocks {
+    dict lappend memories [[$pin getInst] getName] $pin $net
+}
+set memory_buffers 0
+dict for {name entries} $memories {
+    lassign $entries pin net
     set inst [$pin getInst]
     set box [$pin getBBox]
     set best ""
@@ -152,13 +166,33 @@ foreach {pin net} $memory_clocks {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        # A memory whose clock drives no register goes back on its own net
-        set best $net
+
+    # A memory whose clock drives no register goes back on its own net, and
+    # one whose nearest leaf hangs on a gate goes on that leaf
+    set target $net
+    if {$best ne ""} {
+        set target $best
+        set leaf_driver [clock_net_driver $best]
+        set leaf_input [$leaf_driver findITerm A]
+        if {$leaf_input ne "NULL"} {
+            incr memory_buffers
+            set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clock_memory_buf_$memory_buffers]
+            set target [odb::dbNet_create $block clock_memory_$memory_buffers]
+            $target setSigType CLOCK
+            [$buffer findITerm A] connect [$leaf_input getNet]
+            [$buffer findITerm Y] connect $target
+            lassign [$leaf_driver getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
     }
-    $pin connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its driver" [$inst getName] [[$pin getMTerm] getName] [$best getName] [um $best_distance]]
+    foreach {memory_pin memory_net} $entries {
+        $memory_pin connect $target
+    }
+    puts [format "clock: %s on %s, below %s, %.1f um from its driver" $name [$target getName] \
+        [expr {$best eq "" ? "its own net" : [$best getName]}] [um $best_distance]]
 }
+puts "clock: $memory_buffers memory clock buffers"
 foreach gate $gates {
     $gate setDoNotTouch 0
 }
@@ -168,7 +202,7 @@ foreach gate $gates {
 # onto the trunk net whose buffer is nearest
 set trunk_nets {}
 foreach inst [$block getInsts] {
-    if {[string match clk_f_trunk_* [$inst getName]]} {
+    if {[string match clk_f_trunk_buf_* [$inst getName]]} {
         lappend trunk_nets [[$inst findITerm Y] getNet]
     }
 }
@@ -176,7 +210,7 @@ lassign [$root getLocation] root_x root_y
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match clk_f_trunk_* [$inst getName]]} continue
+    if {[string match clk_f_trunk_buf_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     if {abs($x - $root_x) + abs($y - $root_y) < [dbu $::env(CLOCK_ROOT_REACH_UM)]} continue
     set best ""

@@ -3,8 +3,13 @@
 source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 load_stage 1
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Route afresh after the repairs, then fill the rows so that detailed
+# routing goes around the decap cells
+puts "route: global route"
+route_with_cugr
+fill_rows
+check_placement
 
 puts "route: detailed route"
 route_in_detail

@@ -1,4 +1,4 @@
-# stilbite_dpd global route
+# stilbite_dpd global route and setup repair
 
 source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
 source $::env(FLOW_DIR)/common/route.tcl
@@ -9,19 +9,21 @@ load_stage 1
 # M3 by 87,358 with M7 1.6% used; CUGR's first route left 3,355. The rest is
 # left to detailed routing, so the stage goes on with some overflow.
 puts "route: global route"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-global_route -use_cugr -allow_congestion -congestion_report_file $::reports/congestion.rpt -verbose
-
-# No repair here: the incremental route after it stopped on the overflow that
-# CUGR leaves (GRT-0232)
+route_with_cugr
 estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+# Repair slew, capacitance and setup on the routed wires. The incremental
+# route after a repair stops on CUGR's overflow (GRT-0232), and a second
+# route in the same session counts the first one's wires again, so the next
+# stages route afresh in sessions of their own.
+puts "route: repair on global-route parasitics"
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
 check_placement
 check_macros
+connect_supplies
 
-# Fill the rows before detailed routing, which then routes around the decap cells
 report_stage grt
-fill_rows
-check_placement
 save_stage

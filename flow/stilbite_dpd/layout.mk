@@ -1,6 +1,6 @@
 # stilbite_dpd clock tree and routing settings
 
-LATE_STAGES := cts hold grt drt final
+LATE_STAGES := cts hold grt hold_grt drt final
 
 # Clock nets on M4 and above
 MIN_CLOCK_LAYER := M4
