@@ -134,3 +134,35 @@ Editing the shared routing script (a procedure that only the top uses) made
 the flow redo this partition's ``grt`` and ``drt`` stages before the ECO, so
 the routed database under the ECO is a second route of the same scripts;
 its detailed route took 21 minutes.
+
+Sign-off after the ECO
+----------------------
+
+The first whole run after the ECO (``make layout-top``'s partition, then
+``signoff run signoff/dpd_path.toml --record``) passed every check and failed
+only on the stale ``dpd_path:slack`` row in ``signoff/pending``. With the row
+removed, the second whole run at commit 432440a gives:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_path: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+==============================  ==============
+figure                          value
+==============================  ==============
+setup slack, func, SS           +36.6 ps
+hold slack, func and shift, FF  +4.9 ps
+clock skew / port skew          52.6 / 26.2 ps
+clock slew                      57.5 ps (limit 60)
+clock arrival, SS               216 to 231 ps
+IR drop                         0.38% (2.68 mV)
+power, workload                 28.2 mW
+router and deck violations      0 (11,823 stock-rule markers, 36 of 108 windows)
+mutants caught                  29 of 30, 19 of 20
+==============================  ==============
+
+The hold margin inside the partition is 4.9 ps at FF. Flat timing of the top
+has read hold inside a block 4 to 6 ps worse than the block alone on other
+designs, so the flat report of the top (``make flat-timing``) is the check
+that counts for the placed copies.
