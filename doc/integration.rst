@@ -25,9 +25,8 @@ SPEF                          extracted parasitics of each level and corner
 SDC                           ``constraints/stilbite_dpd.func.sdc`` and ``.shift.sdc``
 ============================  =====================================================
 
-Note that the first full pass to GDS has not been run yet, so only the
-synthesized netlists and the placed databases exist today. The README says
-which stage each level has reached.
+``make handoff`` collects them in ``build/handoff``. Both levels are routed
+and streamed; the README says which checks each level passes.
 
 Clocks and timing budgets
 -------------------------
@@ -51,6 +50,7 @@ ports                          clock     input delay      output delay
 ``uc_a_*``                     ``clk_h``                  730 ps
 ``uc_b_*``, ``uc_c_*``         ``clk_q``                  1,465 ps
 ``sync``                       ``clk_f`` 0 to 325 ps
+``scan_in``, ``scan_out``      ``clk_f`` 0 to 325 ps        0 to 325 ps
 ``apb_*``, ``irq``             ``pclk``  5 ns             5 ns
 =============================  ========  ===============  ===============
 
@@ -59,6 +59,12 @@ ports                          clock     input delay      output delay
 because a late ``sync`` shifts every divided clock by one ``clk_f`` cycle
 against the crest-factor block, and no check inside the block can see that.
 ``rst_n`` and ``presetn`` are asynchronous and are synchronized inside.
+
+The scan ports carry no data in functional mode, but they are timed there
+with the same 325 ps so that every port has a budget. The chains of the
+northern strips cross the whole stack and miss that budget (see the README);
+hold ``scan_in`` still and leave ``scan_out`` unread while ``scan_en`` is low.
+In ``shift`` mode every port has 4 ns of the 10 ns shift period.
 
 Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 

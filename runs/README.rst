@@ -18,12 +18,24 @@ top layout 1             31be40c   hold repair      -14.4      -14          +9.0
 top layout 2             31be40c   global route     n/a        n/a          n/a    93,038    n/a    n/a
 top layout 3             55c1f0a   detailed route   -290.7     -382         n/a    3,355     stops  3,787.7 (own, grt)
 top layout 4             24c0795   GDS              -744.2     -4,102       n/a    ~3,500    8      3,934.8 (own)
+partition ECO            432440a   GDS, sign-off    +36.6      0            +4.9   0         0      6,125.9
+top layout 5             432440a   global route     -891.7     -11,020      +6.7   2,351     n/a    3,966.9 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
 and routing. The second partition layout row is the whole sign-off run (setup
 at SS, hold in ``shift`` at FF, the router's and the deck's DRC); its first
 tree stage, which failed, is in the record.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 79afd15, whose last RTL change (the APB slave's
+answer to a pending access across a short ``rst_n`` pulse) came from a failing
+probe, recorded in ``apb_short_reset.rst``. The outlines at freeze are 268.38 x
+36.18 um for ``dpd_path`` and 293.868 x 470.340 um for ``stilbite_dpd``. From
+here an RTL change needs a reason from a report, a review or a failing test,
+written in its commit and in the record of the run that shows it.
 
 Records:
 
@@ -35,6 +47,11 @@ Records:
   on the partition's views.
 - ``path_layout.rst``: the partition's clock tree, routing and whole sign-off
   run.
+- ``apb_short_reset.rst``: a write across a short ``rst_n`` pulse that ended
+  in an error and took effect, and the fix.
+- ``path_layout.rst`` also holds the shift-hold ECO and the partition's
+  passing sign-off run.
 - ``top_layout.rst``: the top's clock tree, its hold repair at the fast corner
-  alone, the FastRoute global route that does not converge, and the CUGR route
-  whose detailed routing stops at the Gram stores' pins.
+  alone, the FastRoute global route that does not converge, the CUGR route
+  whose detailed routing stops at the Gram stores' pins, the whole sign-off
+  run of the first route, and the second route with its sign-off run.

@@ -149,3 +149,72 @@ layout-top`` at commit 24c0795):
 The top has 32,751 cells of its own (9,368 buffers). Its hold figure in this
 report (-192.0 ps) comes from a session with both corners loaded and is not
 the fast corner's; no sign-off run has been made on the routed top yet.
+
+Whole sign-off of the first route
+---------------------------------
+
+A whole ``signoff run`` of that layout (at commit 140c991) ended in SIGNOFF
+FAIL. Sign-off's own Verilog and SPEF readers refused the hand-built trunk:
+the flow had given each trunk buffer the name of the net that it drives.
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\clk_f_root' because a signal with the same name
+   was already created at .../layout/final.v:4137.7-4137.17!
+   fail SS: 18 of 36576 loaded nets have no or partial parasitics: clk_f_root,
+   clk_f_trunk_1, clk_f_trunk_2, clk_f_trunk_3, clk_f_trunk_4 and 13 more
+
+So ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``power``
+and ``ir`` could not run, and every clock figure read the trunk without its
+wires. ``drc`` took 36 minutes and passed (144,026 stock-rule markers in 288
+of 1,440 windows); ``lvs`` traced every wire; ``mutants`` passed. The
+gate-level runs of the synthesized netlist failed the coefficient bank's
+commit assertion before reset had acted, from every random start; the bench
+now holds the design's assertions until the end of its reset.
+
+Second route
+------------
+
+The tree, repeater and routing stages changed as follows, each for a cause
+read in the reports of the first route:
+
+- Trunk buffers are named ``clk_f_root_buf`` and ``clk_f_trunk_buf_N``, apart
+  from their nets.
+- Each memory has its own copy of the nearest leaf buffer, beside that buffer
+  on the same input net. Hung on the leaf nets, the six Gram stores slowed five
+  leaves' edges to 134 ps against the 60 ps limit. A first try that placed the
+  copy beside the memory lengthened the leaf's input net by up to 140 um and
+  clocked a Gram store 200 ps after the registers that write it (-128.5 ps of
+  hold at its data pins, on a fresh global route).
+- Each strip's scan ports pass a ``BUFx4`` repeater in every channel below the
+  strip, level with the strip pin (288 repeaters). The first route had carried
+  ``scan_in[4]`` 870 um up the east gutter on M3 and back along a channel on
+  M4, with 0.72 ns on its last wire. The repeaters stay ``dont_touch``, since
+  timing repair at the tree and at global route removed seven of every eight.
+- The ``grt`` stage repairs slew, capacitance and setup on CUGR's parasitics,
+  and the next stages route afresh in sessions of their own, since a second
+  route in one session counted the first one's wires again (25,007 of
+  overflow against 3,199). A ``hold_grt`` stage repairs hold at the fast
+  corner alone on a fresh route, and ``drt`` routes once more before it fills
+  the rows.
+
+``make layout-top`` at commit 432440a, on the signed-off partition's views:
+
+=========  ==========  =================  ===========================
+stage      time        setup WNS (ps)     hold, fast corner (ps)
+=========  ==========  =================  ===========================
+cts        121 s       n/a                n/a
+hold       36 s        n/a                -114.5 to +7.8 (3,630 buffers)
+grt        416 s       -891.7 (clk_f),    n/a
+                       +2.7 (clk_h),
+                       +24.0 (clk_q)
+hold_grt   59 s        n/a                -41.9 to +6.7 (4 buffers)
+=========  ==========  =================  ===========================
+
+At global route, repair fixed 234 slew and 3 capacitance misses with 481
+buffers, and the Gram MAC's ``clk_h`` paths went from -192.8 ps to +2.7 ps.
+What misses setup is the scan ports of the strips in ``func`` mode, where the
+ports have 325 ps: ``u_path0/scan_out[1]`` leaves the strip 831 ps after the
+``clk_f`` edge (462 ps of trunk and 369 ps inside the strip), crosses seven
+strips on eight repeaters in 480 ps and needs 700 ps more to cross the south
+region to its pin, against a required time of 1,140 ps.
