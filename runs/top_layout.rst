@@ -218,3 +218,14 @@ ports have 325 ps: ``u_path0/scan_out[1]`` leaves the strip 831 ps after the
 ``clk_f`` edge (462 ps of trunk and 369 ps inside the strip), crosses seven
 strips on eight repeaters in 480 ps and needs 700 ps more to cross the south
 region to its pin, against a required time of 1,140 ps.
+
+Detailed routing of the second route started from 2,351 of CUGR overflow.
+It fell from 7,068 violations to between 50 and 170 by its 40th iteration,
+where the first route had reached 8 by its 60th, and then slowed to one
+worker at a time: at its 49th iteration, 2 hours 30 minutes in, it showed 52
+violations with one worker in a maze search for over 40 minutes and the
+other seven threads idle. The repeaters and the memories' clock buffers add
+cells in the channels and beside the Gram stores, which are the crowded
+places of the first route, and the second route's repairs added 481 buffers
+at global route. Nothing past global route exists for this route, so the
+sign-off figures of the top are still those of the first route.
