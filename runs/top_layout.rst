@@ -229,3 +229,22 @@ cells in the channels and beside the Gram stores, which are the crowded
 places of the first route, and the second route's repairs added 481 buffers
 at global route. Nothing past global route exists for this route, so the
 sign-off figures of the top are still those of the first route.
+
+The global route that the second route's detailed routing started from
+(CUGR, in the ``hold_grt`` session):
+
+.. code-block:: text
+
+   Stage 1: Pattern routing.
+   Nets with overflow: 5472.
+   Stage 2: Pattern routing with detours.
+   Nets with overflow: 1644.
+   Stage 3: Maze routing on sparsified graph.
+   Nets with overflow: 2617.
+   Total wire overflow:   2351
+   [INFO GRT-0018] Total wirelength: 714881 um
+
+The first route's layout, with its M7 wires over the strips, is
+``doc/images/stilbite_dpd_routed_large.png`` (made from its final DEF by
+``flow/stilbite_dpd/picture.py``): the crossings gather above the strips'
+reference, coefficient and scan pins between x = 120 and 220 um.

@@ -11,7 +11,7 @@ times inside the top level `stilbite_dpd`, which adds the clock dividers, the
 APB register file, capture in 16 single-port memories and the Gram engine with
 6 two-port memories.
 
-![placed top level](doc/images/stilbite_dpd_place.png)
+![routed top level, first route](doc/images/stilbite_dpd_routed.png)
 
 **Status: `dpd_path` is signed off; `stilbite_dpd` is not.** The partition's
 whole sign-off run gives SIGNOFF PASS (27 checks) at commit 432440a. The top
