@@ -250,24 +250,29 @@ the trees in three steps at each level.
 
 The budget below is from the top's ``clk_f`` port at the slow corner against
 the 590 ps limit for ``clk_f`` and the 700 ps limit for the divided clocks.
-The partition's figures are from its routed layout (``make layout-path``), the
-top's from its tree stage on placement parasitics (``make layout-top``), so
-the top's are estimates until the top is routed.
+The partition's figures are from its signed-off layout, the top's from the
+second route's tree stage and global route (``make layout-top`` at commit
+432440a), so the top's are estimates until a route of the top is extracted.
 
 =====================================================  ==========  ====================
 budget                                                 planned ps  measured ps
 =====================================================  ==========  ====================
-top trunk to a partition's ``clk_f`` pin               220         about 340
-divider gate (ICG) and partition tree to its sinks     310         245
-common sink arrival, every clock at every level        530         about 600, top
-                                                                   ``clk_f`` up to 693
-skew within a partition                                80          46 (SS), 61 (FF)
-skew at each crossing, across levels too               100         not measured yet
+top trunk to a partition's ``clk_f`` pin               220         348 (trunk) and 114
+                                                                   of delay buffers to
+                                                                   ``u_path0``
+divider gate (ICG) and partition tree to its sinks     310         216 to 231
+common sink arrival, every clock at every level        530         top ``clk_f`` up to
+                                                                   685, ``clk_q`` 659,
+                                                                   ``clk_h`` 575
+skew within a partition                                80          52.6 (sign-off)
+skew at each crossing, across levels too               100         up to 159.1 at FF,
+                                                                   first route
 =====================================================  ==========  ====================
 
-The trunk takes 120 ps more than planned: seven buffer stages from the south
-port to the far strips, each driving up to 86 um of wire. The insertion limit
-for ``clk_f`` is missed until the trunk is shortened.
+The trunk takes about 130 ps more than planned: seven buffer stages from the
+south port to the far strips, each driving up to 86 um of wire. The insertion
+limit for ``clk_f`` is missed until the trunk is shortened. The crossing skew
+was read on the first route, whose trunk nets had lost their parasitics.
 
 The insertion and skew report (``make flat-timing``) measures every register
 of the top and of each placement from the top's ports, at both corners.
