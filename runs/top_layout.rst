@@ -223,8 +223,9 @@ Detailed routing of the second route started from 2,351 of CUGR overflow.
 It fell from 7,068 violations to between 50 and 170 by its 40th iteration,
 where the first route had reached 8 by its 60th, and then slowed to one
 worker at a time: at its 49th iteration, 2 hours 30 minutes in, it showed 52
-violations with one worker in a maze search for over 40 minutes and the
-other seven threads idle. The repeaters and the memories' clock buffers add
+violations with one worker in a maze search and the other seven threads
+idle. It was stopped after 3 hours, still in that iteration, with 44
+violations in its last report line. The repeaters and the memories' clock buffers add
 cells in the channels and beside the Gram stores, which are the crowded
 places of the first route, and the second route's repairs added 481 buffers
 at global route. Nothing past global route exists for this route, so the
@@ -248,3 +249,27 @@ The first route's layout, with its M7 wires over the strips, is
 ``doc/images/stilbite_dpd_routed_large.png`` (made from its final DEF by
 ``flow/stilbite_dpd/picture.py``): the crossings gather above the strips'
 reference, coefficient and scan pins between x = 120 and 220 um.
+
+Flat timing on the first route
+------------------------------
+
+``make flat-timing`` first failed to start: the script needed the flow's
+environment and ran in OpenROAD, which wants a technology for
+``read_verilog``. It now runs in OpenSTA with the kit's paths set by the
+Makefile. On the first route, whose trunk nets lost their parasitics in the
+SPEF (``pin clk_f_root:35 not found``, 1,142 such lines), it reads:
+
+=========  ===========  ==========  =======================================
+mode       corner       setup (ps)  hold (ps)
+=========  ===========  ==========  =======================================
+func       SS           -1,060.8    -182.6
+func       FF           +57.7       -66.5
+shift      SS           +4,569.6    -179.9
+shift      FF           +4,790.2    -115.8
+=========  ===========  ==========  =======================================
+
+At FF each placement's registers sit at 256 to 300 ps and their skew is
+42.3 ps, while the crossing skew reaches 159.1 ps at every placement. The
+bad case puts 200 ps on the buffer that drives ``u_path3``'s clock pin; it
+exits 1 with ``insertion u_path3 clk_f 623.8 > 590.0`` and a crossing skew of
+283.4 ps at ``u_path3`` against about 213 ps at the others (func, SS).

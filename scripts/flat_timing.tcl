@@ -100,13 +100,15 @@ close $copy
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The bad case: 150 ps more on the wire into one placement's clock pin, which
-# the skew limits must catch
+# The bad case: the buffer that drives one placement's clock pin takes 200 ps,
+# about 170 ps more than its own delay, which the skew limits must catch.
+# The pin is hierarchical here, so the delay goes on the driving cell's arc.
 if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "1"} {
     set pin [get_pins [lindex $paths 3]/clk_f]
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    set_annotated_delay -net -from $driver -to $pin 150
-    puts "flat_timing: bad case, 150 ps added ahead of [get_full_name $pin]"
+    set output [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set input [get_pins -of_objects [get_cells -of_objects $output] -filter "direction == input"]
+    set_assigned_delay -cell -from $input -to $output 200
+    puts "flat_timing: bad case, [get_full_name $output] ahead of [get_full_name $pin] takes 200 ps"
 }
 puts "flat_timing: $mode at $corner, $dropped multicycle lines on partition pins left out"
 

@@ -21,7 +21,7 @@ not read its netlist, because the flow had named each clock trunk buffer
 after its net, and setup, hold, port skew, clock slew and electrical checks
 miss. The flow was changed for each cause and the top routed again at commit
 432440a; that route meets `clk_h` and `clk_q` and hold at global route, but
-its detailed routing did not finish in the session, so it has no GDS or
+its detailed routing did not converge and was stopped, so it has no GDS or
 sign-off run. RTL freeze is declared at commit 79afd15. Figures come from
 these runs unless a row says otherwise.
 
@@ -145,9 +145,9 @@ Open:
   133.9 ps against 60, and data slew and capacitance are over on 427 and 23
   pins. Each row is in [signoff/pending](signoff/pending) with its figure.
 - The second route (commit 432440a) has the fix for each of these causes but
-  its detailed routing has not finished: after 2.5 hours it was at its 49th
-  iteration with 52 violations, with one worker searching alone for over 40
-  minutes ([runs/top_layout.rst](runs/top_layout.rst)).
+  its detailed routing did not converge: it was stopped after 3 hours at its
+  49th iteration with 44 violations, with one worker searching alone for over
+  an hour ([runs/top_layout.rst](runs/top_layout.rst)).
 - The scan ports of the strips miss their 325 ps `func` budget by up to
   892 ps at global route even on the repeaters: a chain of the northern strip
   leaves it 831 ps after the clock edge and crosses seven strips and the south
@@ -159,7 +159,11 @@ Open:
 - The top's flat timing, insertion and skew report, IR share, hold-buffer
   count and scan shift exist and ran on the first route (flat timing,
   targets) or stopped on its netlist (scan shift); none has run on a top
-  that sign-off can read.
+  that sign-off can read. The flat report's bad case (200 ps on the buffer
+  ahead of `u_path3`'s clock pin) fails as it must, with an insertion miss at
+  `u_path3` alone (623.8 ps) and its crossing skew 70 ps worse than the other
+  placements'; on this route the good case misses the crossing skew at every
+  placement too.
 - The hold buffers ahead of the memory inputs reach 10 on one input against
   room for about 5 (first route).
 - Flat top utilization is 44.5% against 52%, with one floorplan tried.
