@@ -141,7 +141,8 @@ Sign-off after the ECO
 The first whole run after the ECO (``make layout-top``'s partition, then
 ``signoff run signoff/dpd_path.toml --record``) passed every check and failed
 only on the stale ``dpd_path:slack`` row in ``signoff/pending``. With the row
-removed, the second whole run at commit 432440a gives:
+removed (commit c723140, whose flow and sources are those of 432440a), the
+second whole run gives:
 
 .. code-block:: text
 

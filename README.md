@@ -14,7 +14,7 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 ![routed top level, first route](doc/images/stilbite_dpd_routed.png)
 
 **Status: `dpd_path` is signed off; `stilbite_dpd` is not.** The partition's
-whole sign-off run gives SIGNOFF PASS (27 checks) at commit 432440a. The top
+whole sign-off run gives SIGNOFF PASS (27 checks) at commit c723140. The top
 was routed and streamed to GDS once (`make layout-top` at commit 24c0795), and
 its whole sign-off run at commit 140c991 gives SIGNOFF FAIL: sign-off could
 not read its netlist, because the flow had named each clock trunk buffer
@@ -30,8 +30,8 @@ these runs unless a row says otherwise.
 ## Targets
 
 Slow corner is SS, 0.63 V, 100 C. "Path sign-off" is `signoff run
-signoff/dpd_path.toml --record` at commit 432440a on `make layout-top`'s
-partition, recorded in [runs/path_layout.rst](runs/path_layout.rst) and
+signoff/dpd_path.toml --record` at commit c723140 on the partition that `make
+layout-top` built at 432440a, recorded in [runs/path_layout.rst](runs/path_layout.rst) and
 `runs/signoff.csv`; "top sign-off" is the whole `signoff run
 signoff/stilbite_dpd.toml` at commit 140c991 on the first route (`make
 layout-top` at 24c0795); "second route" is `make layout-top` at commit 432440a
@@ -129,7 +129,8 @@ Closed:
   ([runs/apb_short_reset.rst](runs/apb_short_reset.rst)).
 - Constraints by level and mode, with every exception's reason.
 - `dpd_path` signed off: routed on M1 to M6, its shift-hold ECO, GDS, LEF and
-  per-corner Liberty views, and a whole sign-off run with SIGNOFF PASS
+  per-corner Liberty views, and a whole sign-off run with SIGNOFF PASS at
+  commit c723140
   ([runs/path_layout.rst](runs/path_layout.rst)).
 - The four-state, divider phase, short reset and scan shift simulations; the
   scan shift passes on the routed partition's netlist.
