@@ -36,7 +36,7 @@ layout-top` built at 432440a, recorded in [runs/path_layout.rst](runs/path_layou
 signoff/stilbite_dpd.toml` at commit 140c991 on the first route (`make
 layout-top` at 24c0795); "second route" is `make layout-top` at commit 432440a
 up to global route ([runs/top_layout.rst](runs/top_layout.rst)); "flat" is
-`make flat-timing` on the first route; "CI" is `make ci` at commit 432440a;
+`make flat-timing` on the first route; "CI" is `make ci` at commit 3feb0a0;
 "top run" is `make place-top` at commit 2164166
 ([runs/top_placement.rst](runs/top_placement.rst)).
 
@@ -84,7 +84,7 @@ and places `dpd_path`, runs early sign-off on the placed partition and on the
 top's netlist, builds the top's floorplan and grid on the placed partition's
 views, holds both to the floorplan and scan targets, and runs the four-state,
 divider phase and short reset simulations. It takes 25 to 40 minutes; the
-last clean checkout run with an empty HOME passed at commit 432440a in 29
+last clean checkout run with an empty HOME passed at commit 3feb0a0 in 31
 minutes. The layout and sign-off targets take hours and run outside CI:
 
 | target | what it does |
