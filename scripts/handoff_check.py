@@ -7,8 +7,9 @@
 Checks, each a line PASS or FAIL in the report, with its figures below it:
   lef_gds         the LEF's SIZE against the GDS outline (its DIEAREA shape and
                   the top cell's box), and every LEF pin (name, layer, rectangles)
-                  against the GDS pin shapes and labels; GDS labels without a
-                  LEF pin count too
+                  against the GDS pin shapes and labels, a rectangle either a
+                  pin shape or one of pieces that tile one exactly; GDS labels
+                  without a LEF pin count too
   liberty_read    OpenSTA reads each Liberty view with no error, and its pins and
                   directions are the LEF's signal pins
   liberty_timing  the top's Liberty arcs of one port of each interface against
@@ -225,10 +226,25 @@ def check_lef_gds(report, level, lef_path, gds_path, lyt):
         for pin_name in sorted(pins):
             pin = pins[pin_name]
             missing = []
+            # A LEF rectangle is a GDS pin shape of its layer, or one of the
+            # abutting pieces that tile such a shape exactly (the partition's
+            # supply straps are written as segments, flow/dpd_path/abstract.tcl)
+            pieces = {}
             for layer_name, x0, y0, x1, y1 in pin["shapes"]:
                 box = kdb.Box(units(x0), units(y0), units(x1), units(y1))
-                if box not in pin_shapes.get(layer_name, set()):
+                if box in pin_shapes.get(layer_name, set()):
+                    continue
+                holders = [shape for shape in pin_shapes.get(layer_name, set()) if shape.contains(box.p1) and shape.contains(box.p2)]
+                if len(holders) == 1:
+                    pieces.setdefault((layer_name, holders[0]), []).append(box)
+                else:
                     missing.append(f"{layer_name} ({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f})")
+            for (layer_name, shape), boxes in pieces.items():
+                tiled = kdb.Region()
+                for box in boxes:
+                    tiled.insert(box)
+                if sum(box.area() for box in boxes) != shape.area() or not (kdb.Region(shape) - tiled).is_empty():
+                    missing.append(f"{layer_name} {shape} (its {len(boxes)} LEF pieces do not tile it)")
             labelled = any(
                 layer_name == shape[0] and kdb.Box(units(shape[1]), units(shape[2]), units(shape[3]), units(shape[4])).contains(kdb.Point(x, y))
                 for layer_name, x, y in labels.get(pin_name, []) for shape in pin["shapes"])

@@ -47,6 +47,72 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 pdngen
 check_supply_grid
 
+# The strips' supply pins are written as segments of their M6 straps, each
+# centred on a crossing of this grid's M7 strap of its net, so that the drop
+# analysis sinks a strip's current where the vias land
+# (flow/dpd_path/abstract.tcl). Stop unless each whole segment has its via at
+# its centre, and each end segment, longer or shorter, has a via at all.
+proc check_strip_pin_vias {} {
+    set block [ord::get_db_block]
+    set tolerance [dbu 0.05]
+    set misses {}
+    set checked 0
+    foreach net_name {VDD VSS} {
+        set vias {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getTechVia]
+                set via_name [expr {$via ne "NULL" ? [$via getName] : [[$box getBlockVia] getName]}]
+                if {![string match via6_7* $via_name]} continue
+                lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        foreach inst [instances_of dpd_path] {
+            # The strips stand unmirrored (floorplan.tcl), so a pin shape
+            # only moves by the instance's origin
+            if {[$inst getOrient] ne "R0"} {
+                utl::error FLW 108 "[$inst getName] is not placed R0"
+            }
+            lassign [$inst getLocation] origin_x origin_y
+            set mterm [[$inst getMaster] findMTerm $net_name]
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[[$geometry getTechLayer] getName] ne "M6"} continue
+                    set x_min [expr {[$geometry xMin] + $origin_x}]
+                    set x_max [expr {[$geometry xMax] + $origin_x}]
+                    set y_min [expr {[$geometry yMin] + $origin_y}]
+                    set y_max [expr {[$geometry yMax] + $origin_y}]
+                    set centre_x [expr {($x_min + $x_max) / 2}]
+                    set centre_y [expr {($y_min + $y_max) / 2}]
+                    set whole [expr {abs($x_max - $x_min - [dbu 10.8]) <= $tolerance}]
+                    set found 0
+                    foreach via $vias {
+                        lassign $via x y
+                        if {abs($y - $centre_y) > $y_max - $y_min || $x < $x_min || $x > $x_max} continue
+                        if {!$whole || abs($x - $centre_x) <= $tolerance} {
+                            set found 1
+                            break
+                        }
+                    }
+                    incr checked
+                    if {!$found} {
+                        lappend misses "[$inst getName]/$net_name at ([um $centre_x], [um $centre_y])"
+                    }
+                }
+            }
+        }
+    }
+    foreach miss [lrange $misses 0 9] {
+        puts "pdn: no via at the centre of supply pin segment $miss"
+    }
+    if {$checked == 0 || [llength $misses] > 0} {
+        utl::error FLW 107 "[llength $misses] of $checked strip supply pin segments without a via at their centre"
+    }
+    puts "pdn: each of $checked strip supply pin segments has its via at its centre"
+}
+check_strip_pin_vias
+
 # Write the bump model for sign-off's drop analysis.
 # Each rail has a bump every bump pitch along each of its M9 straps, VSS
 # bumps half a pitch from VDD ones. A bump feeds its strap at five points
