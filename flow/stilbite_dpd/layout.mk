@@ -1,6 +1,6 @@
 # stilbite_dpd clock tree and routing settings
 
-LATE_STAGES := cts hold grt hold_grt drt final
+LATE_STAGES := cts hold grt hold_grt drt eco final
 
 # Clock nets on M6 and M7, the top's lowest-resistance layers, which the
 # spine must take over the strips anyway
@@ -31,3 +31,13 @@ STRIP_CLOCK_LEAD_PS := 15
 
 # Loads of the clock root farther than this go on the nearest trunk net
 CLOCK_ROOT_REACH_UM := 60
+
+# Slew, capacitance and hold repair on the routed database, in the eco stage,
+# under the shift constraints with the divider gates free (eco.tcl)
+SHIFT_SDC := constraints/stilbite_dpd.shift.sdc
+ECO_HOLD_MARGIN_PS := 10
+# Margins of the slew and capacitance repair, in percent of the limits. The
+# repair reads the fast corner, whose transitions are shorter than the slow
+# corner's that sign-off judges too.
+ECO_SLEW_MARGIN_PCT := 35
+ECO_CAP_MARGIN_PCT := 20

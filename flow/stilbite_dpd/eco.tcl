@@ -1,0 +1,138 @@
+# stilbite_dpd slew, capacitance and hold repair on the routed database
+
+source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
+source $::env(FLOW_DIR)/common/route.tcl
+
+# Load the fast corner alone, as sign-off does for hold: with both corners
+# loaded, the port budgets count from another reference register and misses
+# at the ports hide.
+# Load the shift constraints, with scan_en low and test_mode free. Every
+# divider gate then passes clk_f, so the functional inputs that the
+# functional constraints time against clk_h or clk_q are timed against
+# clk_f, whose mean arrival at the registers is earlier: sign-off read the
+# band-A feedback inputs' hold at -46.5 ps in shift and -24.3 ps in func at
+# the fast corner (whole run at 1e714e3), so a repair here covers both.
+# OpenSTA passes no edge through a gate held open and drops the D checks
+# under scan_en, hence the two case settings. The constraints are read as
+# they stand: under their own case settings, the registers behind the gates
+# have no clock in OpenSTA, so the flow's endpoint check does not apply.
+read_timing_libraries {fast}
+read_db $::env(STAGE_INPUT)
+restrict_cells
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+source $::platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set block [ord::get_db_block]
+
+# Time the routed wires from their own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::env(BLOCK_BUILD)/eco.spef
+read_spef $::env(BLOCK_BUILD)/eco.spef
+
+proc eco_figures {when} {
+    puts [format "route: %s: hold at the fast corner %.1f ps, %d slew and %d capacitance misses" $when \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_figures "before the repair"
+
+# Note every cell and its master, so that the changed ones can be found
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Keep the port nets as they are. With the divider gates free, the inputs
+# that go straight from a west-edge port to a strip (cfr_*) read hold misses
+# at the strips' pins that sign-off does not see in either mode, and a hold
+# buffer on such a net, in the channel below the strip, left the net without
+# a global route guide (GRT-0076, trial on the route of 1e714e3). A port's
+# hold buffer goes after its input buffer instead.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+    }
+}
+
+# Repair slew and capacitance, then hold, with the fillers out of the way.
+# The coefficient bus runs from the south region across the stack to every
+# strip; sign-off read up to 203.6 fF on its drivers and 1.163 ns of slew at
+# the slow corner on the first route's extraction. The slew margin at the fast
+# corner covers the slow one's longer transitions.
+remove_fillers
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CAP_MARGIN_PCT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+eco_figures "after the repair, before the new cells' wires"
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+    }
+}
+
+# Place only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "route: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+connect_supplies
+
+# Route every net again from fresh guides, as the stock global and detailed
+# route stages do
+set freed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+    }
+}
+puts "route: wires of $freed nets taken up"
+
+# Forget the ports' access points and the cell pins' preferred ones, which
+# detailed routing stored. The global router takes them where they exist,
+# and with them it left a new two-pin net in a single routing cell without a
+# guide (GRT-0076 on a hold buffer beside an input buffer, trial on the route
+# of 1e714e3); with them cleared it routed. Detailed routing finds them again.
+set forgotten 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach access [$bpin getAccessPoints] {
+            odb::dbAccessPoint_destroy $access
+            incr forgotten
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+    }
+}
+puts "route: $forgotten port access points and the cell pins' preferred ones forgotten"
+route_alone
+fill_rows
+check_placement
+check_macros
+route_in_detail
+check_placement
+save_stage
