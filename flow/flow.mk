@@ -56,6 +56,7 @@ late_common_grt := flow/common/route.tcl
 late_common_hold_grt := flow/common/route.tcl
 late_common_drt := flow/common/route.tcl
 late_common_eco := flow/common/route.tcl
+late_common_eco_route := flow/common/route.tcl
 late_common_final := flow/common/route.tcl flow/common/clock.tcl
 stage_inputs = flow/$(BLOCK)/$(1).tcl flow/$(BLOCK)/setup.tcl $(EARLY_COMMON) $(if $(filter $(1),$(LATE_STAGES)),$(late_common_$(1)) flow/$(BLOCK)/layout.mk)
 

@@ -1,4 +1,5 @@
 # stilbite_dpd slew, capacitance and hold repair on the routed database
+# (eco_route.tcl routes the result in a session of its own)
 
 source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
 source $::env(FLOW_DIR)/common/route.tcl
@@ -96,43 +97,4 @@ foreach inst [$block getInsts] {
 }
 connect_supplies
 
-# Route every net again from fresh guides, as the stock global and detailed
-# route stages do
-set freed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr freed
-    }
-}
-puts "route: wires of $freed nets taken up"
-
-# Forget the ports' access points and the cell pins' preferred ones, which
-# detailed routing stored. The global router takes them where they exist,
-# and with them it left a new two-pin net in a single routing cell without a
-# guide (GRT-0076 on a hold buffer beside an input buffer, trial on the route
-# of 1e714e3); with them cleared it routed. Detailed routing finds them again.
-set forgotten 0
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach access [$bpin getAccessPoints] {
-            odb::dbAccessPoint_destroy $access
-            incr forgotten
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-    }
-}
-puts "route: $forgotten port access points and the cell pins' preferred ones forgotten"
-route_alone
-fill_rows
-check_placement
-check_macros
-route_in_detail
-check_placement
 save_stage

@@ -1,6 +1,6 @@
 # stilbite_dpd clock tree and routing settings
 
-LATE_STAGES := cts hold grt hold_grt drt eco final
+LATE_STAGES := cts hold grt hold_grt drt eco eco_route final
 
 # Clock nets on M6 and M7, the top's lowest-resistance layers, which the
 # spine must take over the strips anyway
