@@ -89,6 +89,14 @@ set_input_delay {*}$clk_f_mean -min 0 [get_ports sync]
 # times them at 100 MHz with their own budgets.
 set_max_delay 813.802 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
+# A strip keeps 325 ps of that period for its own scan input paths (its func
+# constraints), so the top's part up to a strip's scan pin is the rest. The
+# strip's timing view folds its inner path into the pin's setup time, which
+# counts its clock latency, so the top alone would read the whole period as
+# its own: flat timing of the route of 2ef76e5's flow read 893.0 ps from
+# scan_in[29] to the first scan flop in u_path7, 741.7 ps of it on the top's
+# wire.
+set_max_delay 488.802 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_pins {u_path*/scan_in[*]}]
 set_max_delay 813.802 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

@@ -294,7 +294,8 @@ repair_design
 # that they left those nets unbuffered. So each net that reaches a strip pin
 # across another strip gets a repeater in each channel that it passes: the
 # coefficient bus and the output enables from the south region up to the
-# strips, and the strips' status outputs down to the south region. Each
+# strips, the scan inputs from the north edge down to them, and the strips'
+# status outputs down to the south region. Each
 # segment then spans one strip. A repeater stands in the channel below the
 # strip that its segment crosses next, at the pins' x, and detailed placement
 # puts it on a row there. They are placed here, ahead of the tree: inserted at
@@ -307,6 +308,7 @@ proc repeat_across_strips {cell} {
         list [[$inst getBBox] yMin] $inst
     }]]
     set bottoms [lmap strip $strips {lindex $strip 0}]
+    set tops [lmap strip $strips {[[lindex $strip 1] getBBox] yMax}]
     set channel [expr {[lindex $bottoms 1] - [[[lindex $strips 0 1] getBBox] yMax]}]
     set count 0
     set nets 0
@@ -333,6 +335,8 @@ proc repeat_across_strips {cell} {
             # Upwards, from a top cell to pins on the strips' south edges: a
             # repeater below strip i when the present driver stands below
             # strip i - 1, so that the segment would cross it
+            set first_net $net
+            set first_y $driver_y
             for {set i 1} {$i < [llength $strips]} {incr i} {
                 set bottom [lindex $bottoms $i]
                 set loads {}
@@ -350,6 +354,30 @@ proc repeat_across_strips {cell} {
                 insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
                     -location [list [um $x] [um $driver_y]] -buffer_name $name -net_name ${name}_net
                 # With one load, insert_buffer names the buffer itself
+                set net [$load getNet]
+            }
+            # Downwards, from a top cell to pins below it, such as a scan
+            # input from the north edge: a repeater below strip j when the
+            # present driver stands above strip j and pins lie beyond the
+            # strip under it, so that one segment would cross both
+            set net $first_net
+            set driver_y $first_y
+            for {set j [expr {[llength $strips] - 1}]} {$j >= 1} {incr j -1} {
+                set loads {}
+                foreach iterm $strip_loads {
+                    if {[[[$iterm getInst] getBBox] yMin] <= [lindex $bottoms [expr {$j - 1}]] &&
+                        [[[$iterm getInst] getBBox] yMin] < $first_y} {
+                        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                        set x [lindex [$iterm getAvgXY] 1]
+                        set load $iterm
+                    }
+                }
+                if {[llength $loads] == 0} break
+                if {$driver_y <= [lindex $tops $j]} continue
+                set name "strip_repeater_[incr count]_"
+                set driver_y [expr {[lindex $bottoms $j] - $channel / 2}]
+                insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
+                    -location [list [um $x] [um $driver_y]] -buffer_name $name -net_name ${name}_net
                 set net [$load getNet]
             }
         } elseif {[[$driver_inst getMaster] getName] eq "dpd_path" && [llength $strip_loads] == 0 && [llength $other_loads] > 0} {
