@@ -13,16 +13,18 @@ route_alone
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
-# Repair slew, capacitance and setup on the routed wires. The incremental
-# route after a repair stops on CUGR's overflow (GRT-0232), and a second
-# route in the same session counts the first one's wires again, so the next
-# stages route afresh in sessions of their own.
-puts "route: repair on global-route parasitics"
+# Repair slew, capacitance and setup on placement parasitics, with the
+# global route above kept for its report. A repair on global-route parasitics
+# reroutes each net that it touches, and with CUGR's guides, which miss a pin
+# on some nets (GRT-0304), that stopped on a broken edge count (GRT-0228,
+# usage 65535), on a tree built from routes that miss a pin (RSZ-0074), or
+# crashed (SIGSEGV in Resizer::stitchTrees from UnbufferMove), at commits
+# 2ef76e5 to 59247bd. The long nets across the strips have their repeaters
+# from the place stage, and the routed database gets its repair from its own
+# extraction in the eco stage.
+puts "route: repair on placement parasitics"
+estimate_parasitics -placement
 repair_design
-
-# Keep the buffers. Removing one crashed the repair (SIGSEGV in
-# Resizer::stitchTrees from UnbufferMove) on a net whose guides missed a pin
-# after repair_design (GRT-0304 on ref_select[0]).
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement
