@@ -47,6 +47,142 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Take out the buffers that the hold stages put between a band port and its
+# strip pin. A band port stands on the west edge level with its strip pin, in
+# the 1.3 um beside the strip, where no row is; a buffer can only stand in a
+# channel, and its wires back up to the pin left 26 spacing and short
+# violations in that gap after detailed routing (flow of commit 4bcd15b,
+# 116 such buffers). The repair below keeps the port nets.
+set band_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match cfr_* [$bterm getName]] && ![string match uc_* [$bterm getName]]} continue
+    # Follow the chain of buffers from the port towards the strip: along the
+    # loads from an input port, along the drivers to an output port
+    set from_input [expr {[$bterm getIoType] eq "INPUT"}]
+    set net [$bterm getNet]
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "dpd_path"} continue
+            if {$from_input != [$iterm isInputSignal]} continue
+            lappend band_buffers [$inst getName]
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] eq "SIGNAL" && $other ne $iterm && [$other getNet] ne "NULL"} {
+                    set next [$other getNet]
+                }
+            }
+        }
+        set net $next
+    }
+}
+puts "route: [llength $band_buffers] buffers between band ports and strip pins"
+if {[llength $band_buffers] > 0} {
+    remove_buffers {*}$band_buffers
+}
+set left 0
+foreach bterm [$block getBTerms] {
+    if {![string match cfr_* [$bterm getName]] && ![string match uc_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "dpd_path"} {
+            incr left
+        }
+    }
+}
+if {$left > 0} {
+    utl::error FLW 109 "$left top cells still on band port nets"
+}
+
+# Repeaters on the routed database, where a segment still crosses two or more
+# strips. The place stage put its repeaters by the positions that cells had
+# before legalization, and some of its repair buffers moved a channel away
+# from there, so that 55 segments across two strips read up to 1.03 ns of
+# slew at the fast corner on the first route of commit 4bcd15b's flow, which
+# the repair below does not mend: it sizes its buffers by the estimated wires,
+# far lighter than the extracted ones over the strips. Each load and the
+# driver stand in a channel: a strip pin in the channel under its strip, a
+# top cell in its own. Going up, a repeater goes into the channel under strip
+# j when the present driver is under strip j - 1 and a load lies above strip
+# j; going down, into the channel under strip j when the driver is above
+# strip j and a load lies under strip j - 1. Each takes the loads beyond it.
+proc repeat_long_segments {cell candidates} {
+    set block [ord::get_db_block]
+    set strips [lsort -integer -index 0 [lmap inst [instances_of dpd_path] {
+        list [[$inst getBBox] yMin] [[$inst getBBox] yMax] $inst
+    }]]
+    set bottoms [lmap strip $strips {lindex $strip 0}]
+    set tops [lmap strip $strips {lindex $strip 1}]
+    set count 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+        if {[llength [$net getBTerms]] > 0 || ![dict exists $candidates [string map {\\ {}} [$net getName]]]} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set y [expr {[[$inst getMaster] getName] eq "dpd_path" ? [[$inst getBBox] yMin] : [lindex [$iterm getAvgXY] 2]}]
+            set x [lindex [$iterm getAvgXY] 1]
+            if {[$iterm isOutputSignal]} {
+                set driver [list $x $y]
+            } else {
+                lappend loads [list $y $x "[$inst getName]/[[$iterm getMTerm] getName]" $iterm]
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} continue
+        lassign $driver driver_x driver_y
+        set before $count
+        # Up
+        set present $net
+        set y $driver_y
+        for {set j 1} {$j < [llength $strips]} {incr j} {
+            if {$y >= [lindex $bottoms [expr {$j - 1}]]} continue
+            set far 0
+            set taken {}
+            foreach load $loads {
+                if {[lindex $load 0] > [lindex $tops $j]} {
+                    set far 1
+                }
+                if {[lindex $load 0] >= [lindex $tops [expr {$j - 1}]]} {
+                    lappend taken $load
+                }
+            }
+            if {!$far} break
+            set y [expr {([lindex $tops [expr {$j - 1}]] + [lindex $bottoms $j]) / 2}]
+            set name "strip_repeater_eco_[incr count]_"
+            insert_buffer -buffer_cell $cell -net [$present getName] -load_pins [lmap load $taken {lindex $load 2}] \
+                -location [list [um [lindex $taken 0 1]] [um $y]] -buffer_name $name -net_name ${name}_net
+            set present [[lindex $taken 0 3] getNet]
+        }
+        # Down
+        set present $net
+        set y $driver_y
+        for {set j [expr {[llength $strips] - 1}]} {$j >= 1} {incr j -1} {
+            if {$y <= [lindex $tops $j]} continue
+            set far 0
+            set taken {}
+            foreach load $loads {
+                if {[lindex $load 0] <= [lindex $bottoms [expr {$j - 1}]]} {
+                    set far 1
+                }
+                if {[lindex $load 0] <= [lindex $bottoms $j]} {
+                    lappend taken $load
+                }
+            }
+            if {!$far} break
+            set y [expr {([lindex $tops [expr {$j - 1}]] + [lindex $bottoms $j]) / 2}]
+            set name "strip_repeater_eco_[incr count]_"
+            insert_buffer -buffer_cell $cell -net [$present getName] -load_pins [lmap load $taken {lindex $load 2}] \
+                -location [list [um [lindex $taken 0 1]] [um $y]] -buffer_name $name -net_name ${name}_net
+            set present [[lindex $taken 0 3] getNet]
+        }
+        if {$count > $before} {
+            incr nets
+        }
+    }
+    puts "route: $count repeaters on $nets nets where a segment crossed two or more strips"
+}
+
 # Keep the port nets as they are. With the divider gates free, the inputs
 # that go straight from a west-edge port to a strip (cfr_*) read hold misses
 # at the strips' pins that sign-off does not see in either mode, and a hold
@@ -66,6 +202,25 @@ foreach bterm [$block getBTerms] {
 # the slow corner on the first route's extraction. The slew margin at the fast
 # corner covers the slow one's longer transitions.
 remove_fillers
+# The candidates are the nets with a pin over the cells' 320 ps slew limit
+# less the margin of the repair, at this corner on the extracted wires
+set limit_ps [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN_PCT)) / 100}]
+set_max_transition $limit_ps [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition 320 [current_design]
+set candidates {}
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin ne ""} {
+            dict set candidates [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+}
+puts "route: [dict size $candidates] nets with a pin over [format %.0f $limit_ps] ps of slew"
+repeat_long_segments BUFx4_ASAP7_75t_R $candidates
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CAP_MARGIN_PCT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 eco_figures "after the repair, before the new cells' wires"
