@@ -251,7 +251,12 @@ Power
 -----
 
 Inside each strip, M1 rails are strapped on M5 and M6, and the strip takes
-its supply on M6 pins. The grid of the top is built as follows:
+its supply on M6 pins. The strip's LEF gives each M6 strap as abutting
+segments, one centred on each crossing of the top's M7 strap of the same net,
+so that a drop analysis that sinks a block's current at the centre of each
+pin shape puts it where the top's vias land. If your M7 straps stand
+elsewhere, keep the segments' centres on them or analyse the drop with the
+strips' own grid. The grid of the top is built as follows:
 
 * M1 rails doubled on M2, with M5 and M6 straps at a 5.4 um pitch, wherever
   the top has rows.
@@ -319,9 +324,10 @@ In ``func`` mode ``scan_en`` and ``test_mode`` are held low, and the scan
 ports are static test pins. The setup arc of the ASAP7 scan flop at its scan
 input is unconditional, so the ports would still be timed at 1228.8 MHz.
 They are bounded instead with ``set_max_delay -ignore_clock_latency`` and no
-hold check, to one ``clk_f`` period (813.802 ps) at the top and to 325 ps of
-it inside each partition. Hold ``scan_in`` still and leave ``scan_out`` unread
-while ``scan_en`` is low.
+hold check, to one ``clk_f`` period (813.802 ps) from a port, to 325 ps of it
+inside each partition, and to the rest (488.802 ps) from a ``scan_in`` port to
+a partition's scan pin, so that the levels together keep the period. Hold
+``scan_in`` still and leave ``scan_out`` unread while ``scan_en`` is low.
 
 The four chains of the routed partition shift with no mismatch
 (``make scan-shift``). The chains of the top have not been shifted on a

@@ -498,8 +498,8 @@ M4 tracks of its band pins, so the strip pitch is 41.04 um (19 steps) with
 channels of 4.86 um. The next step, a pitch of 43.20 um with channels of 7.02
 um, would leave a south region of 83.7 um, lower than the two capture tiers.
 The channels hold the reference select stages, the clock trunk and the
-buffers that timing repair puts on the crossings. The rest of the top's
-logic is kept out of them during global placement.
+repeaters of the nets that cross strips. The rest of the top's logic is kept
+out of them during global placement.
 
 Placement
 ~~~~~~~~~
@@ -510,7 +510,15 @@ all in R0. Each strip takes its band inputs straight from its path's
 the east edge, each pin level with the strip pin that it serves, so no band
 signal crosses another path. Every other strip signal runs between the strip's
 south pins and the south region on M7 over the strips below, and turns down
-to the pin in the channel under the strip.
+to the pin in the channel under the strip. A wire over a strip runs above the
+strip's own M6, and its extracted capacitance is several times what the
+placement and global-route estimates give (up to about 1.4 fF/um on the first
+route of this floorplan), so the repairs left such nets unbuffered. The place
+stage therefore gives every net that would cross more than one strip a
+repeater (BUFx4) in each channel it passes, at its pins' x: the coefficient
+bus and ``out_enable`` up from the south region, the scan inputs down from the
+north edge, and ``sat`` and ``sync_slip`` down to the south region. Each
+segment then spans one strip.
 
 The south region holds the 16 capture memories as four pairs of columns
 (feedback memory k with reference memory k + 8 above it), each pair facing a
@@ -536,6 +544,12 @@ Power
 -----
 
 Each partition has M1 rails with M5 and M6 straps and its supply pins on M6.
+Its layout view gives each M6 strap as abutting segments, one for each
+crossing of the top's M7 strap of the same net, each centred on the crossing:
+the drop analysis of the top sinks a block's current at the centre of each of
+its supply pin shapes, and with whole straps it put a strip's current at
+seven points in its middle. The top's grid stage checks that each segment has
+its via at its centre.
 The top grid uses M7 straps every 10.8 um and M8 and M9 straps of 1.6 um, with
 M9 pairs every 40 um, one under each bump column, and reaches every memory and
 every partition. The chip feeds the block through bumps at 40 um on each rail,

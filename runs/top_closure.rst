@@ -241,3 +241,140 @@ first run's misses and the crossing and unread-input entries added, gives:
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF OPEN stilbite_dpd (not signed off): 26 passed; open: routing, ir, slack, electrical
+
+Third route: supply drop, strip crossings, scan budget and the routed ECO
+------------------------------------------------------------------------
+
+The second whole run left four checks open: the drop at the strips, the
+coefficient bus's slew and load, hold at the feedback inputs and the 8 spacing
+violations at the capture tiers. This route takes each at its cause, and adds
+the scripted ECO stage on the routed database (``eco`` and ``eco_route``).
+
+Supply drop at the strips
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``ir`` at 1e714e3 read its worst drop at the centre of each strip
+(``u_path0`` at (135.486, 412.917): 0.651901 V on VDD), with every strip within
+a few mV of it, and the top's own cells in the channels at up to 28 mV. Its
+current report showed why: the heaviest currents in the grid, up to 12.5 mA on
+one M8 segment, all ran towards x = 135.486, and on M6 each pin shape of the
+strip fed a single node at its middle:
+
+.. code-block:: text
+
+   Node0 Layer,Node0 X,Node0 Y,Node1 Layer,Node1 X,Node1 Y,Current
+   M8,144.9540,416.6280,M8,148.5550,416.7870,1.248e-02
+   M6,133.9200,396.7170,M6,135.4860,396.7170,6.654e-03
+
+The analysis sinks a block's current at the centre of each of its supply pin
+shapes, and the strip's view gave each M6 strap as one shape across the
+strip, so a strip's 41 mA went to seven points. The grid itself was sound:
+every M7 strap crosses every strip strap with a 4 x 7 via array. The strip's
+layout view now gives each strap as abutting segments, one centred on each
+crossing of the top's M7 strap of its net (``flow/dpd_path/abstract.tcl``);
+the geometry and the partition's GDS are unchanged. The top's grid stage
+stops unless each segment has its via at its centre (2,800 segments checked;
+the whole-strap view fails with 112 of 112), and the hand-off check takes
+pieces that tile a GDS pin shape exactly (fails with one piece dropped).
+OpenROAD's ``analyze_power_grid`` on the route of 1e714e3, with the same bump
+points, 28.6 mW a strip and the top's 75 mW spread by cell area, run by hand
+and not committed:
+
+=====================================  =============  ============
+figure (same route, VDD)               whole straps   segments
+=====================================  =============  ============
+worst drop                             7.00%          1.61%
+worst instance                         ``u_path0``    a capture memory
+strips                                 0.651 V        0.696 V
+=====================================  =============  ============
+
+Crossings of the stack
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off read 61.6 fF on the 42 um of ``coef_commit[6]`` and 203.6 fF on a
+coefficient bit to all eight strips, where the placement and global-route
+estimates had left the nets unbuffered. The place stage now gives every net
+that would cross more than one strip a BUFx4 repeater in each channel that
+it passes (342 on 82 nets): the coefficient bus and ``out_enable`` up from the
+south region, the scan inputs down from the north edge, ``sat`` and
+``sync_slip`` down to the south region. Inserted at the global route stage
+instead, the setup repair after it stopped on GRT-0228.
+
+The detailed route of this flow then showed the larger part of the load: the
+routers took crossings of the stack through the 1.3 um gaps between the strips
+and the die's west and east edges, on M3 and M4, instead of over the strips on
+M7. One coefficient bit from one strip's channel to the next ran 143 um east
+along its channel, 40 um up the east gap and 147 um back:
+
+.. code-block:: text
+
+   - strip_repeater_269__net5847 ( strip_repeater_270_5853 A ) ( u_path3 coef_wdata[23] ) ...
+     NEW M4 ( 123921 269916 ) ( 266337 * )
+     NEW M3 ( 269901 270012 ) ( * 309804 )
+     NEW M4 ( 123165 309804 ) ( 269901 * )
+
+That net carried 68 fF and 765 ps of slew at FF. The ECO's reroute keeps M3
+and M5 out of the side gaps; the band ports reach their strip pins across the
+gaps on M4, which stays free.
+
+Global route stage
+~~~~~~~~~~~~~~~~~~
+
+With the repeaters in, the repair on CUGR's global-route parasitics stopped
+twice: on a broken edge count (GRT-0228, usage 65535) and on a tree built from
+guides that miss a pin (RSZ-0074, "found route to 5 pins, expected 6"). It
+had crashed before (SIGSEGV in ``UnbufferMove``). The stage now reports on
+the global route and repairs on placement parasitics: setup +3.3 ps after the
+repair, against -402.5 ps read on the global route before it (the reference
+chain bits whose guides detour around the stage cells, as before).
+
+Scan budget across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the second route read -98.7 ps at SS from ``scan_in[29]`` to
+the first scan flop in ``u_path7``: 893.0 ps against the one-period bound,
+741.7 ps of it on the top's wire. The strip's timing view folds its inner
+path into the scan pin's setup time, which counts the strip's clock latency,
+so the top alone read the whole period as its own. The top's func constraints
+now bound the scan inputs to 488.8 ps up to a strip's scan pin, the period less
+the strip's own 325 ps.
+
+Band-port hold buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of this flow ended with 26 violations (12 spacing, 14
+shorts), all at x = 1.23 to 1.58 um beside the strips, on nets from hold
+buffers that the hold stages had put between ``cfr_*`` ports and their strip
+pins (116 on the route, 125 with chains). A band port stands level with its
+strip pin in the 1.3 um gap, where no row is, so its buffer stood in a
+channel and its wires climbed the gap back to the pin. The earlier route had
+none there. The ECO takes them out and stops if a top cell is left on a band
+port net; its hold repair keeps the port nets.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``eco`` reads the routed database at the fast corner alone, under the shift
+constraints with ``scan_en`` low and ``test_mode`` free, so that every divider
+gate passes ``clk_f`` and the inputs are timed from ``clk_f``'s mean arrival,
+earlier than ``clk_h``'s (sign-off's feedback-input misses were -46.5 ps in
+shift and -24.3 ps in func). It extracts the routed wires, takes out the
+band-port buffers, adds repeaters where a segment over the slew limit less
+35% still crosses two strips, repairs slew and then hold to 10 ps, and places
+the new cells alone. ``eco_route`` reroutes every net in a session of its own:
+global routing in the repair's session stopped on GRT-0076 (a net without a
+guide), and in a fresh session it stopped again until the ports', the cell
+pins' and the masters' stored access points were cleared; then it passed on
+two trials.
+
+========================================  ===========================
+figure (eco stage, route of 4bcd15b's      value
+flow, fast corner, shift, gates free)
+========================================  ===========================
+hold before the repair                    -18.4 ps
+slew misses before the repair             56 (0 load misses)
+band-port buffers taken out               125
+repeaters added                           12 on 12 nets
+hold buffers added                        373
+hold after, before the new wires          -8.3 ps (ports kept)
+========================================  ===========================
