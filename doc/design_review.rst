@@ -176,6 +176,8 @@ foreseen. Each row is a failing case read from a run, with the fix and the
 run that shows it. Rows RV-09 to RV-17 come from a review of the changed
 floorplan and reference select by a reader who had no part in them and had
 only the requirements and the changed plan; nothing was run for that review.
+Rows RV-18 to RV-23 come from the second whole run of the top and the third
+route's own stages, each read from the run named in it.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +331,57 @@ only the requirements and the changed plan; nothing was run for that review.
      - The area table gave 43,350 for 8 x 5,419.
      - 43,352, total 59,218.
      - ``doc/plan.rst``.
+   * - RV-18
+     - high
+     - Static drop of 7.69% (VSS) and 6.87% (VDD) at the strips' centres
+       against 2.5% (second whole run): the top's drop analysis sinks a
+       block's current at the centre of each supply pin shape, and the
+       strip's view gave each M6 strap as one shape, so each strip's current
+       went to seven points.
+     - The strip's layout view gives each strap as segments centred on the
+       top's M7 straps; the top's grid stage checks a via at each segment's
+       centre.
+     - Top sign-off ``ir`` at the third route (6264fd9's flow): 3.04% (VSS), now at a Gram store, still over 2.5% and open.
+   * - RV-19
+     - high
+     - Slew up to 1.163 ns and loads up to 203.6 fF on the coefficient bus:
+       the repairs estimate wires over the strips far lighter than they are
+       extracted, and the routers took crossings of the stack through the
+       side gaps on M3 and M4 (one bit 330 um long).
+     - A repeater in each channel on every net that crosses more than one
+       strip (place stage, and again on the routed database where a
+       segment over the limit still crosses two); M3 and M5 blocked in the
+       side gaps for the ECO's reroute.
+     - Top sign-off ``electrical`` at the third route: the coefficient bus within its limits; 5 pins at ``u_regfile`` still over (0.497 ns), open.
+   * - RV-20
+     - high
+     - Hold -24.3 ps (func) and -46.5 ps (shift) at FF at the band-A
+       feedback inputs after routing, where the flow's repair at global
+       route had read them met: the estimates miss the routed clock wires in
+       the south region.
+     - A scripted ECO stage on the routed database: extraction, fast corner
+       alone, shift constraints with the divider gates free, slew and hold
+       repair, and a reroute in a stage of its own.
+     - Top sign-off ``slack`` at the third route: the feedback inputs met; hold -3.3 ps at band inputs of ``u_path3``, open.
+   * - RV-21
+     - medium
+     - Flat timing read -98.7 ps at SS on the scan inputs: the strip's view
+       folds its inner scan path into the pin's setup time, so the top took
+       the whole period for its own wire (741.7 ps).
+     - The top's func constraints bound the scan inputs to 488.8 ps up to a
+       strip's scan pin, the period less the strip's 325 ps.
+     - ``make flat-timing`` at the third route: ``func`` SS setup +51.5 ps, the scan group +285.8 ps.
+   * - RV-22
+     - medium
+     - 8 M4 spacing violations at the lowest data pin of the upper capture
+       memories, 0.06 um above the abutted lower ones.
+     - A row between the capture tiers.
+     - Top sign-off ``routing`` at the third route: passes.
+   * - RV-23
+     - medium
+     - 26 spacing and short violations beside the strips: the hold stages
+       put buffers between band ports and their strip pins, which can only
+       stand in a channel, and their wires climbed the 1.3 um side gap.
+     - The ECO takes those buffers out and keeps the port nets in its hold
+       repair.
+     - Top sign-off ``routing`` at the third route: passes.

@@ -156,13 +156,17 @@ SDC
 The top's current route
 -----------------------
 
-On the top routed with the flow of commit 2ef76e5 and the partition of
-commit b857032, ``make handoff-check`` passes every check: both LEFs against
-their GDS (359 and 1,877 pins), the six Liberty views read, all four
-netlists read by Yosys, both SPEF files annotated in full, the four
-stand-alone SDC files equal to the source constraints' slack within 0.05 ps,
-and the top's Liberty within 2.0 ps of the routed top at the slow corner and
-1.4 ps at the fast one (4.2 and 1.9 ps against a flat run). The top is not
+On the top routed with the flow of commit 6264fd9 (the third route) and the
+partition of commit b857032, ``make handoff`` passes every check: both LEFs
+against their GDS (359 and 1,877 pins; the partition's M6 supply straps are
+written as abutting pieces, one for each crossing of the top's M7 straps,
+which the check takes when they tile their GDS pin shape exactly, and fails
+with one piece dropped), the six Liberty views read, all four netlists read
+by Yosys, both SPEF files annotated in full, the four stand-alone SDC files
+equal to the source constraints' slack within 0.05 ps (31,136 and 10,192
+slacks for ``dpd_path``, 28,294 and 12,019 for ``stilbite_dpd``), and the
+top's Liberty within 2.0 ps of the routed top at the slow corner and 1.2 ps
+at the fast one (4.2 and 1.9 ps against a flat run). The top is not
 signed off, so these views are of a route with the open items that the
 README lists. An earlier route named each ``clk_f`` trunk buffer after the
 net that it drives, which Yosys refused and which cost the trunk wires in

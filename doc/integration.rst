@@ -220,32 +220,28 @@ from the spine. The tree of the top is then balanced to the latest strip,
 with each strip counted 15 ps late so that its registers end ahead of those
 of the top.
 
-No insertion delay of the top has been measured on an extracted route with
-its clock wires. The first route (``make layout-top`` at commit 24c0795) was
-extracted, but its 18 trunk nets lost their parasitics, and none of its clock
-figures counts. ``runs/top_closure.rst`` records no extracted insertion
-figure either. The figures so far are these.
+``make flat-timing`` measures the insertion delay of every register from the
+top's ports on the extracted route, with all eight placements read from the
+partition's netlist and extraction. On the third route (the flow of commit
+6264fd9, on the partition of commit b857032), in ``func``
+(``runs/insertion_skew.rst``):
 
-=======================================  ======================================  ===========================================
-run                                      what was measured                       figure
-=======================================  ======================================  ===========================================
-path sign-off, commit c723140            partition alone, routed and extracted,  216 to 231 ps from its ``clk_f`` pin
-                                         slow corner
-second route, ``make layout-top`` at     top at the previous outline (293.868 x  ``clk_f`` registers up to 685 ps,
-commit 432440a                           470.340 um, binary trunk), tree stage,  ``clk_q`` 659 ps, ``clk_h`` 575 ps
-                                         placement parasitics, slow corner
-trial at commit 0b2b530 on the first     top at this outline with the spine,     ``clk_q`` 462 to 521 ps, ``clk_h`` 433 to
-partition ECO's views                    tree stage after balancing, placement   484 ps, ``clk_f`` 306 to 548 ps
-                                         parasitics, slow corner
-top layout 7, commit 2ef76e5             top at this outline, tree stage,        strips balanced to 380 to 399 ps against a
-                                         placement parasitics, mean of the slow  389 ps target
-                                         and fast corners, each strip counted
-                                         15 ps late
-=======================================  ======================================  ===========================================
+================================  ====================  ====================  ======
+registers                         slow corner (ps)      fast corner (ps)      limit
+================================  ====================  ====================  ======
+top, ``clk_f``                    474.9 to 491.4        281.6 to 289.9        590
+top, ``clk_h``                    448.2 to 490.3        263.2 to 296.4        700
+top, ``clk_q``                    433.0 to 501.1        257.8 to 310.5        700
+placements, ``clk_f``             417.5 to 472.8        253.7 to 292.7        590
+placements, ``clk_h`` and ``q``   421.8 to 482.4        253.0 to 299.7        700
+skew inside a placement           42.3 to 43.2          28.6                  80
+skew at the crossings             36.6 to 59.2          23.1 to 41.2          100
+================================  ====================  ====================  ======
 
-The crossing skew, limited to 100 ps, was read only on the first route
-(159.1 ps at the fast corner, with the trunk wires lost) and has not been
-measured on a valid route.
+The neighbours' trees should reach their port registers near 480 ps at the
+slow corner, the mean arrival from which the port budgets count. The report
+fails on a bad case with 200 ps ahead of ``u_path3``'s clock pin (crossing
+skew 187.2 ps).
 
 Power
 -----
@@ -280,14 +276,21 @@ points.
 The 3% static drop of the specification is shared between the levels as
 follows.
 
-================  ========================================  =======  ===============  ==========================================
+================  ========================================  =======  ===============  ===========================================
 level             from                                      share    measured         run
-================  ========================================  =======  ===============  ==========================================
+================  ========================================  =======  ===============  ===========================================
 ``dpd_path``      the partition's M6 pins to its cells      0.5%     0.38% (2.68 mV)  path sign-off, commit c723140
-``stilbite_dpd``  the bumps to the partition pins and the   2.5%     not measured     the ``ir`` check could not read the first
-                  cells of the top                                                    route's netlist (whole run at 140c991),
-                                                                                      and no later route has reached sign-off
-================  ========================================  =======  ===============  ==========================================
+``stilbite_dpd``  the bumps to the partition pins and the   2.5%     3.04% VSS,       top sign-off of the third route (flow of
+                  cells of the top                                   2.56% VDD        commit 6264fd9), worst at the Gram store
+                                                                                      ``u_gram/pairs[1].u_real`` in the south-east
+                                                                                      corner; open
+================  ========================================  =======  ===============  ===========================================
+
+The top's share is missed by 0.54 points. Its worst point moved from the
+strips' centres (7.69% before their supply pins were split) to the Gram
+stores in the south-east corner, the part of the block farthest from the VSS
+bumps (none east of x = 249.3 um or south of y = 25.8 um), where the top's
+own cells read up to 13.8 mV of VSS drop. It has not been diagnosed further.
 
 A partition draws 28.2 mW in the workload (path sign-off, commit c723140).
 Sign-off counts 1.8 mW for each capture memory and 1.2 mW for each Gram
@@ -329,9 +332,10 @@ inside each partition, and to the rest (488.802 ps) from a ``scan_in`` port to
 a partition's scan pin, so that the levels together keep the period. Hold
 ``scan_in`` still and leave ``scan_out`` unread while ``scan_en`` is low.
 
-The four chains of the routed partition shift with no mismatch
-(``make scan-shift``). The chains of the top have not been shifted on a
-routed netlist.
+The four chains of the routed partition and the 36 chains of the routed top
+(1,391 bits each, 32 of the chains through the strips) shift with no
+mismatch in ``make scan-shift`` on the third route, and a chain with a
+broken link fails it.
 
 Memory models
 -------------
@@ -365,27 +369,30 @@ SPEF                one extraction of each level, read at every corner
 SDC                 the ``func`` and ``shift`` constraints, written to stand alone
 ==================  ==============================================================
 
-The views built so far come from the first route, at the previous outline of
-293.868 x 470.340 um, and three of its read-back checks fail. No route of
-the present outline has reached the views. Take the views of a route on which
-``make handoff`` passes every check.
+The views of the third route (flow of commit 6264fd9) pass every read-back
+check of ``make handoff``: both LEFs against their GDS (1,877 and 359 pins,
+the partition's supply straps as pieces that tile their GDS pin shapes), the
+Liberty views read by OpenSTA, the top's Liberty within 2.0 ps of OpenSTA on
+the routed top at the slow corner and 1.2 ps at the fast one (10 ports, 30
+figures), the netlists, the SPEF and the stand-alone SDC of each mode at both
+levels. Every figure that times the memories is an estimate (`Memory
+models`_). The top is not signed off, so these are not release views.
 
 Open items
 ----------
 
 The top level is not signed off. Each open check is listed in
-``signoff/pending`` with its figure, and the runs are recorded in ``runs/``.
+``signoff/pending`` with its figure, and the runs are recorded in
+``runs/top_closure.rst``.
 
-* The present floorplan has reached global route only (top layout 7, commit
-  2ef76e5), with a CUGR overflow of 18, a setup WNS of -1,758.0 ps and a hold
-  WNS of -7.8 ps.
-* The last whole sign-off run of the top (first route, commit 140c991)
-  failed. Its netlist could not be read, so ``gatesim``, ``equiv``, ``rtl``,
-  ``structure``, ``crossings``, ``power`` and ``ir`` did not run, and it
-  missed on parasitics, routing, slack, clocks and electrical checks. The flow
-  has been changed for each cause, and no later route has reached sign-off.
-* The clock insertion delay and the crossing skew of the top have not been
-  measured on an extracted route.
-* The flat timing, the IR drop share, the hold-buffer count at the memory
-  inputs and the scan shift of the top have not run on a route that sign-off
-  can read.
+* Static drop 3.04% (VSS) and 2.56% (VDD) against the top's 2.5% share, at
+  the Gram stores in the south-east corner.
+* Hold -3.3 ps at FF (sign-off) and -12.8 ps (flat) at band inputs that go
+  straight from the west-edge ports into ``u_path3``, and no top buffer at
+  any of the 1,608 band ports: a band port stands in the 1.3 um beside its
+  strip, where the top has no row. Your drivers of ``cfr_*`` see the strip's
+  own port buffer; the hold figures assume your ``cfr_*`` outputs change no
+  earlier than the mean arrival of ``clk_h`` (band A) or ``clk_q`` (bands B
+  and C) at the block's registers.
+* Slew of 0.497 ns at SS on 5 pins of ``u_regfile``.
+* The release views and the release run are not made.

@@ -27,6 +27,8 @@ top trial, stage chain   d094049   tree             n/a        n/a          n/a 
 top layout 6             b857032   global route     -1,751.3   -5,116       -6.2   6,761     n/a    3,452.6 (own)
 top layout 7             2ef76e5   global route     -1,758.0   n/a          -7.8   18        n/a    n/a
 top layout 7, routed     2ef76e5   GDS, sign-off    +115.8     0            -46.5  18        8      3,421.2 (own)
+top layout 8, drt        4bcd15b   detailed route   n/a        n/a          n/a    n/a       26     n/a
+top layout 8, ECO        6264fd9   GDS, sign-off    +131.0     0            -3.3   132       0      3,449.1 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -69,7 +71,10 @@ Records:
   passing sign-off run.
 - ``top_closure.rst``: the top at the locked outline, class by class
   (constraints, floorplan and pins, the reference select chain, the clock
-  spine, hold at the memories, repeatability, routing and sign-off).
+  spine, hold at the memories, repeatability, routing and sign-off), and the
+  third route: the supply drop at the strips, the crossings of the stack, the
+  global route stage's repair, the scan budget, the band-port buffers, the
+  ECO stage and its sign-off run.
 - ``ci_time.rst``: CI's steps side by side, 30 to 12.6 minutes.
 - ``insertion_skew.rst``: the insertion delay and crossing skew report of
   the top's current route at SS and FF, as ``make flat-timing`` wrote it.

@@ -83,3 +83,13 @@ Not run
 - The default paths in a checkout without a routed build. There the target
   fails with ``DIVIDER PHASE FAIL: build/flow/stilbite_dpd/final.v is
   missing``.
+
+Third route
+-----------
+
+On the top's final netlist of the third route (flow of commit 6264fd9,
+``stilbite_dpd/final.v`` written 21 December 08:12 UTC, sha256 38951f6fbc73)
+with the same partition netlist (03c050ac79ec), ``make
+divider-phase-netlist`` passed: 1,000 edges compared in 9 dividers, 2 slip
+pulses, 0 mismatches; the bad case failed with 1,501 mismatches, all on path
+3 (313 s).

@@ -378,3 +378,85 @@ repeaters added                           12 on 12 nets
 hold buffers added                        373
 hold after, before the new wires          -8.3 ps (ports kept)
 ========================================  ===========================
+
+Sign-off of the third route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make layout-top`` with the flow of commit 6264fd9 on the partition of
+commit b857032, then ``signoff run signoff/stilbite_dpd.toml -j 8 --record``
+at commit e71be1c:
+
+==========================  ===========================================================
+stage                       result
+==========================  ===========================================================
+place                       342 repeaters on 82 nets; setup +110.6 ps, placement
+                            parasitics
+global route, repair        setup -402.5 ps on the global route, +3.3 ps after the
+                            repair on placement parasitics
+hold at global route        -4.5 to +7.1 ps at FF (1 buffer)
+detailed route (drt)        26 violations, all beside the strips (5,415 s)
+eco                         above
+eco_route                   global overflow 132; detailed route to 0 violations
+                            at its 6th iteration
+final                       setup +131.0 ps at SS; 27,336 cells of the top's own
+==========================  ===========================================================
+
+Its whole sign-off run gives **SIGNOFF OPEN**: 27 checks pass and three stay
+open, each in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  electrical   6 of 13 items passed, 71 s
+           fail slew/func/SS: 5 pins over; worst u_regfile/_1456_/A2 0.4972 ns (at most 0.32)
+           fail port_buffers: 1608 ports meet logic with no buffer or pad between: cfr_a_tdata[0], ...
+   OPEN  slack        34 of 36 items passed, 71 s
+           fail hold/func/FF: -0.003328 ns (at least 0), cfr_a_tdata[104] to u_path3/in_a_tdata[8]; 8 of 7057 endpoints miss
+           fail hold/shift/FF: -0.002423 ns (at least 0), cfr_b_tdata[122] to u_path3/in_b_tdata[26]; 16 of 7093 endpoints miss
+   PASS  routing      5 of 5 items passed, 311 s
+   OPEN  ir           0 of 2 items passed, 418 s
+           fail drop/VSS: 3.043 % (at most 2.5), 21.3 mV at u_gram/pairs[1].u_real/u_macro (265.456, 18.72)
+           fail drop/VDD: 2.5569 % (at most 2.5), 17.9 mV at u_gram/pairs[1].u_real/u_macro (265.456, 19.104)
+   PASS  lvs          7 of 7 items passed, 512 s
+   PASS  drc          3 of 3 items passed, 2298 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN stilbite_dpd (not signed off): 27 passed; open: ir, slack, electrical; not applicable: frozen, antenna, faults, record
+
+The other passing checks are lock, rebuilt, placement, size, structure,
+design, parasitics, corners, grid, crossings, equiv, bench, coverage, macros,
+gatesim, clocks, constrained, exceptions, power (303.9 mW), sdc, mutants and
+rtl. The band ports' missing buffers failed in the second whole run too,
+under the same ``electrical`` row, whose text named only the coefficient
+bus; the row now names them.
+
+==========================================  ==================  ==================
+figure                                      second whole run    this run
+==========================================  ==================  ==================
+static drop, worst rail                     7.69% (strips)      3.04% (Gram store)
+hold at FF, worst                           -46.5 ps (fb_a)     -3.3 ps (band in)
+slew over the limit at SS                   15 pins, 1.163 ns   5 pins, 0.497 ns
+load over the limit                         7 drivers           none
+router and deck violations                  8                   0
+flat ``func`` SS setup                      -98.7 ps            +51.5 ps
+==========================================  ==================  ==================
+
+Flat timing of the route (``make flat-timing``, each mode and corner in a
+session of its own):
+
+=========  ======  ==========  =========  ==========================
+mode       corner  setup (ps)  hold (ps)  clock plan
+=========  ======  ==========  =========  ==========================
+func       SS      +51.5       +17.5      met
+func       FF      +349.1      -12.8      met
+shift      SS      +5,302.1    +31.7      met
+shift      FF      +5,488.3    +9.9       met
+=========  ======  ==========  =========  ==========================
+
+The scan group now has +285.8 ps at SS (-98.7 on the second route). The hold
+miss at FF is at band-A inputs into the strips (``cfr_a_tdata[104]`` into
+``u_path3``), the paths that sign-off reads at -3.3 ps through the strip's
+timing view; the flat report reads 9.5 ps worse, as the partition alone
+foretold (4 to 6 ps). ``make targets``: 1,684 hold buffers ahead of 2,076
+memory inputs, at most 4 ahead of one; SLVT 0.1% flat. ``make scan-shift``:
+the top's 36 chains and the partition's 4 flush with no mismatch, and the
+broken chain fails.

@@ -16,22 +16,22 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 **Status: `dpd_path` is signed off; `stilbite_dpd` is not.** The partition's
 whole sign-off run gives SIGNOFF PASS (27 checks) at commit 635c846, recorded
 in `runs/signoff.csv`. The top was replanned at the locked outline (270.972 x
-434.160 um, 51.3% flat), with the scan ports static in `func`, the reference
-select as a chain of one stage per path in the channels, and a clock spine up
-the stack. It was routed once on that plan (`make layout-top` with the flow
-of commit 2ef76e5, on the signed-off partition), and its whole sign-off run
-with `--record` at commit 1e714e3 gives SIGNOFF FAIL, mostly on the first
-route's pending rows. A second whole run with `--record` at commit e1c411d,
-with those rows replaced by the first run's misses, gives **SIGNOFF OPEN**:
-26 checks pass (setup in every mode and corner, clocks, crossings, DRC, LVS,
-levels and the locked outline goals among them), and four stay open in
-[signoff/pending](signoff/pending): hold at the band-A feedback inputs
-(-24.3 ps at FF), slew and capacitance on the coefficient bus, static IR
-drop (7.69% against 2.5%) and 8 M4 spacing violations at the capture
-memories ([runs/top_closure.rst](runs/top_closure.rst)). The clock plan
-holds in the flat report at SS and FF. RTL freeze is declared at
-commit 79afd15, with one change after it (the reference select chain, commit
-d094049, for routing).
+434.160 um, 51.3% flat) and has now been routed three times on that plan. The
+third route (`make layout-top` with the flow of commit 6264fd9, on the
+signed-off partition) adds a scripted ECO stage on the routed database, channel
+repeaters on the nets that cross strips, the strips' supply pins split at the
+top's straps, and the scan budget shared between the levels. Its whole
+sign-off run with `--record` at commit e71be1c gives **SIGNOFF OPEN** (27 checks pass, three open).
+Routing, DRC, LVS, setup in every mode and corner, clocks, crossings, levels
+and the locked outline goals pass; open in [signoff/pending](signoff/pending)
+are static IR drop (3.04% against 2.5%, now at a Gram store), hold at band
+inputs that go straight from the west-edge ports into `u_path3` (-3.3 ps at
+FF), and in `electrical` the band ports' missing top buffers (1,608 ports
+wired straight to strip pins) and slew at 5 pins of `u_regfile` (0.497 ns)
+([runs/top_closure.rst](runs/top_closure.rst)). The flat report meets setup at
+SS and FF in both modes and the clock plan, and misses hold by 12.8 ps at FF
+at the same band inputs. RTL freeze is declared at commit 79afd15, with one
+change after it (the reference select chain, commit d094049, for routing).
 
 ![routed dpd_path](doc/images/dpd_path_routed.png)
 
@@ -40,38 +40,38 @@ d094049, for routing).
 Slow corner is SS, 0.63 V, 100 C. "Path sign-off" is `signoff run
 signoff/dpd_path.toml --record` at commit 635c846 on the partition of
 commit b857032. "Top sign-off" is `signoff run signoff/stilbite_dpd.toml
---record` at commit 1e714e3 on the top routed by `make layout-top` with the
-flow of commit 2ef76e5 ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
-is `make flat-timing` on that route, "targets" is `scripts/check_targets.py`
-on it, and "CI" is `.ci/run` at 26934b5 on a clean clone.
+--record` at commit e71be1c on the top routed by `make layout-top` with the
+flow of commit 6264fd9, the third route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
+is `make flat-timing` on that route, "targets" is `make targets` on it,
+"scan" is `make scan-shift` on it, and "CI" is `.ci/run` at e1c411d on a clean clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1228.8 MHz | setup +51.5 ps at SS, hold +3.3 ps at FF | path sign-off |
-| clock, top | 1228.8 MHz | setup met in every mode and corner; hold -24.3 ps at FF in `func` (35 endpoints) and -46.5 ps in `shift`, all at the band-A feedback inputs | top sign-off |
-| flat timing | every mode at SS and FF | `func` SS: setup -98.7 ps on the scan ports (their static bound across the stack), hold +0.6 ps; `func` FF: setup +61.4, hold -24.4 (feedback inputs); `shift` SS +5,291.0 / +24.5, FF +5,441.3 / +6.2 | flat |
+| clock, top | 1228.8 MHz | setup met in every mode and corner (+131.0 ps); hold -3.3 ps at FF in `func` (8 endpoints) and -2.4 ps in `shift` (16), all at band inputs from the west-edge ports into `u_path3` | top sign-off |
+| flat timing | every mode at SS and FF | `func` SS: setup +51.5 ps, hold +17.5 ps; `func` FF: setup +349.1, hold -12.8 (band-A inputs into the strips); `shift` SS +5,302.1 / +31.7, FF +5,488.3 / +9.9 | flat |
 | uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV | in every SDC; sign-off `sdc` passes at both levels | path and top sign-off |
 | port budgets | 40% in, 45% out, 55% feedback, APB 5 ns | in the SDC through `at_mean_arrival`; sign-off `clocks` passes at both levels (port registers within the limits) | path and top sign-off |
 | latency | at most 12 `clk_q`, equal for all bands | 10 `clk_q` (40 `clk_f`) on every band, checked on every sample | `dpd_path` bench |
 | throughput | 1228.8 Msps a path, 9830.4 for eight | 1228.8 and 9830.4 | both benches, `test=workload` |
 | Gram run | about 80,000 `clk_h` cycles | 81,950 | `stilbite_dpd` bench, `test=capture` |
 | partition cells | about 26,000 (ceiling 52,000) | 40,375 synthesized at `MEMORY_DEPTH` 1; 45,082 routed | path sign-off, targets |
-| top's own cells | about 16,000 (ceiling 32,000) | 25,465 synthesized; 26,862 routed | top sign-off |
+| top's own cells | about 16,000 (ceiling 32,000) | 25,465 synthesized; 27,336 routed | top sign-off |
 | memories | 22 | 16 `fakeram_256x64`, 6 `fakeregfile_128x64`, all placed legally | top sign-off |
 | outline | 1.6 times as tall as wide; die area 114,000 to 120,000 um2 (locked) | 270.972 x 434.160 um, 117,645 um2, 1.602 | top sign-off |
 | starting utilization | partition 58%, top 52% | partition 58.0%; top 51.3% by the flat measure | `make check-path`, `make check-top` |
 | channels | at most 12 um | 4.86 um between strips | `make check-top` |
-| SLVT share | at most 32% | 0.1% in the partition, 0.2% flat (0.7% of the top's own cells) | targets |
-| insertion delay | 590 ps `clk_f`, 700 ps divided | at SS on the extracted route: top `clk_f` registers 474.7 to 491.3 ps, `clk_h` up to 527.7, `clk_q` up to 533.6, the placements' registers 416.7 to 480.1 | flat |
-| skew | 100 ps at crossings, 80 ps in a partition | in each placement 42.3 to 43.2 ps (SS) and 28.6 ps (FF); at the crossings 42.4 to 63.5 ps (SS) and 24.3 to 36.7 ps (FF) | flat |
-| static IR drop | 3% (0.5% partition, 2.5% above) | partition 0.38% alone (c723140); top 7.69% on VSS and 6.87% on VDD at `u_path0` against 2.5% | path sign-off, top sign-off |
-| power | none | partition 28.6 mW in the workload | path sign-off |
-| hold buffers at memory inputs | room for about 5 an input | 1,722 ahead of 2,076 inputs, at most 4 ahead of one input | targets |
+| SLVT share | at most 32% | 0.1% in the partition, 0.1% flat (0.2% of the top's own cells) | targets |
+| insertion delay | 590 ps `clk_f`, 700 ps divided | at SS on the extracted route: top `clk_f` registers 474.9 to 491.4 ps, `clk_h` up to 490.3, `clk_q` up to 501.1, the placements' registers 417.5 to 482.4 ([runs/insertion_skew.rst](runs/insertion_skew.rst)) | flat |
+| skew | 100 ps at crossings, 80 ps in a partition | in each placement 42.3 to 43.2 ps (SS) and 28.6 ps (FF); at the crossings 36.6 to 59.2 ps (SS) and 23.1 to 41.2 ps (FF) | flat |
+| static IR drop | 3% (0.5% partition, 2.5% above) | partition 0.38% alone (c723140); top 3.04% on VSS and 2.56% on VDD at a Gram store against 2.5% (7.69% at the strips before their supply pins were split) | path sign-off, top sign-off |
+| power | none | partition 28.6 mW in the workload; top 303.9 mW | path sign-off, top sign-off |
+| hold buffers at memory inputs | room for about 5 an input | 1,684 ahead of 2,076 inputs, at most 4 ahead of one input | targets |
 | four-state start | no unknown control output after reset | none in 1,100 `clk_q` cycles | `make fourstate` in CI |
 | divider phase | nine dividers in phase after sync and a second sync | 1,000 edges, 0 mismatches, in the RTL and in the final netlists of the routed top and the partition ([runs/divider_phase_netlist.rst](runs/divider_phase_netlist.rst)) | `make divider-phase` in CI, `make divider-phase-netlist` |
 | APB across a short reset | an access that ends in `apb_pslverr` has no effect | 98 writes against 26.5 and 30 ns `rst_n` pulses, 0 failures (24 before the fix) | `make short-reset` in CI |
 | reference select | the chain equals the direct 8 to 1 select | 96 registers proved equal; the reversed chain fails | `make ref-select-proof` in CI |
-| scan | every chain shifts | the routed partition's 4 chains and the routed top's 36 chains (32 through the strips) flush with 0 mismatches; a broken chain fails | `make scan-shift` steps on the route of 2ef76e5's flow |
+| scan | every chain shifts | the routed partition's 4 chains and the routed top's 36 chains (32 through the strips) flush with 0 mismatches; a broken chain fails | scan |
 | testbenches | pass, coverage 90%, mutants 26 of 30 and 14 of 20 | pass, also on both final netlists (sign-off `gatesim`); 100% lines and branches; 29/30 and 19/20 (partition) | CI, path and top sign-off |
 
 ## Using it
@@ -129,7 +129,7 @@ Closed:
 - Specification with bit-exact arithmetic, latency, clocking, resets, capture and
   Gram layout ([doc/plan.rst](doc/plan.rst)); ports, registers and every
   collision outcome ([doc/interface.rst](doc/interface.rst)); the review tables
-  DR-01 to DR-19 and RV-01 to RV-17 ([doc/design_review.rst](doc/design_review.rst)).
+  DR-01 to DR-19 and RV-01 to RV-23 ([doc/design_review.rst](doc/design_review.rst)).
 - Bit-exact model of the path and of R and p, and its generated vectors.
 - RTL of both levels at full size, `MEMORY_DEPTH` 1, chosen from counted cells
   ([runs/first_synthesis.rst](runs/first_synthesis.rst)), frozen at commit
@@ -143,11 +143,16 @@ Closed:
 - `dpd_path` signed off: routed on M1 to M6, its ECO stage (slew and hold on
   every path), GDS, LEF and per-corner Liberty views, and a whole sign-off run
   with `--record` and SIGNOFF PASS at commit 635c846.
-- The top at the locked outline, routed to GDS with the flow of commit
-  2ef76e5: global route overflow 18 before detailed routing, detailed routing
-  in 67 minutes, setup met everywhere, the clock plan met at SS and FF in the
-  flat report, hold buffers at the memories within their room, LVS, `gatesim`,
-  `equiv`, `power` and `clocks` passing ([runs/top_closure.rst](runs/top_closure.rst)).
+- The top at the locked outline, routed three times; the third route (flow of
+  commit 6264fd9) with its scripted ECO stage on the routed database: 0
+  detailed-route violations, setup met everywhere (+131.0 ps), the clock plan
+  met at SS and FF in the flat report, hold buffers at the memories within
+  their room, the coefficient bus and the feedback inputs mended, routing,
+  DRC, LVS, `gatesim`, `equiv`, `power`, `clocks`, `crossings` and `levels`
+  passing in its whole sign-off run ([runs/top_closure.rst](runs/top_closure.rst)).
+- Scan shift through all 36 chains of the routed top and the 4 of the
+  partition, the insertion and skew report, and the divider phase on the final
+  netlists, each on the third route.
 - The tree, hold and global route stages repeat exactly at 8 threads (the
   global route runs on one thread).
 - CI in 12.6 minutes with every step kept ([runs/ci_time.rst](runs/ci_time.rst)).
@@ -157,27 +162,31 @@ Closed:
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
-- `stilbite_dpd` is not signed off. Its whole run at commit e1c411d gives
-  SIGNOFF OPEN, and the one at 1e714e3 gave SIGNOFF FAIL. Hold misses by up to 46.5 ps at the band-A feedback inputs
-  (`fb_a_tdata` to `u_capture/fb_a`, 35 endpoints in `func` at FF), which
-  the flow's hold repair at global route left at -7.8 ps; the coefficient
-  bus has slew up to 1.163 ns and 203.6 fF of load on 15 and 7 pins over
-  the stack; static IR drop is 7.69% (VSS) and 6.87% (VDD) at `u_path0`
-  against 2.5%; 8 M4 spacing violations stand at the upper capture tier's
-  lowest data pin, where the tiers abut (a row between them is in the flow
-  at 1e714e3, not yet run); the crossings check wants the static scan inputs
-  listed and the structure check the two unread APB address bits (both
-  entries added after the run); and the pending rows of the first route
-  that now pass made `gatesim`, `equiv`, `rtl`, `power`, `parasitics`,
-  `clocks`, `levels` and `record` fail, each of which passes on its own
-  items. `levels` finds the partition's passing run on the same GDS and RTL,
-  and the locked outline goals pass.
-- The flat report misses setup by 98.7 ps at SS on the scan ports, whose
-  one-period bound in `func` spans the whole stack in flat timing.
-- No ECO stage for the top exists yet.
+- `stilbite_dpd` is not signed off. Its whole run at e71be1c gives
+  SIGNOFF OPEN with three checks open:
+  - `ir`: static drop 3.04% (VSS) and 2.56% (VDD) against 2.5%, now at the
+    Gram stores in the south-east corner, the part of the block farthest from
+    the VSS bumps; not diagnosed further.
+  - `slack`: hold -3.3 ps at FF in `func` (8 endpoints) and -2.4 ps in
+    `shift` (16) at band inputs that go straight from the west-edge ports into
+    `u_path3` (-12.8 ps in the flat report). A band port stands in the 1.3 um
+    between the die edge and its strip, where no row is, so nothing can stand
+    between port and pin: the hold stages' buffers on those nets stood in the
+    channels and broke spacing in the gap, and the ECO takes them out.
+  - `electrical`: the same 1,608 band ports have no top buffer (each strip
+    pin's first cell is the partition's own port buffer), and 5 pins of
+    `u_regfile` in the south region read 0.497 ns of slew at SS, driven from a
+    repair buffer two strips up. The ECO's repeater pass took only nets already
+    over the limit on the first route, and this one was not.
+  The band ports need rows beside the strips, which the outline leaves no room
+  for as it stands; that is the next floorplan change.
+- The flat report misses hold at FF by 12.8 ps at the same band inputs.
+- The hold stages still put buffers on the band nets, which the ECO then takes
+  out.
 - Both levels synthesize above their planned sizes at the smallest accepted
   memory depth (40,375 and 25,465 cells against about 26,000 and 16,000),
   under the ceilings.
+- Release 1.0 is not made: the top is not signed off.
 
 Weaknesses found and not answered by a test:
 
@@ -193,7 +202,7 @@ Weaknesses found and not answered by a test:
   and the flow stitches it. Sign-off's `equiv` and `rtl` compare the partition
   with `scan_en` at 0 and leave the scan outputs out.
 - The partition's hold margin is 3.3 ps at FF alone. The flat report lists
-  the worst hold paths of each port group, whose worst at FF is the feedback
+  the worst hold paths of each port group, whose worst at FF is the band-A
   inputs; it gives no separate figure for the paths inside each placement.
 - The flat report's output folders are reused, so a run that stops early
   leaves the previous run's reports beside its log (the make target reads
