@@ -460,3 +460,28 @@ foretold (4 to 6 ps). ``make targets``: 1,684 hold buffers ahead of 2,076
 memory inputs, at most 4 ahead of one; SLVT 0.1% flat. ``make scan-shift``:
 the top's 36 chains and the partition's 4 flush with no mismatch, and the
 broken chain fails.
+
+What the third run leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each open item has a cause read from the run; none of the changes below has
+been made or run.
+
+* Band ports. A band port stands in the 1.3 um between the die edge and its
+  strip, where the top has no row, so no buffer can stand between the port
+  and the strip pin. That is both the ``port_buffers`` miss and the hold
+  miss at ``u_path3``'s band inputs (-3.3 ps, -12.8 ps flat). A column of
+  rows beside the strips on each side would take a buffer level with each
+  pin. The outline can take it: the die would grow by about 4.3 um in width
+  and 1 um in height to about 275.3 x 435.2 um (119,800 um2, aspect 1.58),
+  inside the locked limits, at the cost of a new floorplan and a full run.
+* ``u_regfile`` slew. The net is driven from a repair buffer in the second
+  channel down across two strips to the south region; the place stage's
+  repeaters cover nets with a strip pin at one end or a top cell below them,
+  and the ECO's pass took only nets already over the limit on the first
+  route. The ECO's pass can take every net whose segment crosses two
+  strips.
+* Drop. The worst point is the Gram stores in the south-east corner, the
+  part of the block farthest from the VSS bumps; the top's own cells there
+  read up to 13.8 mV. The bump map and the grid over the Gram stores are
+  the candidates; neither has been analysed.
