@@ -43,7 +43,7 @@ commit b857032. "Top sign-off" is `signoff run signoff/stilbite_dpd.toml
 --record` at commit e71be1c on the top routed by `make layout-top` with the
 flow of commit 6264fd9, the third route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
 is `make flat-timing` on that route, "targets" is `make targets` on it,
-"scan" is `make scan-shift` on it, and "CI" is `.ci/run` at e1c411d on a clean clone.
+"scan" is `make scan-shift` on it, and "CI" is `.ci/run` at e71be1c on a clean clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -92,8 +92,8 @@ top's netlist, builds the top's floorplan and grid on the placed partition's
 views, holds both to the floorplan and scan targets, and runs the four-state,
 divider phase and short reset simulations and the reference select proof,
 in four lanes side by side ([runs/ci_time.rst](runs/ci_time.rst)). `.ci/run`
-on a clean clone at commit e1c411d, with an empty HOME, passed every step in
-12 minutes 18 seconds.
+on a clean clone at commit e71be1c, with an empty HOME, passed every step in
+13 minutes 26 seconds, its first six minutes beside the top's sign-off run.
 The layout and sign-off targets take hours and run outside CI:
 
 | target | what it does |
