@@ -251,8 +251,8 @@ the trees in three steps at each level.
    At the top the latest strip sets the target, a branch that is later still
    is left as it is, and each strip is counted 15 ps later than it is, so
    that its registers end that much ahead of the top's. The band inputs
-   reach the strips straight from the top's pins with no input delay at
-   hold, and no rows stand beside the strips for hold buffers.
+   reach the strips through their port buffers in the band columns with no
+   input delay at hold, and their hold buffers stand in the same columns.
 
 The budget below is from the top's ``clk_f`` port at the slow corner against
 the 590 ps limit for ``clk_f`` and the 700 ps limit for the divided clocks,
@@ -286,10 +286,10 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each port of the partition has a budget on the clock of the registers behind
-it, counted from that clock's mean arrival at the partition's registers. Band
-ports pass straight to the top's pins, so they take the top's budget plus 50
-ps (one port buffer and the difference between the two levels' clock
-arrivals). Ports that meet the top's logic in the south region leave the top
+it, counted from that clock's mean arrival at the partition's registers. A
+band port meets the top's pin through the top's port buffer alone, so it
+takes the top's budget plus 50 ps (that buffer and the difference between the
+two levels' clock arrivals). Ports that meet the top's logic in the south region leave the top
 55% of their period, which covers the reference select chain and the wires
 across the stack.
 
@@ -473,12 +473,17 @@ total                                       59,218
 core at 52%                                 113,881
 ==========================================  ===========
 
-The strips span the whole core width, so the core is one strip wide (268.38
-um), and the die adds a margin of three M5 and site grid steps (1.296 um) on
-each side. The outline is 1.6 times as tall as wide, which gives a die of
-270.97 x 434.16 um (117,645 um2) and a core of 268.38 x 429.84 um (115,360
-um2), or 51.3% flat. The floorplan check holds the flat figure within one
-point of 52%.
+The core is one strip wide (268.38 um) plus a band column of 0.864 um on each
+side, and the die adds a margin of three M5 and site grid steps (1.296 um) on
+each side of the core. A band column holds the port buffers of the band pins
+that stand level with the strip beside it: a row of 16 sites beside each of
+the strip's 134 rows, with a tap cell as end cap at each end and room for two
+BUFx2 between them. The outline is 1.585 times as tall as wide on the row
+grid, which gives a die of 272.70 x 432.00 um (117,806 um2, 1.584) and a core
+of 270.108 x 427.68 um (115,520 um2), or 51.3% flat. At 1.6 the die would be
+436.32 um tall and 50.7% flat, more than a point under the starting
+utilization. The floorplan check holds the flat figure within one point of
+52%.
 
 The height is shared out as follows.
 
@@ -490,7 +495,7 @@ eight strips                                    8 x 36.18
 seven channels between strips and one above
 the south region, 18 rows each                  8 x 4.86
 row left above the top strip                    0.54
-south region                                    100.98
+south region                                    98.82
 ==============================================  ===========
 
 A strip stands on a multiple of 2.16 um, the common step of the rows and the
@@ -505,10 +510,15 @@ Placement
 ~~~~~~~~~
 
 The eight strips are stacked in one column in path order, path 0 at the north,
-all in R0. Each strip takes its band inputs straight from its path's
-``cfr_*`` pins on the top's west edge and drives its path's ``uc_*`` pins on
-the east edge, each pin level with the strip pin that it serves, so no band
-signal crosses another path. Every other strip signal runs between the strip's
+all in R0. Each strip takes its band inputs from its path's ``cfr_*`` pins on
+the top's west edge and drives its path's ``uc_*`` pins on the east edge, each
+pin level with the strip pin that it serves, so no band signal crosses another
+path. Each band pin has a port buffer in the band column between it and the
+strip, in the free row nearest its pin; the place stage sets them there, since
+the legalizer alone found no site for some. Hold buffers on band inputs go
+after the port buffer, in the same column. In the margins beside the stack,
+and across each band column above and below each strip, M3 and M5 are
+blocked, so that no wire passes a strip there instead of over it on M7. Every other strip signal runs between the strip's
 south pins and the south region on M7 over the strips below, and turns down
 to the pin in the channel under the strip. A wire over a strip runs above the
 strip's own M6, and its extracted capacitance is several times what the
@@ -522,7 +532,7 @@ segment then spans one strip.
 
 The south region holds the 16 capture memories as four pairs of columns
 (feedback memory k with reference memory k + 8 above it), each pair facing a
-16.89 um channel, and, at its east end, the six Gram stores as real and
+17.32 um channel, and, at its east end, the six Gram stores as real and
 imaginary pairs facing 16.2 um channels, two pairs in the lower tier and one
 above. The Gram engine, the APB register file, the top divider and the clock
 entry are placed among them, and the reference select stages in the channels
@@ -550,9 +560,17 @@ the drop analysis of the top sinks a block's current at the centre of each of
 its supply pin shapes, and with whole straps it put a strip's current at
 seven points in its middle. The top's grid stage checks that each segment has
 its via at its centre.
-The top grid uses M7 straps every 10.8 um and M8 and M9 straps of 1.6 um, with
-M9 pairs every 40 um, one under each bump column, and reaches every memory and
-every partition. The chip feeds the block through bumps at 40 um on each rail,
+The top grid uses M1 and M2 rails and M5 and M6 straps every 5.4 um where it
+has rows (the east band column has an M5 pair of its own, since the core's
+pitch passes it by), M7 straps every 10.8 um that cross each strip at the
+same points of its own grid, M8 straps of 1.6 um with each rail every 10 um,
+and M9 straps of 1.6 um with a pair every 40 um, one under each bump column.
+It reaches every memory and every partition. The Gram stores, the densest
+load of the top (4.6 mW each with the requirements' 1.2 mW), get M5 straps of
+their own every 1.35 um; through the core's straps each reached the grid by
+one pair, and M8 at 20 um a rail carried the south-east corner's current
+sideways from the nearest M9 strap, which left 3.04% of drop on VSS there on
+the third route. The chip feeds the block through bumps at 40 um on each rail,
 each given to sign-off as five source points across its 16 um pad. The 3%
 static drop is shared as 0.5% inside a partition and 2.5% from the bumps to
 the partition pins and the top's cells. Each capture memory adds 1.8 mW and

@@ -288,16 +288,34 @@ def check_keepouts(report, block, settings, macros, rows):
     except (KeyError, ValueError):
         report.item("keepouts", False, "MACRO_HALO_X_UM or MACRO_HALO_Y_UM is not set")
         return
-    zones = [(inst.getName(), bloat(inst.getBBox(), halo_x, halo_y)) for inst in macros]
+    # A memory keeps its halo on every side. A strip keeps it north and south
+    # only: the band columns' rows stand against its west and east edges,
+    # where its band pins are, and its own rows start inside its edge.
+    zones = [(inst.getName(), bloat(inst.getBBox(), 0 if inst.getMaster().getName() == PARTITION else halo_x, halo_y))
+             for inst in macros]
     problems = []
     for row in rows:
         box = rect(row.getBBox())
         for name, zone in zones:
             if overlaps(box, zone):
                 problems.append(f"row {row.getName()} enters the keep-out of {name}")
-    short = [row for row in rows if um(row.getBBox().dx(), dbu) < MIN_TAP_ROW]
-    problems += [f"row {row.getName()} is {um(row.getBBox().dx(), dbu):.3f} um long, too short for taps"
-                 for row in short]
+    # tapcell leaves a row under MIN_TAP_ROW without taps. Such a row stands
+    # only where a tap cell stands at each of its ends, as the end caps of the
+    # band columns' rows do.
+    taps = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("TAPCELL") and inst.isPlaced():
+            box = inst.getBBox()
+            taps.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+    def tapped(row):
+        box = row.getBBox()
+        ends = taps.get(box.yMin(), [])
+        return (any(x_min == box.xMin() for x_min, _ in ends)
+                and any(x_max == box.xMax() for _, x_max in ends))
+    short = [row for row in rows if um(row.getBBox().dx(), dbu) < MIN_TAP_ROW and not tapped(row)]
+    # Listed first, since only the first problems are printed
+    problems[:0] = [f"row {row.getName()} is {um(row.getBBox().dx(), dbu):.3f} um long, too short for taps, "
+                    f"and has no tap cell at each end" for row in short]
     for inst in block.getInsts():
         if inst.getMaster().getType() == "BLOCK" or not inst.isPlaced():
             continue
@@ -308,7 +326,8 @@ def check_keepouts(report, block, settings, macros, rows):
     shortest = min((um(row.getBBox().dx(), dbu) for row in rows), default=0)
     report.item("keepouts", not problems,
                 f"{len(macros)} macros with halo {um(halo_x, dbu):.3f} x {um(halo_y, dbu):.3f} um, "
-                f"{len(short)} rows under {MIN_TAP_ROW:.0f} um (shortest {shortest:.3f} um)", problems)
+                f"{len(short)} rows under {MIN_TAP_ROW:.0f} um without a tap at each end "
+                f"(shortest row {shortest:.3f} um)", problems)
 
 
 def check_pin_sides(report, block, level, strips):

@@ -30,13 +30,17 @@ MACRO_LEFS := $(PARTITION_LEF) $(SRAM_DIR)/lef/fakeram_256x64.lef $(SRAM_DIR)/le
 MACRO_SLOW_LIBS := $(SRAM_LIBS) $(PARTITION_SLOW_LIB)
 MACRO_FAST_LIBS := $(SRAM_LIBS) $(PARTITION_FAST_LIB)
 
-# Floorplan: strips across the whole core, stacked from the north with
-# channels of 18 rows, the south region below them, outline 1.6 times as tall
-# as wide
+# Floorplan: strips across the core, stacked from the north with channels of
+# 18 rows, the south region below them. A column of rows on each side of the
+# stack holds the band ports' buffers: 16 sites, two end caps and two BUFx2 a
+# row. The outline is 1.585 times as tall as wide, on the row grid: at 1.6 the
+# die would grow a row pitch taller (436.32 um), and the flat utilization fall
+# to 50.7%, more than a point under the 52% that the plan starts from.
 STRIP_CHANNEL_UM := 4.8
 CORE_MARGIN_X_UM := 1.08
 CORE_MARGIN_Y_UM := 2.16
-OUTLINE_ASPECT := 1.6
+BAND_COLUMN_UM := 0.864
+OUTLINE_ASPECT := 1.585
 
 # Macros: keep-out around every macro, channel between facing Gram stores,
 # and the shortest row beside a macro that still gets taps

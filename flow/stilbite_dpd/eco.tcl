@@ -47,52 +47,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Take out the buffers that the hold stages put between a band port and its
-# strip pin. A band port stands on the west edge level with its strip pin, in
-# the 1.3 um beside the strip, where no row is; a buffer can only stand in a
-# channel, and its wires back up to the pin left 26 spacing and short
-# violations in that gap after detailed routing (flow of commit 4bcd15b,
-# 116 such buffers). The repair below keeps the port nets.
-set band_buffers {}
-foreach bterm [$block getBTerms] {
-    if {![string match cfr_* [$bterm getName]] && ![string match uc_* [$bterm getName]]} continue
-    # Follow the chain of buffers from the port towards the strip: along the
-    # loads from an input port, along the drivers to an output port
-    set from_input [expr {[$bterm getIoType] eq "INPUT"}]
-    set net [$bterm getNet]
-    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq "dpd_path"} continue
-            if {$from_input != [$iterm isInputSignal]} continue
-            lappend band_buffers [$inst getName]
-            foreach other [$inst getITerms] {
-                if {[$other getSigType] eq "SIGNAL" && $other ne $iterm && [$other getNet] ne "NULL"} {
-                    set next [$other getNet]
-                }
-            }
-        }
-        set net $next
-    }
-}
-puts "route: [llength $band_buffers] buffers between band ports and strip pins"
-if {[llength $band_buffers] > 0} {
-    remove_buffers {*}$band_buffers
-}
-set left 0
-foreach bterm [$block getBTerms] {
-    if {![string match cfr_* [$bterm getName]] && ![string match uc_* [$bterm getName]]} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne "dpd_path"} {
-            incr left
-        }
-    }
-}
-if {$left > 0} {
-    utl::error FLW 109 "$left top cells still on band port nets"
-}
-
 # Repeaters on the routed database, where a segment still crosses two or more
 # strips. The place stage put its repeaters by the positions that cells had
 # before legalization, and some of its repair buffers moved a channel away
@@ -105,7 +59,12 @@ if {$left > 0} {
 # j when the present driver is under strip j - 1 and a load lies above strip
 # j; going down, into the channel under strip j when the driver is above
 # strip j and a load lies under strip j - 1. Each takes the loads beyond it.
-proc repeat_long_segments {cell candidates} {
+# Every such net gets them, whatever its slew here: on the route of 6264fd9's
+# flow, this pass took only the nets over the slew limit less the margin on
+# the drt stage's wires, and a net from a repair buffer in the channel above
+# u_path6 to u_regfile in the south region, under it here, crossed u_path6
+# and u_path7 on the final route with 0.497 ns of slew at the slow corner.
+proc repeat_long_segments {cell} {
     set block [ord::get_db_block]
     set strips [lsort -integer -index 0 [lmap inst [instances_of dpd_path] {
         list [[$inst getBBox] yMin] [[$inst getBBox] yMax] $inst
@@ -116,7 +75,7 @@ proc repeat_long_segments {cell candidates} {
     set nets 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
-        if {[llength [$net getBTerms]] > 0 || ![dict exists $candidates [string map {\\ {}} [$net getName]]]} continue
+        if {[llength [$net getBTerms]] > 0} continue
         set driver ""
         set loads {}
         foreach iterm [$net getITerms] {
@@ -202,25 +161,7 @@ foreach bterm [$block getBTerms] {
 # the slow corner on the first route's extraction. The slew margin at the fast
 # corner covers the slow one's longer transitions.
 remove_fillers
-# The candidates are the nets with a pin over the cells' 320 ps slew limit
-# less the margin of the repair, at this corner on the extracted wires
-set limit_ps [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN_PCT)) / 100}]
-set_max_transition $limit_ps [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set_max_transition 320 [current_design]
-set candidates {}
-foreach line [split $slew_report "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-        set pin [get_pins -quiet $pin_name]
-        if {$pin ne ""} {
-            dict set candidates [get_full_name [get_nets -of_objects $pin]] 1
-        }
-    }
-}
-puts "route: [dict size $candidates] nets with a pin over [format %.0f $limit_ps] ps of slew"
-repeat_long_segments BUFx4_ASAP7_75t_R $candidates
+repeat_long_segments BUFx4_ASAP7_75t_R
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CAP_MARGIN_PCT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 eco_figures "after the repair, before the new cells' wires"

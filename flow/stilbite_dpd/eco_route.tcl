@@ -57,26 +57,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 puts "route: $forgotten port access points forgotten, and the cell pins' and masters' pins' ones"
 
-# Keep vertical wires out of the 1.3 um gaps between the strips and the west
-# and east die edges. With those tracks free, the routers took crossings of
-# the stack through them on M3 and M4 instead of over the strips on M7: a
-# coefficient bit from one strip's channel to the next ran 143 um east along
-# its channel, 40 um up the east gap on M3 and 147 um back (68 fF, 765 ps of
-# slew at the fast corner on the drt stage's route of commit 4bcd15b's flow).
-# The band ports reach their strip pins across the gaps on M4, which stays
-# free, and nothing else in the gaps needs M3 or M5.
-set tech [[ord::get_db] getTech]
-set die [$block getDieArea]
-set strip_boxes [lmap inst [instances_of dpd_path] {$inst getBBox}]
-set stack_bottom [tcl::mathfunc::min {*}[lmap box $strip_boxes {$box yMin}]]
-set stack_top [tcl::mathfunc::max {*}[lmap box $strip_boxes {$box yMax}]]
-set stack_west [tcl::mathfunc::min {*}[lmap box $strip_boxes {$box xMin}]]
-set stack_east [tcl::mathfunc::max {*}[lmap box $strip_boxes {$box xMax}]]
-foreach layer {M3 M5} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] $stack_bottom $stack_west $stack_top
-    odb::dbObstruction_create $block [$tech findLayer $layer] $stack_east $stack_bottom [$die xMax] $stack_top
-}
-puts [format "route: M3 and M5 blocked beside the strips, x below %.3f and above %.3f um" [um $stack_west] [um $stack_east]]
+# The margins and band columns beside the strips keep the M3 and M5
+# obstructions of the macros stage, which the database carries.
 
 puts "route: global route"
 route_alone

@@ -48,10 +48,12 @@ foreach mterm [$strip getMTerms] {
 puts [format "floorplan: strip %.3f x %.3f um on a grid of %.3f x %.3f um" \
     [um $strip_width] [um $strip_height] [um $grid_x] [um $grid_y]]
 
-# Fit the core to the strip and make the die 1.6 times as tall as it is wide
+# Fit the core to the strip and a column of rows on each side of it, for the
+# band ports' buffers, and make the die 1.6 times as tall as it is wide
 set margin_x [round_up [dbu $::env(CORE_MARGIN_X_UM)] $grid_x]
 set margin_y [round_up [dbu $::env(CORE_MARGIN_Y_UM)] $grid_y]
-set core_width $strip_width
+set column [round_up [dbu $::env(BAND_COLUMN_UM)] $grid_x]
+set core_width [expr {$strip_width + 2 * $column}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {round($die_width * $::env(OUTLINE_ASPECT) / $grid_y) * $grid_y}]
 set core_right [expr {$margin_x + $core_width}]
@@ -71,9 +73,9 @@ set needed [expr {2 * $capture_height + 3 * [dbu $::env(MACRO_HALO_Y_UM)]}]
 if {$south_height < $needed} {
     utl::error FLW 902 "south region of [um $south_height] um is lower than the [um $needed] um of the capture tiers"
 }
-puts [format "floorplan: die %.3f x %.3f um (%.3f), core %.3f x %.3f um, channel %.3f um, south region %.3f um" \
+puts [format "floorplan: die %.3f x %.3f um (%.3f), core %.3f x %.3f um, band columns %.3f um, channel %.3f um, south region %.3f um" \
     [um $die_width] [um $die_height] [expr {double($die_height) / $die_width}] [um $core_width] \
-    [um [expr {$core_top - $margin_y}]] [um $channel] [um $south_height]]
+    [um [expr {$core_top - $margin_y}]] [um $column] [um $channel] [um $south_height]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [um $die_width] [um $die_height]] \
@@ -86,7 +88,8 @@ remove_buffers
 # Swap in scan flops before any placement so that every stage sees their area and setup
 replace_scan_flops scan_en
 
-# Stack the strips in path order, path 0 at the north, across the whole core
+# Stack the strips in path order, path 0 at the north, across the core
+# between the band columns
 set strips [instances_of dpd_path]
 if {[llength $strips] != 8} {
     utl::error FLW 901 "expected 8 dpd_path instances, found [llength $strips]"
@@ -94,9 +97,9 @@ if {[llength $strips] != 8} {
 set y $highest_strip
 foreach inst $strips {
     $inst setOrient R0
-    $inst setLocation $margin_x $y
+    $inst setLocation [expr {$margin_x + $column}] $y
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %s at (%.3f, %.3f)" [$inst getName] [um $margin_x] [um $y]]
+    puts [format "floorplan: %s at (%.3f, %.3f)" [$inst getName] [um [expr {$margin_x + $column}]] [um $y]]
     set y [expr {$y - $strip_pitch}]
 }
 

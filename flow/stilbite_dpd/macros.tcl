@@ -79,6 +79,45 @@ foreach pair {0 1 2} x [list $gram_west [expr {$gram_west + $gram_pair}] $gram_w
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $::env(MACRO_HALO_X_UM) -halo_width_y $::env(MACRO_HALO_Y_UM)
 puts "floorplan: [llength [$block getRows]] rows after the macro keep-outs"
+
+# Rows in the band columns beside the strips.
+# tapcell cut every row within the keep-out of a strip, the columns with them.
+# Each column gets a row of its own beside each strip at each row height from
+# the strip's south edge to its north edge, with an end cap at each end as
+# tapcell sets them; the rows over the keep-out's height above and below stay
+# out, as elsewhere. The band ports' buffers stand there, level with their
+# pins (place.tcl).
+set site [core_site]
+set row_height [$site getHeight]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set band_rows 0
+foreach inst [instances_of dpd_path] {
+    set strip [$inst getBBox]
+    foreach side {west east} x_min [list [$core xMin] [$strip xMax]] x_max [list [$strip xMin] [$core xMax]] {
+        set sites [expr {($x_max - $x_min) / [$site getWidth]}]
+        if {$sites < 2 * [$tap_master getWidth] / [$site getWidth] + 5} {
+            utl::error FLW 914 "band column of [um [expr {$x_max - $x_min}]] um on the $side side of [$inst getName] holds no buffer"
+        }
+        for {set y [$strip yMin]} {$y + $row_height <= [$strip yMax]} {incr y $row_height} {
+            # Rows alternate from the core's south edge, the first one MX
+            set index [expr {($y - [$core yMin]) / $row_height}]
+            set orient [expr {$index % 2 ? "MX" : "R0"}]
+            set name "BAND_ROW_[$inst getName]_${side}_$index"
+            odb::dbRow_create $block $name $site $x_min $y $orient HORIZONTAL $sites [$site getWidth]
+            set left [odb::dbInst_create $block $tap_master "BAND_EDGE_${name}_Left"]
+            $left setOrient $orient
+            $left setLocation $x_min $y
+            $left setPlacementStatus LOCKED
+            set right [odb::dbInst_create $block $tap_master "BAND_EDGE_${name}_Right"]
+            $right setOrient [expr {$orient eq "R0" ? "MY" : "R180"}]
+            $right setLocation [expr {$x_max - [$tap_master getWidth]}] $y
+            $right setPlacementStatus LOCKED
+            incr band_rows
+        }
+    }
+}
+puts "floorplan: $band_rows rows in the band columns beside the strips"
+
 check_macros
 
 save_stage

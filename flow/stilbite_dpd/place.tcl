@@ -192,9 +192,9 @@ foreach upper [lrange $strips 0 end-1] lower [lrange $strips 1 end] {
 }
 puts "place: soft blockages over [expr {[llength $strips] - 1}] strip channels"
 
-# Leave the band ports unbuffered.
-# A cfr_* or uc_* port is wired straight to a strip pin level with it, and a
-# port buffer could only sit in a far row.
+# Hold the band nets through global placement. A cfr_* or uc_* port is wired
+# to a strip pin level with it; its buffer goes into the band column between
+# them once the ports are buffered.
 set band_nets 0
 foreach bterm [$block getBTerms] {
     if {[string match cfr_* [$bterm getName]] || [string match uc_* [$bterm getName]]} {
@@ -202,7 +202,7 @@ foreach bterm [$block getBTerms] {
         incr band_nets
     }
 }
-puts "place: $band_nets band nets left unbuffered"
+puts "place: $band_nets band nets held through global placement"
 
 # Place the top's own cells for timing and routability
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -283,8 +283,116 @@ foreach net $clock_nets {
 # Buffer ports and repair slew, capacitance and fanout
 puts "place: repair design"
 estimate_parasitics -placement
+foreach bterm [$block getBTerms] {
+    if {[string match cfr_* [$bterm getName]] || [string match uc_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
+    }
+}
 buffer_ports
+
+# Hold each band port's net and the net from its buffer to the strip pin
+# through the repairs, and note the buffer by its strip, side and pin height:
+# west for the cfr_* inputs, east for the uc_* outputs
+set band_buffers {}
+set band_held {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match cfr_* $name] && ![string match uc_* $name]} continue
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "dpd_path"} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        utl::error FLW 933 "band port $name has no port buffer"
+    }
+    set strip ""
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        [$iterm getNet] setDoNotTouch 1
+        lappend band_held [$iterm getNet]
+        foreach other [[$iterm getNet] getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "dpd_path"} {
+                set strip [[$other getInst] getName]
+            }
+        }
+    }
+    if {$strip eq ""} {
+        utl::error FLW 934 "the buffer of band port $name does not reach a strip pin"
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    lappend band_buffers [list $strip [expr {[string match cfr_* $name] ? "west" : "east"}] \
+        [expr {([$pin yMin] + [$pin yMax]) / 2}] $buffer]
+}
 repair_design
+
+# Stand the band port buffers in the band column rows, each in the free row
+# nearest its pin, in order of pin height, packed from the strip's edge
+# between the rows' end caps. The legalizer, left to it, found no site for 87
+# of 1608 within its reach. They stay FIRM through detailed placement.
+proc slot_band_buffers {band_buffers} {
+    set block [ord::get_db_block]
+    set site_width [[core_site] getWidth]
+    set cap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
+    set slotted 0
+    set far 0
+    foreach group [lsort -unique [lmap entry $band_buffers {lrange $entry 0 1}]] {
+        lassign $group strip side
+        # Free spans of this column's rows: y, orient, next free x, end
+        set rows {}
+        foreach row [$block getRows] {
+            if {![string match "BAND_ROW_${strip}_${side}_*" [$row getName]]} continue
+            set box [$row getBBox]
+            if {$side eq "west"} {
+                lappend rows [list [$box yMin] [$row getOrient] [expr {[$box xMax] - $cap_width}] [expr {[$box xMin] + $cap_width}]]
+            } else {
+                lappend rows [list [$box yMin] [$row getOrient] [expr {[$box xMin] + $cap_width}] [expr {[$box xMax] - $cap_width}]]
+            }
+        }
+        if {[llength $rows] == 0} {
+            utl::error FLW 935 "no band column rows on the $side side of $strip"
+        }
+        set height [[core_site] getHeight]
+        set members [lsort -integer -index 2 [lsearch -all -inline -glob $band_buffers "$strip $side *"]]
+        foreach entry $members {
+            lassign $entry - - pin_y inst
+            set width [[$inst getMaster] getWidth]
+            set best -1
+            foreach row $rows index [lsearch -all $rows *] {
+                lassign $row y orient next end
+                set room [expr {$side eq "west" ? $next - $end : $end - $next}]
+                if {$room < $width} continue
+                set distance [expr {abs($y + $height / 2 - $pin_y)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            if {$best < 0} {
+                utl::error FLW 936 "no room for [$inst getName] in the band column on the $side side of $strip"
+            }
+            lassign [lindex $rows $best] y orient next end
+            # West columns fill from the strip's edge westwards, east ones eastwards
+            if {$side eq "west"} {
+                set x [expr {$next - $width}]
+                lset rows $best 2 $x
+            } else {
+                set x $next
+                lset rows $best 2 [expr {$next + $width}]
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr slotted
+            if {$best_distance > 4 * $height} {
+                incr far
+            }
+        }
+    }
+    puts "place: $slotted band port buffers in the band columns, $far more than four rows from their pins"
+}
+slot_band_buffers $band_buffers
 
 # Repeaters in the channels on the nets that cross strips.
 # A wire over a strip runs on M7 above the strip's own M6, and the extraction
@@ -408,9 +516,52 @@ proc repeat_across_strips {cell} {
 }
 repeat_across_strips BUFx4_ASAP7_75t_R
 
+# Move every movable cell that stands on a strip, or north of the highest
+# one, into the middle of the nearest channel at its own x. The port buffers
+# of the north pins stand at the die's north edge, where no row is, and with
+# the band columns' rows beside the highest strip the legalizer found no site
+# for 84 of them (DPL-0036); the nearest rows at their x are in the channel
+# under the highest strip.
+set strip_boxes [lsort -integer -index 1 [lmap inst $strips {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set channel_middles {}
+foreach lower [lrange $strip_boxes 0 end-1] upper [lrange $strip_boxes 1 end] {
+    lappend channel_middles [expr {([lindex $lower 3] + [lindex $upper 1]) / 2}]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set on_strip 0
+    foreach strip $strip_boxes {
+        lassign $strip x_min y_min x_max y_max
+        if {$centre_x > $x_min && $centre_x < $x_max && $centre_y > $y_min &&
+            ($centre_y < $y_max || $strip eq [lindex $strip_boxes end])} {
+            set on_strip 1
+        }
+    }
+    if {!$on_strip} continue
+    set target [lindex $channel_middles 0]
+    foreach middle $channel_middles {
+        if {abs($middle - $centre_y) < abs($target - $centre_y)} {
+            set target $middle
+        }
+    }
+    $inst setLocation [$box xMin] [expr {$target - [$box getDY] / 2}]
+    incr moved
+}
+puts "place: $moved cells moved off the strips into the nearest channel"
+
 # Legalize
 puts "place: detailed placement"
 detailed_placement
+foreach entry $band_buffers {
+    [lindex $entry 3] setPlacementStatus PLACED
+}
 optimize_mirroring
 check_placement
 check_macros
@@ -424,10 +575,8 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-foreach bterm [$block getBTerms] {
-    if {[string match cfr_* [$bterm getName]] || [string match uc_* [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 0
-    }
+foreach net $band_held {
+    $net setDoNotTouch 0
 }
 
 # Connect the supplies of the repair buffers

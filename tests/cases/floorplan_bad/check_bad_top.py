@@ -20,6 +20,7 @@ def run_check(database, config, start, label):
     print(f"check_bad_top: checking the {label} floorplan", flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     failed = set()
+    run_check.output = result.stdout
     for line in result.stdout.splitlines():
         if line.startswith("  "):
             print(line, flush=True)
@@ -86,6 +87,14 @@ def main():
     odb.dbBox_create(bpin, layer, middle - 12, die.yMax() - 200, middle + 12, die.yMax())
     bpin.setPlacementStatus("PLACED")
 
+    # Take the end cap off the east end of one band column row, which is too
+    # short for tapcell's taps
+    caps = sorted(inst.getName() for inst in block.getInsts()
+                  if inst.getName().startswith("BAND_EDGE_") and inst.getName().endswith("_Right"))
+    if not caps:
+        raise SystemExit("check_bad_top: the good floorplan has no band column rows")
+    odb.dbInst_destroy(block.findInst(caps[0]))
+
     bad_odb = os.path.join(arguments.out, "bad_top.odb")
     odb.write_db(db, bad_odb)
 
@@ -97,10 +106,12 @@ def main():
 
     code, failed = run_check(bad_odb, bad_config, start, "bad")
     missed = EXPECTED - failed
+    if "has no tap cell at each end" not in run_check.output:
+        missed.add("keepouts (band column row without its end cap)")
     if code == 0 or missed:
         raise SystemExit(f"check_bad_top: FAIL, exit code {code}, defects not caught: {sorted(missed)}")
-    print(f"check_bad_top: PASS, the check exits with {code} and catches {', '.join(sorted(EXPECTED))}",
-          flush=True)
+    print(f"check_bad_top: PASS, the check exits with {code} and catches {', '.join(sorted(EXPECTED))}, "
+          f"and the band column row without its end cap", flush=True)
 
 
 main()
