@@ -162,6 +162,66 @@ foreach bterm [$block getBTerms] {
 # corner covers the slow one's longer transitions.
 remove_fillers
 repeat_long_segments BUFx4_ASAP7_75t_R
+
+# Drive every segment that crosses a strip from a BUFx12f. The reroute after
+# this stage gives each net a new path, and on the route of d813764's flow 22
+# segments across one strip, driven by BUFx4 repeaters and by the reference
+# select's AO22x2 cells, read up to 0.535 ns of slew at the slow corner, none
+# of them over the limit on the drt stage's wires that this stage repaired.
+# A buffer driver becomes a BUFx12f; another driver gets a BUFx12f beside it
+# for the loads across the strip.
+proc strengthen_crossings {cell} {
+    set block [ord::get_db_block]
+    set strips [lmap inst [instances_of dpd_path] {list [[$inst getBBox] yMin] [[$inst getBBox] yMax]}]
+    set master [[ord::get_db] findMaster $cell]
+    set swapped 0
+    set buffered 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+        if {[llength [$net getBTerms]] > 0} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set y [expr {[[$inst getMaster] getName] eq "dpd_path" ? [[$inst getBBox] yMin] : [lindex [$iterm getAvgXY] 2]}]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                set driver_y $y
+            } else {
+                lappend loads [list $y "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq "dpd_path"} continue
+        # Loads with a strip between them and the driver
+        set across {}
+        foreach load $loads {
+            set y [lindex $load 0]
+            foreach strip $strips {
+                lassign $strip bottom top
+                if {min($y, $driver_y) < $bottom && max($y, $driver_y) >= $top} {
+                    lappend across [lindex $load 1]
+                    break
+                }
+            }
+        }
+        if {[llength $across] == 0} continue
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUFx* $name]} {
+            if {$name ne $cell && ![string match BUFx16f* $name]} {
+                $inst swapMaster $master
+                incr swapped
+            }
+        } else {
+            lassign [$driver getAvgXY] - x y
+            insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $across \
+                -location [list [um $x] [um $y]] -buffer_name "crossing_driver_[incr buffered]_" \
+                -net_name "crossing_driver_${buffered}_net"
+        }
+    }
+    puts "route: segments across a strip: $swapped buffer drivers made $cell, $buffered other drivers given one"
+}
+strengthen_crossings BUFx12f_ASAP7_75t_L
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CAP_MARGIN_PCT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 eco_figures "after the repair, before the new cells' wires"
