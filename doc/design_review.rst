@@ -177,7 +177,11 @@ run that shows it. Rows RV-09 to RV-17 come from a review of the changed
 floorplan and reference select by a reader who had no part in them and had
 only the requirements and the changed plan; nothing was run for that review.
 Rows RV-18 to RV-23 come from the second whole run of the top and the third
-route's own stages, each read from the run named in it.
+route's own stages, each read from the run named in it. Rows RV-24 to RV-35
+come from a review of the band columns and the grid changes of the fourth
+route by a reader who had no part in them and had only the requirements and
+the changed plan; nothing was run for that review, and the last column names
+the run or check that answers each row.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +389,97 @@ route's own stages, each read from the run named in it.
      - The ECO takes those buffers out and keeps the port nets in its hold
        repair.
      - Top sign-off ``routing`` at the third route: passes.
+   * - RV-24
+     - high
+     - A band column row holds two end caps and two BUFx2, so a strip's
+       side has 268 slots for its 99 to 102 port buffers and their hold
+       buffers (at most 1.67 a band input), with no stated hold figure for
+       the band inputs at FF to size it by.
+     - No change to the columns. The flow's hold stages and ECO put the
+       band inputs' hold buffers after the port buffer in the same column;
+       the figure to judge them by is sign-off's hold at FF.
+     - Top sign-off ``slack`` on the fourth route (flow of 8d41c2a): no
+       hold miss at a band input (-3.3 ps at ``u_path3`` before); flat
+       timing at FF likewise.
+   * - RV-25
+     - medium
+     - The outline is 1.584 tall to wide, 0.004 above the locked floor, and
+       51.3% flat passes 52% only inside the floorplan check's one point.
+     - No change. Both are inside the locked limits and the window that the
+       floorplan check holds; a narrower strip would need the signed-off
+       partition to be laid out again.
+     - ``make check-top`` (51.3%, 1.584); sign-off's die area and outline
+       goals.
+   * - RV-26
+     - medium
+     - The memories' channels (17.32 and 16.2 um) exceed 12 um, and their
+       stated reason (rows of 14 um for taps) is contradicted by the band
+       columns' 0.864 um rows, which carry taps as end caps.
+     - The limit stays read as the channels between strips (RV-11). The
+       plan now says that the memories' channels take the width left over
+       in the south region and hold the memories' logic and hold buffers.
+     - ``doc/plan.rst``, Placement.
+   * - RV-27
+     - medium
+     - No stated path from the band columns' rows to M7 and M8: the
+       columns' M6 straps are stubs, and the east column's M5 pair crosses
+       the M5 blockage across the column above and below each strip.
+     - The blockages are laid after the grid, so the M5 pairs run the whole
+       stack and join the channels' rows and straps; before that order,
+       pdngen left the rails at the strips' edges unconnected (PDN-0179).
+     - Grid stage: ``VDD grid is connected``, ``VSS grid is connected``;
+       top sign-off ``grid`` on the fourth route passes.
+   * - RV-28
+     - medium
+     - The drop fix has no figure on the new grid, the Gram stores' straps
+       may not reach M7, and the Gram store's power is given as both 4.6 and
+       1.2 mW.
+     - The plan says that the 1.2 mW of the requirements comes on top of
+       the store's own Liberty power (4.6 mW in all). The drop of each grid
+       on one placement, from a diagnostic analysis, is in
+       ``runs/top_closure.rst``.
+     - Top sign-off ``ir`` on the fourth route: 1.73% (VSS) and 1.30%
+       (VDD), within 2.5%.
+   * - RV-29
+     - medium
+     - Ports outside the bands have no stated buffer.
+     - No change: the place stage buffers every other port (``buffer_ports``)
+       beside its pin.
+     - Top sign-off ``electrical``, ``port_buffers``: passes on the fourth route (0 ports without a buffer).
+   * - RV-30
+     - low
+     - The M7 offset is not tied to the strips, which moved 0.864 um east.
+     - The grid stage takes the M7 offset from the strips' origin, and its
+       check of a via at each supply pin segment's centre stands.
+     - Grid stage: each of 2800 strip supply pin segments has its via at
+       its centre.
+   * - RV-31
+     - low
+     - The plan's port budget still says that band ports pass straight to
+       the top's pins, and counts one buffer.
+     - The plan's wording now names the port buffer. Hold buffers after it
+       stand in the setup path; they are judged by sign-off's setup at SS.
+     - Top sign-off ``slack`` on the fourth route: setup +166.2 ps at SS.
+   * - RV-32
+     - low
+     - The ``uc_*`` port buffers are BUFx2 with no stated load.
+     - No change: the constraints give every output 5 fF and every input a
+       BUFx4 driver.
+     - Top sign-off ``electrical``, slew: no port among the 12 pins over on the fourth route.
+   * - RV-33
+     - low
+     - ``pclk`` stands on the north edge with APB.
+     - No change: ``pclk`` is the APB clock and enters beside its interface.
+     - Sign-off's pin and port checks; ``make check-top`` pin sides.
+   * - RV-34
+     - low
+     - No width budget for the south region.
+     - No change: the macros stage derives the capture pairs from the width
+       left west of the Gram stores and stops below 14 um of channel.
+     - Macros stage: capture channels 17.32 um, Gram channels 16.2 um.
+   * - RV-35
+     - low
+     - The layer of the top's band pins and the pitch of the strip's band
+       pins are not stated.
+     - Stated in the integration notes (M4, level with each strip pin).
+     - ``doc/integration.rst``, Pins.

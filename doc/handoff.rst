@@ -106,7 +106,7 @@ LEF against GDS
   and every LEF pin, by name, layer and rectangle, against the GDS pin shapes
   and the label of its name, read with KLayout. GDS labels without a LEF pin
   count too. ``dpd_path``: 268.380 x 36.180 um, 359 of 359 pins matched.
-  ``stilbite_dpd``: 270.972 x 434.160 um, 1,877 of 1,877 pins matched.
+  ``stilbite_dpd``: 272.700 x 432.000 um, 1,877 of 1,877 pins matched.
   Bad case: a LEF pin moved 0.144 um.
 
 Liberty read
@@ -123,8 +123,8 @@ Liberty timing
   (``clk_q``), ``cfr_a_tready[0]``, ``uc_a_tdata[0]``, ``uc_c_tdata[0]``,
   ``fb_a_tdata[0]``, ``fb_b_tready``, ``apb_pwdata[0]``, ``apb_prdata[0]`` and
   ``sync``: 30 figures a corner, within 5 ps or the check fails. On the
-  current route the largest differences are 2.0 ps at slow, 1.4 ps at fast
-  and 1.4 ps at typical, all on clock-to-output delays, where the view counts
+  current route the largest differences are 1.3 ps at slow and 1.2 ps at
+  fast, on clock-to-output delays, where the view counts
   the load on the pin as the driver's whole load and the routed top adds the
   port's own wire. The same figures with the partitions read flat (their
   netlist and SPEF at each placement) are listed for the record, not judged:
@@ -149,14 +149,14 @@ SDC
   hand-off netlist and SPEF with nothing of ``sdc.tcl`` defined, and the setup
   and hold slack of every port, register input and macro pin equals, within
   0.05 ps, that of the source SDC read with ``sdc.tcl`` on the routed
-  database: 31,136 slacks in ``func`` and 10,194 in ``shift`` for
-  ``dpd_path``, 28,294 and 12,017 for ``stilbite_dpd``, all equal. Bad cases:
+  database: 31,136 slacks in ``func`` and 10,192 in ``shift`` for
+  ``dpd_path``, 28,294 and 12,021 for ``stilbite_dpd``, all equal. Bad cases:
   a budget 100 ps longer, and an SDC that still sources ``sdc.tcl``.
 
 The top's current route
 -----------------------
 
-On the top routed with the flow of commit 6264fd9 (the third route) and the
+On the top routed with the flow of commit 8d41c2a (the fourth route) and the
 partition of commit b857032, ``make handoff`` passes every check: both LEFs
 against their GDS (359 and 1,877 pins; the partition's M6 supply straps are
 written as abutting pieces, one for each crossing of the top's M7 straps,
@@ -164,9 +164,9 @@ which the check takes when they tile their GDS pin shape exactly, and fails
 with one piece dropped), the six Liberty views read, all four netlists read
 by Yosys, both SPEF files annotated in full, the four stand-alone SDC files
 equal to the source constraints' slack within 0.05 ps (31,136 and 10,192
-slacks for ``dpd_path``, 28,294 and 12,019 for ``stilbite_dpd``), and the
-top's Liberty within 2.0 ps of the routed top at the slow corner and 1.2 ps
-at the fast one (4.2 and 1.9 ps against a flat run). The top is not
+slacks for ``dpd_path``, 28,294 and 12,021 for ``stilbite_dpd``), and the
+top's Liberty within 1.3 ps of the routed top at the slow corner and 1.2 ps
+at the fast one (4.3 and 2.0 ps against a flat run). The top is not
 signed off, so these views are of a route with the open items that the
 README lists. An earlier route named each ``clk_f`` trunk buffer after the
 net that it drives, which Yosys refused and which cost the trunk wires in

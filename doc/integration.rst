@@ -3,7 +3,7 @@ Integration notes
 
 ``stilbite_dpd`` is the hard macro that predistorts the three band streams of
 the eight antenna paths of the radio-unit chip. Each path is a copy of the
-partition ``dpd_path``, placed as a strip across the whole core, and the eight
+partition ``dpd_path``, placed as a strip across the core, and the eight
 strips are stacked in path order with path 0 at the north. The south region
 holds the logic of the top level and its 22 SRAM macros (16
 ``fakeram_256x64`` capture memories and 6 ``fakeregfile_128x64`` Gram stores).
@@ -19,27 +19,29 @@ this page is an estimate unless it says otherwise (see `Open items`_).
 Outline
 -------
 
-The die is 270.972 x 434.160 um (117,645 um2, 1.602 times as tall as wide).
-The core is 268.380 x 429.840 um. Its margins are 1.296 um on the west and
+The die is 272.700 x 432.000 um (117,806 um2, 1.584 times as tall as wide).
+The core is 270.108 x 427.680 um. Its margins are 1.296 um on the west and
 east edges and 2.160 um on the south and north edges, which puts its
 lower-left corner at (1.296, 2.160) um. Every coordinate on this page is
 counted from the lower-left corner of the die.
 
-Each strip is 268.380 x 36.180 um, stands at x = 1.296 um in R0, and is
-followed to the south by a channel of 4.86 um. The south region takes the
-core from y = 2.160 um to 103.140 um, under the channel below path 7.
+Each strip is 268.380 x 36.180 um, stands at x = 2.160 um in R0, and is
+followed to the south by a channel of 4.86 um. Beside each strip a band
+column of 0.864 um on each side holds the port buffers of that strip's band
+pins. The south region takes the core from y = 2.160 um to 100.980 um, under
+the channel below path 7.
 
 ======  ===================
 strip   y (um)
 ======  ===================
-path 0  395.280 to 431.460
-path 1  354.240 to 390.420
-path 2  313.200 to 349.380
-path 3  272.160 to 308.340
-path 4  231.120 to 267.300
-path 5  190.080 to 226.260
-path 6  149.040 to 185.220
-path 7  108.000 to 144.180
+path 0  393.120 to 429.300
+path 1  352.080 to 388.260
+path 2  311.040 to 347.220
+path 3  270.000 to 306.180
+path 4  228.960 to 265.140
+path 5  187.920 to 224.100
+path 6  146.880 to 183.060
+path 7  105.840 to 142.020
 ======  ===================
 
 The top routes its signals on M2 to M7 and its clock on M6 and M7, and its
@@ -77,6 +79,8 @@ height and bands B and C the next 30% each. In each lane the pins run from
 ``tdata`` bit 0 at the south end, through the higher bits, to ``tvalid`` and
 (on the west edge) ``tready`` at the north end. No band signal crosses another
 path, and a neighbour can face each lane with its pins at the same heights.
+Each band pin meets a port buffer of the top (BUFx2) in the band column
+between the die edge and its strip, in the free row nearest the pin.
 
 South edge
 ~~~~~~~~~~
@@ -90,11 +94,11 @@ stand beside it.
 =======  ===================  ==============================================================
 channel  x (um)               pins, west to east
 =======  ===================  ==============================================================
-0        18.016 to 34.904     ``fb_a_tdata[0]`` to ``fb_a_tdata[31]``, ``fb_a_tvalid``,
+0        18.016 to 35.336     ``fb_a_tdata[0]`` to ``fb_a_tdata[31]``, ``fb_a_tvalid``,
                               ``fb_a_tready``
-1        68.344 to 85.232     ``fb_b_*`` in the same order
-2        118.672 to 135.560   ``scan_en``, ``test_mode``, ``rst_n``, ``sync``, ``clk_f``
-3        169.000 to 185.888   ``fb_c_*`` in the same order
+1        68.776 to 86.096     ``fb_b_*`` in the same order
+2        119.536 to 136.856   ``scan_en``, ``test_mode``, ``rst_n``, ``sync``, ``clk_f``
+3        170.296 to 187.616   ``fb_c_*`` in the same order
 =======  ===================  ==============================================================
 
 North edge
@@ -222,26 +226,26 @@ of the top.
 
 ``make flat-timing`` measures the insertion delay of every register from the
 top's ports on the extracted route, with all eight placements read from the
-partition's netlist and extraction. On the third route (the flow of commit
-6264fd9, on the partition of commit b857032), in ``func``
+partition's netlist and extraction. On the fourth route (the flow of commit
+8d41c2a, on the partition of commit b857032), in ``func``
 (``runs/insertion_skew.rst``):
 
 ================================  ====================  ====================  ======
 registers                         slow corner (ps)      fast corner (ps)      limit
 ================================  ====================  ====================  ======
-top, ``clk_f``                    474.9 to 491.4        281.6 to 289.9        590
-top, ``clk_h``                    448.2 to 490.3        263.2 to 296.4        700
-top, ``clk_q``                    433.0 to 501.1        257.8 to 310.5        700
-placements, ``clk_f``             417.5 to 472.8        253.7 to 292.7        590
-placements, ``clk_h`` and ``q``   421.8 to 482.4        253.0 to 299.7        700
-skew inside a placement           42.3 to 43.2          28.6                  80
-skew at the crossings             36.6 to 59.2          23.1 to 41.2          100
+top, ``clk_f``                    491.6 to 496.9        283.3 to 295.4        590
+top, ``clk_h``                    439.8 to 511.8        267.4 to 316.6        700
+top, ``clk_q``                    437.8 to 499.1        261.4 to 305.3        700
+placements, ``clk_f``             415.3 to 475.4        257.4 to 288.6        590
+placements, ``clk_h`` and ``q``   420.3 to 485.0        256.7 to 295.6        700
+skew inside a placement           42.4 to 43.2          28.6                  80
+skew at the crossings             32.9 to 59.6          28.1 to 38.4          100
 ================================  ====================  ====================  ======
 
 The neighbours' trees should reach their port registers near 480 ps at the
 slow corner, the mean arrival from which the port budgets count. The report
 fails on a bad case with 200 ps ahead of ``u_path3``'s clock pin (crossing
-skew 187.2 ps).
+skew 160.2 ps).
 
 Power
 -----
@@ -255,11 +259,12 @@ elsewhere, keep the segments' centres on them or analyse the drop with the
 strips' own grid. The grid of the top is built as follows:
 
 * M1 rails doubled on M2, with M5 and M6 straps at a 5.4 um pitch, wherever
-  the top has rows.
-* M7 straps 0.544 um wide, each rail every 10.8 um, over the whole block. They
-  drop onto the M6 supply pins of the strips and, through the M5 and M6 straps,
-  onto the M4 supply pins of the memories.
-* M8 straps 1.6 um wide, each rail every 20 um.
+  the top has rows. The east band column has an M5 pair of its own.
+* M5 straps at a 1.35 um pitch over each Gram store, onto its M4 supply pins.
+* M7 straps 0.544 um wide, each rail every 10.8 um, over the whole block,
+  crossing every strip at the same points of its width. They drop onto the M6 supply pins of the strips and, through the M5
+  and M6 straps, onto the M4 supply pins of the memories.
+* M8 straps 1.6 um wide, each rail every 10 um.
 * M9 straps 1.6 um wide, each rail every 40 um and VSS 20 um from VDD. M9 is
   the supply pin layer of the block, with a strap of each rail on every bump
   column.
@@ -280,17 +285,16 @@ follows.
 level             from                                      share    measured         run
 ================  ========================================  =======  ===============  ===========================================
 ``dpd_path``      the partition's M6 pins to its cells      0.5%     0.38% (2.68 mV)  path sign-off, commit c723140
-``stilbite_dpd``  the bumps to the partition pins and the   2.5%     3.04% VSS,       top sign-off of the third route (flow of
-                  cells of the top                                   2.56% VDD        commit 6264fd9), worst at the Gram store
-                                                                                      ``u_gram/pairs[1].u_real`` in the south-east
-                                                                                      corner; open
+``stilbite_dpd``  the bumps to the partition pins and the   2.5%     1.73% VSS,       top sign-off of the fourth route (flow of
+                  cells of the top                                   1.30% VDD        commit 8d41c2a), worst at the Gram stores
+                                                                                      in the south-east corner
 ================  ========================================  =======  ===============  ===========================================
 
-The top's share is missed by 0.54 points. Its worst point moved from the
-strips' centres (7.69% before their supply pins were split) to the Gram
-stores in the south-east corner, the part of the block farthest from the VSS
-bumps (none east of x = 249.3 um or south of y = 25.8 um), where the top's
-own cells read up to 13.8 mV of VSS drop. It has not been diagnosed further.
+Both shares are met. The worst point of the top is at the Gram stores in the
+south-east corner (12.1 mV on VSS), the densest load of the block, which is
+why M8 carries each rail every 10 um and the stores have M5 straps of their
+own; with M8 every 20 um and the core's straps alone, the third route read
+3.04% there.
 
 A partition draws 28.2 mW in the workload (path sign-off, commit c723140).
 Sign-off counts 1.8 mW for each capture memory and 1.2 mW for each Gram
@@ -334,7 +338,7 @@ a partition's scan pin, so that the levels together keep the period. Hold
 
 The four chains of the routed partition and the 36 chains of the routed top
 (1,391 bits each, 32 of the chains through the strips) shift with no
-mismatch in ``make scan-shift`` on the third route, and a chain with a
+mismatch in ``make scan-shift`` on the fourth route, and a chain with a
 broken link fails it.
 
 Memory models
@@ -369,10 +373,10 @@ SPEF                one extraction of each level, read at every corner
 SDC                 the ``func`` and ``shift`` constraints, written to stand alone
 ==================  ==============================================================
 
-The views of the third route (flow of commit 6264fd9) pass every read-back
+The views of the fourth route (flow of commit 8d41c2a) pass every read-back
 check of ``make handoff``: both LEFs against their GDS (1,877 and 359 pins,
 the partition's supply straps as pieces that tile their GDS pin shapes), the
-Liberty views read by OpenSTA, the top's Liberty within 2.0 ps of OpenSTA on
+Liberty views read by OpenSTA, the top's Liberty within 1.3 ps of OpenSTA on
 the routed top at the slow corner and 1.2 ps at the fast one (10 ports, 30
 figures), the netlists, the SPEF and the stand-alone SDC of each mode at both
 levels. Every figure that times the memories is an estimate (`Memory
@@ -385,14 +389,11 @@ The top level is not signed off. Each open check is listed in
 ``signoff/pending`` with its figure, and the runs are recorded in
 ``runs/top_closure.rst``.
 
-* Static drop 3.04% (VSS) and 2.56% (VDD) against the top's 2.5% share, at
-  the Gram stores in the south-east corner.
-* Hold -3.3 ps at FF (sign-off) and -12.8 ps (flat) at band inputs that go
-  straight from the west-edge ports into ``u_path3``, and no top buffer at
-  any of the 1,608 band ports: a band port stands in the 1.3 um beside its
-  strip, where the top has no row. Your drivers of ``cfr_*`` see the strip's
-  own port buffer; the hold figures assume your ``cfr_*`` outputs change no
-  earlier than the mean arrival of ``clk_h`` (band A) or ``clk_q`` (bands B
-  and C) at the block's registers.
-* Slew of 0.497 ns at SS on 5 pins of ``u_regfile``.
+* Hold -2.6 ps at FF at one endpoint inside the Gram engine, in both modes.
+* Slew up to 0.502 ns at SS on 12 repeater inputs of nets that cross the
+  stack, mostly coefficient bus bits, whose routes detour round M7 congestion.
+* Clock pin slew 82.8 ps at TT (limit 60 ps) at one Gram engine register, on
+  a ``clk_h`` leaf net routed 459 um for 9 sinks.
+* One M2 spacing violation between a top wire in the west band column and the
+  edge of ``u_path1``.
 * The release views and the release run are not made.

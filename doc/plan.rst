@@ -542,7 +542,10 @@ and ``clk_f``, ``sync``, ``rst_n``, ``scan_en`` and ``test_mode``, are on the
 south edge under the capture channels, ``clk_f`` at the east end of the third
 channel, the nearest to the strips' clock pins. The requirements' limit of 12
 um applies to the channels between the strips. The channels that the memories
-face are wider, because their rows must be at least 14 um long to hold taps.
+face take the width that the south region leaves over its memory columns, and
+hold the memories' own logic and hold buffers. Their rows must be at least 14
+um long, since tapcell gives a shorter row no tap (the band columns' rows get
+theirs as end caps from the flow).
 The APB pins, ``pclk`` and ``presetn`` included, are on the north edge from
 19% to 27% of the core width, over the stretch of the strips that has no south
 pins, so that the APB wires cross the stack away from the strips' own wires.
@@ -565,13 +568,14 @@ has rows (the east band column has an M5 pair of its own, since the core's
 pitch passes it by), M7 straps every 10.8 um that cross each strip at the
 same points of its own grid, M8 straps of 1.6 um with each rail every 10 um,
 and M9 straps of 1.6 um with a pair every 40 um, one under each bump column.
-It reaches every memory and every partition. The Gram stores, the densest
-load of the top (4.6 mW each with the requirements' 1.2 mW), get M5 straps of
-their own every 1.35 um; through the core's straps each reached the grid by
+It reaches every memory and every partition. The Gram stores are the
+densest load of the top: sign-off counts 4.6 mW for each in the workload,
+its Liberty power with the 1.2 mW that the requirements add. They get M5
+straps of their own every 1.35 um; through the core's straps each reached the grid by
 one pair, and M8 at 20 um a rail carried the south-east corner's current
 sideways from the nearest M9 strap, which left 3.04% of drop on VSS there on
 the third route. The chip feeds the block through bumps at 40 um on each rail,
 each given to sign-off as five source points across its 16 um pad. The 3%
 static drop is shared as 0.5% inside a partition and 2.5% from the bumps to
 the partition pins and the top's cells. Each capture memory adds 1.8 mW and
-each Gram store 1.2 mW.
+each Gram store 1.2 mW to its Liberty power.

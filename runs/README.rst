@@ -29,6 +29,9 @@ top layout 7             2ef76e5   global route     -1,758.0   n/a          -7.8
 top layout 7, routed     2ef76e5   GDS, sign-off    +115.8     0            -46.5  18        8      3,421.2 (own)
 top layout 8, drt        4bcd15b   detailed route   n/a        n/a          n/a    n/a       26     n/a
 top layout 8, ECO        6264fd9   GDS, sign-off    +131.0     0            -3.3   132       0      3,449.1 (own)
+top layout 9, drt        d813764   detailed route   +5.5       0            +0.4   145       1      3,539.7 (own, grt)
+top layout 9, ECO        d813764   GDS, partial     -93.9      -94          -3.6   n/a       0      3,656.3 (own)
+top layout 9, ECO 2      8d41c2a   GDS, sign-off    +166.2     0            -2.6   192       1      4,065.3 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -52,8 +55,9 @@ of the top became a chain of one stage per path (``rtl/ref_select.sv`` and
 showed the taps of every path jogging along the channels to the direct
 select (``top_closure.rst``). ``make ref-select-proof`` shows the chain equal
 to the direct select. The locked limits put the top's outline at 114,000 to
-120,000 um2 and 1.58 to 1.62, which the new floorplan meets at 270.972 x
-434.160 um.
+120,000 um2 and 1.58 to 1.62, which the new floorplan met at 270.972 x
+434.160 um, and the fourth route's, with band columns beside the strips, at
+272.700 x 432.000 um.
 
 Records:
 

@@ -93,3 +93,13 @@ with the same partition netlist (03c050ac79ec), ``make
 divider-phase-netlist`` passed: 1,000 edges compared in 9 dividers, 2 slip
 pulses, 0 mismatches; the bad case failed with 1,501 mismatches, all on path
 3 (313 s).
+
+Fourth route
+------------
+
+On the top's final netlist of the fourth route (flow of commit 8d41c2a,
+``stilbite_dpd/final.v`` written 21 December 13:42 UTC, sha256 a3d13633cc22)
+with the same partition netlist (03c050ac79ec), ``make
+divider-phase-netlist`` passed: 1,000 edges compared in 9 dividers, 2 slip
+pulses, 0 mismatches; the bad case failed with 1,501 mismatches, all on path
+3 (313 s).

@@ -485,3 +485,190 @@ been made or run.
   part of the block farthest from the VSS bumps; the top's own cells there
   read up to 13.8 mV. The bump map and the grid over the Gram stores are
   the candidates; neither has been analysed.
+
+Fourth route: band columns, the grid over the Gram stores and stronger crossings
+--------------------------------------------------------------------------------
+
+The third run left three checks open, each with its cause: the band ports
+without a top buffer (with the hold miss at ``u_path3``'s band inputs), the
+drop at the Gram stores, and slew at ``u_regfile``. This route answers the
+three with one floorplan and grid change and one ECO change.
+
+Band columns
+~~~~~~~~~~~~
+
+A band port stood in the 1.3 um between the die edge and its strip, where the
+top had no row. The floorplan now has a column of rows 0.864 um wide on each
+side of the stack (16 sites: two end caps, which are tap cells, and room for
+two BUFx2), and each band port's buffer stands in the free row nearest its
+pin, set there by the place stage. Left to the legalizer, 87 port buffers
+found no site (DPL-0036); most were the north pins' buffers at the die's
+north edge, so the place stage also moves every cell that stands on a strip
+or north of the stack into the nearest channel before legalizing. The die is
+272.700 x 432.000 um (117,806 um2, 1.584), 51.3% flat; at 1.6 it would be
+436.32 um tall and 50.7% flat. The grid's first attempt stopped with PDN-0179
+at the column rows beside the strips' edges, because the M3 and M5 blockages
+beside the strips (laid then before the grid) cut the columns' M5 straps;
+they are now laid after it. The east column has an M5 pair of its own, since
+the core's 5.4 um pitch passes it by.
+
+.. code-block:: text
+
+   [WARNING PDN-0178] Remaining channel (270.5400, 105.2910) - (271.4040, 106.3890) on M2 for nets: VSS
+   [ERROR PDN-0179] Unable to repair all channels.
+   [INFO DPL-0034] Detailed placement failed on the following 87 instances:
+
+Drop at the Gram stores
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop analysis of the third route put the largest currents in M8 beside
+the south-east corner (6.1 mA in one VSS strap from the M9 strap at x =
+249.3 um towards the Gram stores) and the worst drop at the Gram stores' own
+pins, each reached through one pair of the core's M5 straps. OpenROAD's
+``analyze_power_grid`` on the third route's placed database, with sign-off's
+instance power and feed points, reproduced sign-off's 3.04% and judged three
+grids on the same placement (a diagnostic, not sign-off):
+
+================================================  =========  =========
+grid on the third route's placement               VSS drop   VDD drop
+================================================  =========  =========
+as routed (M8 each rail every 20 um)              3.04%      n/a
+M8 each rail every 10 um                          2.44%      1.88%
+and M5 every 1.35 um over the Gram stores         1.59%      1.26%
+================================================  =========  =========
+
+M8 wider than 2.0 um is refused by the grid tool (PDN-0107). The flow takes the
+last row, and the same analysis on this route's placement read 1.73% and
+1.30%, which sign-off's ``ir`` repeats on the routed top.
+
+Crossings of the stack
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's repeater pass now takes every net whose segment crosses two
+strips, whatever its slew: 670 repeaters on 534 nets. With that flow (commit
+d813764), sign-off read setup -93.9 ps at SS on the reference select's
+control (four added repeaters on the way up the stack) and 22 slew pins up to
+0.535 ns, on segments across one strip driven by BUFx4 repeaters and by the
+select's AO22x2 cells, none of them over the limit on the drt stage's wires
+that the ECO repairs: the reroute after the ECO routes every net afresh.
+
+A repair stage on the final route was tried, which routed only the nets it
+changed (``global_route -start_incremental``, ``repair_timing``, the touched
+nets' wires taken up, ``detailed_route``). It mended setup (+46.3 ps) and
+upsized 16 drivers, but detailed routing routed every net again over the
+wires that stood and reached 389,526 violations half way through its first
+pass; it was stopped and taken out of the flow. ``repair_design`` in that
+session read no extracted wires (EST-0027) and took the 24 misses as mended
+by one buffer.
+
+The ECO instead drives every segment that crosses a strip from a BUFx12f
+(commit 8d41c2a): 1,338 buffer drivers swapped and 806 other drivers given
+one, 2,538 cells added or resized in all.
+
+==========================  ===========================================================
+stage                       result
+==========================  ===========================================================
+place                       1,608 band port buffers (220 more than four rows from
+                            their pins), 345 repeaters on 82 nets, 657 cells moved
+                            off the strips; setup +102.3 ps, placement parasitics
+tree                        2 min
+global route, repair        CUGR overflow 145; setup -436.7 ps on the global route,
+                            +5.5 ps after the repair on placement parasitics
+hold at global route        -11.9 to +0.4 ps at FF
+detailed route (drt)        1 violation left (M2 spacing at ``u_path1``'s edge), 3,082 s
+eco                         hold -16.5 to +10.0 ps at FF on the drt stage's wires
+eco_route                   overflow 192; detailed route to 1 violation, 3,522 s
+final                       setup +166.2 ps at SS (the flow's own report)
+==========================  ===========================================================
+
+Partial sign-off of the two ECOs (``--only slack,electrical,ir,routing``):
+
+==============================  ==================  ==================  ==================
+check                           third route         d813764's ECO       8d41c2a's ECO
+==============================  ==================  ==================  ==================
+setup at SS                     +131.0 ps           -93.9 ps            +166.2 ps
+hold at FF                      -3.3 ps (8)         -3.6 ps (1)         -2.6 ps (1)
+slew pins over at SS            5 (0.497 ns)        22 (0.535 ns)       12 (0.502 ns)
+band ports without a buffer     1,608               0                   0
+drop VSS / VDD                  3.04% / 2.56%       1.73% / 1.30%       1.73% / 1.30%
+routing violations              0                   0                   1
+==============================  ==================  ==================  ==================
+
+The 12 slew pins are inputs of repeaters on segments across ``u_path1``,
+``u_path2``, ``u_path3`` and ``u_path6``, most of them coefficient bus bits,
+each driven by a BUFx12f in the next channel. The reroute took these 41 um
+segments 138 to 465 um round the M7 tracks at x = 122 to 124 um, where every
+bit of the bus crosses the stack at its pins' x, so the crossings want
+spreading over more tracks. The one routing
+violation is an M2 wire of ``u_apb/_0181_``, a cell that legalization put in
+the west band column beside ``u_path1``, within spacing of the strip's edge;
+the drt stage's route left one of the same kind beside it. The hold miss is
+inside the Gram engine, a scan input after the ECO's 10 ps of margin and the
+reroute.
+
+Sign-off of the fourth route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make layout-top`` with the flow of commit 8d41c2a on the partition of
+commit b857032, then ``signoff run signoff/stilbite_dpd.toml -j 8 --record``
+at commit 2bdc912: **SIGNOFF FAIL**. 26 checks pass, among them ``ir``,
+``grid``, ``drc`` (2,368 s), ``lvs``, ``gatesim``, ``equiv``, ``power``
+(304.3 mW), ``crossings``, ``levels`` and the locked outline goals; three are
+open as listed, and ``clocks`` failed without a row:
+
+.. code-block:: text
+
+   FAIL  clocks       20 of 22 items passed, 435 s
+           fail slew/func/TT: 82.759 ps (at most 60), u_gram/units[0].u_mac/write_im[39]$_DFF_P_/CLK
+   OPEN  electrical   7 of 13 items passed, 100 s
+           fail slew/func/SS: 12 pins over; worst strip_repeater_52_7068/A 0.5019 ns (at most 0.32)
+   OPEN  routing      4 of 5 items passed, 629 s
+           fail rules/Metal_Spacing/M2: 1 ... inst:u_path1 and u_apb/_0181_ at 2.154 370.935 um
+   OPEN  slack        34 of 36 items passed, 100 s
+           fail hold/func/FF: -0.002649 ns (at least 0), u_gram/units[0].u_mac/stage1_valid$_SDFF_PN0_/QN
+           to u_gram/units[0].u_mac/read_pair[1]$_DFF_P_/SI
+
+The clock pin's leaf net ``clknet_leaf_61_clk_h`` has 9 sinks within 30 um of
+its BUFx8 driver in the south region, and the ECO's reroute took it 459 um on
+M6 and M7, the clock layers, which the crossings of the stack also use there.
+Its row is in ``signoff/pending`` now; the run was not repeated.
+
+Flat timing (``make flat-timing``):
+
+=========  ======  ==========  =========  ==========================
+mode       corner  setup (ps)  hold (ps)  clock plan
+=========  ======  ==========  =========  ==========================
+func       SS      +51.5       +17.5      met
+func       FF      +350.3      -2.6       met
+shift      SS      +5,321.6    +30.9      met
+shift      FF      +5,491.4    +8.2       met
+=========  ======  ==========  =========  ==========================
+
+The hold miss is the Gram engine endpoint that sign-off reads; the band-A
+inputs, at -12.8 ps on the third route, now meet. The bad case fails on
+``u_path3`` (crossing skew 160.2 ps). ``make targets``: SLVT 0.1% flat, 1,864
+hold buffers ahead of 2,076 memory inputs, at most 4 ahead of one, and the bad
+case fails. ``make scan-shift``: the top's 36 chains and the partition's 4
+flush with no mismatch, and the broken chain fails. ``make
+divider-phase-netlist`` passes and its bad case fails on path 3 alone.
+``make handoff`` passes every read-back check (``doc/handoff.rst``).
+
+What the fourth run leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every open item comes from the ECO's reroute, which routes every net afresh
+after the repair has judged the drt stage's wires. None of the changes below
+has been made or run.
+
+* Coefficient bus crossings. Every bit crosses the stack at its pins' x (122
+  to 124 um), so the M7 tracks there are full and the reroute detours some
+  segments by up to 11 times their length. Spreading each bit's repeaters
+  over a wider span of x, or putting some crossings on tracks further out,
+  would leave the router room.
+* Band column wires. A top cell that legalization puts in a band column can
+  have an M2 wire within spacing of the strip's edge. An M2 keep-out of the
+  spacing along each strip's west and east edges, or keeping other cells out
+  of the columns, would answer it.
+* Clock leaf and hold. The leaf net and the Gram engine endpoint are one-off
+  results of the reroute; a repair on the final route that keeps the other
+  wires is what the flow lacks (the trial above rerouted every net).
