@@ -44,7 +44,7 @@ commit b857032. "Top sign-off" is `signoff run signoff/stilbite_dpd.toml
 --record` at commit 2bdc912 on the top routed by `make layout-top` with the
 flow of commit 8d41c2a, the fourth route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
 is `make flat-timing` on that route, "targets" is `make targets` on it,
-"scan" is `make scan-shift` on it, and "CI" is `.ci/run` at d813764 on a clean clone.
+"scan" is `make scan-shift` on it, and "CI" is `.ci/run` at 8b77241 on a clean clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -93,8 +93,8 @@ top's netlist, builds the top's floorplan and grid on the placed partition's
 views, holds both to the floorplan and scan targets, and runs the four-state,
 divider phase and short reset simulations and the reference select proof,
 in four lanes side by side ([runs/ci_time.rst](runs/ci_time.rst)). `.ci/run`
-on a clean clone at commit d813764, with an empty HOME, passed every step in
-13 minutes 43 seconds, beside the top's detailed routing.
+on a clean clone at commit 8b77241, with an empty HOME, passed every step in
+11 minutes 41 seconds.
 The layout and sign-off targets take hours and run outside CI:
 
 | target | what it does |
