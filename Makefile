@@ -6,6 +6,10 @@ CHECK_TARGETS := openroad -threads 4 -no_splash -python -exit scripts/check_targ
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 # Cores of the function checks' sign-off runs; CI gives the top's run 6
 FUNCTION_JOBS ?= 4
+# Cores of the partition's whole sign-off run, and threads of the flat timing
+# runs; make signoff gives them 6 and 4, beside the top's layout and sign-off
+PATH_SIGNOFF_JOBS ?= 8
+FLAT_THREADS ?= 8
 
 # Top database that check-top and check-bad read: place, or pdn in CI
 TOP_STAGE ?= place
@@ -37,7 +41,7 @@ layout-path:
 	$(BLOCK_FLOW) BLOCK=dpd_path abstract ABSTRACT_STAGE=final
 
 signoff-path: layout-path
-	signoff run signoff/dpd_path.toml -j 8 --record --out build/signoff/dpd_path
+	signoff run signoff/dpd_path.toml -j $(PATH_SIGNOFF_JOBS) --record --out build/signoff/dpd_path
 
 picture-path:
 	$(BLOCK_FLOW) BLOCK=dpd_path picture
@@ -131,12 +135,12 @@ flat-timing: layout-top
 	status=0; \
 	for run in $(FLAT_RUNS); do \
 	  $(FLAT_ENV) FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=build/flat/$$run \
-	    sta -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/flat/$$run.out 2>&1; \
+	    sta -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > build/flat/$$run.out 2>&1; \
 	  code=$$?; grep '^flat_timing' build/flat/$$run.out; \
 	  [ $$code -eq 0 ] || { echo "flat_timing: $$run exited with $$code"; status=1; }; \
 	done; \
 	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=build/flat/bad FLAT_BAD=1 \
-	  sta -threads 8 -no_splash -exit scripts/flat_timing.tcl > build/flat/bad.out 2>&1; \
+	  sta -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > build/flat/bad.out 2>&1; \
 	code=$$?; grep '^flat_timing' build/flat/bad.out; \
 	if [ $$code -eq 1 ] && grep -q '^miss: .*u_path3' build/flat/bad/summary.txt; then echo "flat_timing: the bad case failed on u_path3, as it must"; \
 	else echo "flat_timing: the bad case exited with $$code, not 1"; status=1; fi; \
@@ -153,14 +157,15 @@ targets: layout-top
 	if [ $$code -eq 1 ] && grep -q 'FAIL  slvt_share' build/targets_bad/check.log; then echo "check_targets: the bad case failed, as it must"; \
 	else echo "check_targets: the bad case did not fail on slvt_share"; exit 1; fi
 
-# Every level from a clean checkout to GDS, the sign-off runs and the project's own scripts.
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# Every level from a clean checkout to GDS, the sign-off runs and the project's own
+# scripts, in four lanes side by side (scripts/ci.sh --signoff gives them): the
+# partition's layout, then the top's layout beside the partition's sign-off run,
+# then the top's sign-off run beside scan shift, flat timing, targets, the divider
+# phase on the netlists and the hand-off views; the simulations throughout. A step
+# runs unless one that it reads failed, and the target fails if any step failed
+# or was skipped. Logs and the table of step times are in build/signoff_steps.
 signoff:
-	status=0; \
-	for step in layout-top signoff-path signoff-top scan-shift flat-timing targets fourstate divider-phase divider-phase-netlist short-reset ref-select-proof handoff; do \
-	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
-	done; \
-	exit $$status
+	scripts/ci.sh --signoff
 
 # Hand-off views of both levels into build/handoff: GDS, LEF, Liberty, netlists,
 # SPEF and constraints, each read back once (build/handoff/check.txt)

@@ -4,6 +4,8 @@
 #   scripts/ci.sh            the steps in four lanes side by side, which `make ci` runs
 #   scripts/ci.sh --serial   one step at a time in the old order, stopping at the first
 #                            failure (`make ci-serial`, to measure the steps alone)
+#   scripts/ci.sh --signoff  the steps of `make signoff` in four lanes (see below), with
+#                            their logs in build/signoff_steps
 #
 # A lane runs its steps one after another. A step first waits for the steps that
 # it reads (deps below), in its lane or another, and is skipped when one of them
@@ -19,6 +21,17 @@
 #   sim       1   the three simulations of the top and the reference select's proof,
 #                 one after another
 #
+# make signoff (--signoff), at most 16 threads while the top is laid out, 15 after:
+#
+#   layout   8   the partition's layout and views, the top's layout, then the
+#                top's whole sign-off run (signoff -j 8)
+#   path     6   the partition's whole sign-off run (signoff -j 6), once its
+#                layout is in, beside the top's layout
+#   final    4   scan shift, flat timing (sta -threads 4), targets, the divider
+#                phase on the netlists and the hand-off views, once the top's
+#                layout is in, beside the top's sign-off run
+#   sim      1   the three simulations of the top and the reference select's proof
+#
 # Each step's output goes to build/ci/steps/STEP.log, every line led by the
 # seconds since CI started, and is printed in one piece when the step ends.
 # The table of step times is printed at the end and kept in build/ci/steps/times.txt.
@@ -30,14 +43,22 @@ cd "$(dirname "$0")/.."
 # Python tools print as they go, so that the line times are right
 export PYTHONUNBUFFERED=1
 
+mode=${1:-}
+tag=ci
 dir=build/ci/steps
+if [ "$mode" = "--signoff" ]; then
+    tag="make signoff"
+    dir=build/signoff_steps
+fi
 rm -rf "$dir"
 mkdir -p "$dir"
 start=$(date +%s)
 
 # Variables that a step's make command adds
 declare -A extra=([check-top]="TOP_STAGE=pdn" [check-bad]="TOP_STAGE=pdn")
-[ "${1:-}" = "--serial" ] || extra[function-top]="FUNCTION_JOBS=6"
+[ "$mode" = "--serial" ] || extra[function-top]="FUNCTION_JOBS=6"
+extra[signoff-path]="PATH_SIGNOFF_JOBS=6"
+extra[flat-timing]="FLAT_THREADS=4"
 
 SERIAL=(function-path function-top place-path early-path check-path abstract-path synth-top early-top
         floorplan-top check-top check-bad fourstate divider-phase short-reset ref-select-proof)
@@ -46,11 +67,19 @@ LANE_TOP=(synth-top early-top function-path early-path check-path check-bad)
 LANE_FUNCTION=(function-top)
 LANE_SIM=(fourstate divider-phase short-reset ref-select-proof)
 
+# The steps of make signoff
+SIGNOFF_LAYOUT=(layout-path layout-top signoff-top)
+SIGNOFF_PATH=(signoff-path)
+SIGNOFF_FINAL=(scan-shift flat-timing targets divider-phase-netlist handoff)
+
 # The steps whose results a step reads. The make targets name the same ones as
 # prerequisites, which find them up to date here.
 declare -A deps=([early-top]="synth-top" [abstract-path]="place-path" [early-path]="place-path"
                  [check-path]="place-path" [floorplan-top]="synth-top abstract-path"
-                 [check-top]="floorplan-top" [check-bad]="floorplan-top")
+                 [check-top]="floorplan-top" [check-bad]="floorplan-top"
+                 [layout-top]="layout-path" [signoff-path]="layout-path" [signoff-top]="layout-top"
+                 [scan-shift]="layout-top" [flat-timing]="layout-top" [targets]="layout-top"
+                 [divider-phase-netlist]="layout-top" [handoff]="layout-top")
 
 elapsed() { echo $(( $(date +%s) - start )); }
 
@@ -72,22 +101,22 @@ stamp() {
 run_step() {
     local lane=$1 step=$2 from to code
     from=$(elapsed)
-    say "ci: $step starts at $from s ($lane)"
+    say "$tag: $step starts at $from s ($lane)"
     make --no-print-directory "$step" ${extra[$step]:-} < /dev/null 2>&1 | stamp > "$dir/$step.log"
     code=${PIPESTATUS[0]}
     to=$(elapsed)
     if [ "$code" -eq 0 ]; then
         echo "$step $lane $from $to pass" > "$dir/$step.ok"
         { flock 9
-          echo "==== ci: $step passed in $(( to - from )) s ($lane, $from to $to s); log $dir/$step.log"
+          echo "==== $tag: $step passed in $(( to - from )) s ($lane, $from to $to s); log $dir/$step.log"
           cat "$dir/$step.log"
         } 9>"$dir/print.lock"
     else
         echo "$step $lane $from $to FAIL" > "$dir/$step.fail"
         { flock 9
-          echo "==== ci: $step FAILED with exit code $code after $(( to - from )) s ($lane, $from to $to s); its log $dir/$step.log:"
+          echo "==== $tag: $step FAILED with exit code $code after $(( to - from )) s ($lane, $from to $to s); its log $dir/$step.log:"
           cat "$dir/$step.log"
-          echo "==== ci: end of the log of $step, which failed"
+          echo "==== $tag: end of the log of $step, which failed"
         } 9>"$dir/print.lock"
     fi
     return "$code"
@@ -97,7 +126,7 @@ skip_step() {  # skip_step LANE STEP REASON
     local at
     at=$(elapsed)
     echo "$2 $1 $at $at skipped" > "$dir/$2.skip"
-    say "ci: $2 skipped ($1): $3"
+    say "$tag: $2 skipped ($1): $3"
 }
 
 # Wait for a step; fail when it failed or was skipped
@@ -143,14 +172,22 @@ serial() {
 }
 
 load() { uptime | sed 's/.*load average: */load average /'; }
-say "ci: $(nproc) cores, $(load) at the start"
-if [ "${1:-}" = "--serial" ]; then
+say "$tag: $(nproc) cores, $(load) at the start"
+if [ "$mode" = "--serial" ]; then
     steps=("${SERIAL[@]}")
     serial "${SERIAL[@]}"
+elif [ "$mode" = "--signoff" ]; then
+    steps=("${SIGNOFF_LAYOUT[@]}" "${SIGNOFF_PATH[@]}" "${SIGNOFF_FINAL[@]}" "${LANE_SIM[@]}")
+    trap 'trap "" INT TERM; say "$tag: interrupted, stopping every step"; kill -TERM 0; exit 130' INT TERM
+    lane layout "${SIGNOFF_LAYOUT[@]}" &
+    lane path "${SIGNOFF_PATH[@]}" &
+    lane final "${SIGNOFF_FINAL[@]}" &
+    lane sim "${LANE_SIM[@]}" &
+    wait
 else
     steps=("${LANE_PATH[@]}" "${LANE_TOP[@]}" "${LANE_FUNCTION[@]}" "${LANE_SIM[@]}")
     # An interrupt stops every step, with the tools under it, and CI
-    trap 'trap "" INT TERM; say "ci: interrupted, stopping every step"; kill -TERM 0; exit 130' INT TERM
+    trap 'trap "" INT TERM; say "$tag: interrupted, stopping every step"; kill -TERM 0; exit 130' INT TERM
     lane path "${LANE_PATH[@]}" &
     lane top "${LANE_TOP[@]}" &
     lane function "${LANE_FUNCTION[@]}" &
@@ -160,15 +197,15 @@ fi
 
 # Table of times, in the order the steps started; a step with no record did not run
 {
-    printf '%-17s %-9s %6s %6s %8s  %s\n' step lane start end seconds result
+    printf '%-21s %-9s %6s %6s %8s  %s\n' step lane start end seconds result
     for step in "${steps[@]}"; do
         record=$(cat "$dir/$step".ok "$dir/$step".fail "$dir/$step".skip 2>/dev/null | head -n 1)
         echo "${record:-$step - - - not-run}"
     done | sort -s -n -k3,3 | while read -r step lane from to result; do
         if [ "$from" = - ]; then
-            printf '%-17s %-9s %6s %6s %8s  %s\n' "$step" "$lane" - - - "$result"
+            printf '%-21s %-9s %6s %6s %8s  %s\n' "$step" "$lane" - - - "$result"
         else
-            printf '%-17s %-9s %6d %6d %8d  %s\n' "$step" "$lane" "$from" "$to" $(( to - from )) "$result"
+            printf '%-21s %-9s %6d %6d %8d  %s\n' "$step" "$lane" "$from" "$to" $(( to - from )) "$result"
         fi
     done
     printf 'total wall time %d s\n' "$(elapsed)"
@@ -178,10 +215,10 @@ for step in "${steps[@]}"; do
     [ -e "$dir/$step.ok" ] || status=1
 done
 echo "$(load) at the end" >> "$dir/times.txt"
-say "==== ci: step times (seconds since CI started)" "$(cat "$dir/times.txt")"
+say "==== $tag: step times (seconds since it started)" "$(cat "$dir/times.txt")"
 if [ "$status" -eq 0 ]; then
-    say "ci: every step passed"
+    say "$tag: every step passed"
 else
-    say "ci: FAILED: $(cd "$dir" && ls *.fail *.skip 2>/dev/null | tr '\n' ' ')"
+    say "$tag: FAILED: $(cd "$dir" && ls *.fail *.skip 2>/dev/null | tr '\n' ' ')"
 fi
 exit "$status"

@@ -107,7 +107,7 @@ The layout and sign-off targets take hours and run outside CI:
 | `make flat-timing` | flat timing of the top with all eight placements, each mode at SS and FF, and the insertion and skew report; fails on a clock plan miss, and checks that a bad case fails |
 | `make targets` | SLVT share and hold buffers at the memory inputs on the final databases, with a bad case that must fail |
 | `make scan-shift` | scan shift through every chain of both final netlists, and a broken chain that must fail |
-| `make signoff` | all of the above from a clean checkout, each step run even after a failure |
+| `make signoff` | all of the above from a clean checkout, in four lanes side by side (`scripts/ci.sh --signoff`): the partition's layout, then the top's layout beside the partition's sign-off run, then the top's sign-off run beside scan shift, flat timing, targets, the divider phase on the netlists and the hand-off views, with the simulations throughout; a step runs unless one that it reads failed, and the logs and step times are in `build/signoff_steps` |
 | `make handoff` | after `layout-top`, GDS, LEF, Liberty a corner, netlists, SPEF and stand-alone constraints of both levels in `build/handoff`, each read back once into `build/handoff/check.txt` ([doc/handoff.rst](doc/handoff.rst)); `make handoff-check` does the same from the routed results as they stand |
 | `make handoff-check-bad` | each hand-off check on a bad view of its own, which it must fail |
 | `make function-path`, `make function-top` | `signoff run --only lock,design,bench,coverage,mutants` |
