@@ -222,6 +222,253 @@ proc strengthen_crossings {cell} {
     puts "route: segments across a strip: $swapped buffer drivers made $cell, $buffered other drivers given one"
 }
 strengthen_crossings BUFx12f_ASAP7_75t_L
+# Spread the crossing repeaters of each channel clear of the M7 straps. The
+# coefficient bus's pins stand at x = 121.9 to 124.9 um under the M7 strap
+# pair at 122.688 to 124.256 um, and its repeaters stood at the pins' x, so
+# that a segment from a channel over the next strip found no M7 track at its
+# own x: on the fourth route (flow of 8d41c2a) the global route sent 39 such
+# segments 120 to 150 um along their channel to cross at the east end of the
+# stack and back, and 12 of them read up to 0.502 ns of slew at the slow
+# corner. Repeaters that stand closer than the pitch take positions on a grid
+# of that pitch nearest their group's centre, clear of the straps by the
+# margin, in their own x order; each segment's M7 crossing then has a free
+# track at its repeater's x. On the eco stage's database of that route, the
+# same global route (clock nets known, eco_route.tcl) left 14 segments wider
+# than 20 um, against 35 with the repeaters where they stood.
+proc strap_columns {layer_name min_height} {
+    set columns {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
+                if {[$wire getDY] >= $min_height} {
+                    lappend columns [list [$wire xMin] [$wire xMax]]
+                }
+            }
+        }
+    }
+    return [lsort -integer -index 0 -unique $columns]
+}
+
+proc x_blocked {x blocked} {
+    foreach range $blocked {
+        if {$x >= [lindex $range 0] && $x <= [lindex $range 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spread_crossing_repeaters {insts pitch_um margin_um} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set pitch [dbu $pitch_um]
+    set blocked [lmap column [strap_columns M7 [dbu 100]] {
+        list [expr {[lindex $column 0] - [dbu $margin_um]}] [expr {[lindex $column 1] + [dbu $margin_um]}]
+    }]
+    if {[llength $blocked] == 0} {
+        utl::error FLW 942 "no M7 strap found to keep the crossing repeaters clear of"
+    }
+    # Repeaters of one channel share its 5 um band of y
+    set by_channel [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        dict lappend by_channel [expr {([$box yMin] + [$box yMax]) / 2 / [dbu 5.0]}] $inst
+    }
+    set moved {}
+    dict for {key members} $by_channel {
+        set sorted [lsort -integer -index 0 [lmap inst $members {
+            set box [$inst getBBox]
+            list [expr {([$box xMin] + [$box xMax]) / 2}] $inst
+        }]]
+        set clusters {}
+        set cluster {}
+        set last ""
+        foreach entry $sorted {
+            if {$last ne "" && [lindex $entry 0] - $last >= $pitch} {
+                lappend clusters $cluster
+                set cluster {}
+            }
+            lappend cluster $entry
+            set last [lindex $entry 0]
+        }
+        if {[llength $cluster] > 0} {
+            lappend clusters $cluster
+        }
+        set taken {}
+        foreach cluster $clusters {
+            set n [llength $cluster]
+            if {$n < 2 && ![x_blocked [lindex $cluster 0 0] $blocked]} continue
+            set sum 0
+            foreach entry $cluster {
+                incr sum [lindex $entry 0]
+            }
+            set centre [expr {($sum / $n / $pitch) * $pitch}]
+            set positions {}
+            for {set step 0} {[llength $positions] < $n && $step < 1000} {incr step} {
+                foreach sign {1 -1} {
+                    if {$step == 0 && $sign == -1} continue
+                    set x [expr {$centre + $sign * $step * $pitch}]
+                    if {[llength $positions] < $n && ![x_blocked $x $blocked] && $x ni $taken &&
+                        $x > [$core xMin] + $pitch && $x < [$core xMax] - $pitch} {
+                        lappend positions $x
+                    }
+                }
+            }
+            if {[llength $positions] < $n} {
+                utl::error FLW 943 "no room to spread $n crossing repeaters near x = [um $centre] um"
+            }
+            set positions [lsort -integer $positions]
+            lappend taken {*}$positions
+            foreach entry $cluster x $positions {
+                set inst [lindex $entry 1]
+                set box [$inst getBBox]
+                $inst setLocation [expr {$x - [$box getDX] / 2}] [$box yMin]
+                lappend moved $inst
+            }
+        }
+    }
+    return $moved
+}
+set crossing_repeaters {}
+foreach inst [$block getInsts] {
+    if {[string match "*strip_repeater_*" [$inst getName]]} {
+        lappend crossing_repeaters $inst
+    }
+}
+set spread [spread_crossing_repeaters $crossing_repeaters 0.4 0.3]
+puts "route: [llength $spread] of [llength $crossing_repeaters] crossing repeaters spread clear of the M7 straps"
+set spread_names [lmap inst $spread {$inst getName}]
+
+# Move the other cells that stand in a channel under an M7 strap column, on a
+# net that crosses a strip, to the nearest clear x: on the route of this flow
+# before this step, a repair buffer of the place stage at x = 123.5 um, under
+# the strap pair at 122.688 to 124.256 um, took the coefficient bus segment
+# that it receives 148 um along its channel to cross at the east end of the
+# stack (0.340 ns of slew at the slow corner). Cells on clock nets stay.
+proc clear_of_straps {skip margin_um} {
+    set block [ord::get_db_block]
+    set blocked [lmap column [strap_columns M7 [dbu 100]] {
+        list [expr {[lindex $column 0] - [dbu $margin_um]}] [expr {[lindex $column 1] + [dbu $margin_um]}]
+    }]
+    set strips [lsort -integer -index 0 [lmap inst [instances_of dpd_path] {
+        list [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+    }]]
+    set channels {}
+    foreach lower [lrange $strips 0 end-1] upper [lrange $strips 1 end] {
+        lappend channels [list [lindex $lower 1] [lindex $upper 0]]
+    }
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[$inst getName] in $skip} continue
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set range ""
+        foreach candidate $blocked {
+            if {$cx >= [lindex $candidate 0] && $cx <= [lindex $candidate 1]} {
+                set range $candidate
+            }
+        }
+        if {$range eq ""} continue
+        set in_channel 0
+        foreach channel $channels {
+            if {$cy > [lindex $channel 0] && $cy < [lindex $channel 1]} {
+                set in_channel 1
+            }
+        }
+        if {!$in_channel} continue
+        set crossing 0
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+            set ys {}
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {[[$other_inst getMaster] getName] eq "dpd_path"} {
+                    lappend ys [[$other_inst getBBox] yMin]
+                } else {
+                    lappend ys [lindex [$other getAvgXY] 2]
+                }
+            }
+            set low [tcl::mathfunc::min {*}$ys]
+            set high [tcl::mathfunc::max {*}$ys]
+            foreach strip $strips {
+                if {$low < [lindex $strip 0] && $high > [lindex $strip 1]} {
+                    set crossing 1
+                }
+            }
+        }
+        if {$clock || !$crossing} continue
+        set west [expr {[lindex $range 0] - [dbu 0.2]}]
+        set east [expr {[lindex $range 1] + [dbu 0.2]}]
+        set x [expr {$cx - $west < $east - $cx ? $west : $east}]
+        $inst setLocation [expr {$x - [$box getDX] / 2}] [$box yMin]
+        lappend moved $inst
+    }
+    return $moved
+}
+set cleared [clear_of_straps $spread_names 0.3]
+puts "route: [llength $cleared] other cells on crossing nets moved clear of the M7 straps"
+lappend spread_names {*}[lmap inst $cleared {$inst getName}]
+
+# A buffer beside each clock port whose tree stands far from it. pclk enters
+# at the north edge, and the root buffer of its tree stands in the south
+# region, 344 um away: from the port's assumed driver (BUFx4_ASAP7_75t_R in
+# the constraints) the root buffer's input read 0.3232 ns of slew at the slow
+# corner (limit 0.32) in a sign-off run on the route of this flow before this
+# step. The buffer goes into the row nearest the port and drives the long
+# wire instead.
+proc buffer_far_clock_ports {cell reach_um} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach port {clk_f pclk} {
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        set pin [lindex [$bterm getBPins] 0]
+        set pin_box [$pin getBBox]
+        set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set far 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] - x y
+            if {abs($x - $px) + abs($y - $py) > [dbu $reach_um]} {
+                set far 1
+            }
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {!$far} continue
+        # The row nearest the port, at the port's x
+        set best ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$px < [$box xMin] || $px > [$box xMax]} continue
+            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance [$box yMin]]
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 944 "no row at the x of port $port"
+        }
+        $net setDoNotTouch 0
+        set name "port_clock_buffer_${port}"
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
+            -location [list [um $px] [um [lindex $best 1]]] -buffer_name $name -net_name ${name}_net
+        $net setDoNotTouch 1
+        lappend added $port
+    }
+    puts "route: clock ports given a buffer beside them: [expr {[llength $added] ? $added : {none}}]"
+}
+buffer_far_clock_ports BUFx12f_ASAP7_75t_L 100
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CAP_MARGIN_PCT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 eco_figures "after the repair, before the new cells' wires"
@@ -236,7 +483,8 @@ foreach bterm [$block getBTerms] {
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+        $name ni $spread_names} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -244,7 +492,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "route: [llength $changed] cells added or resized"
+puts "route: [llength $changed] cells added, resized or moved"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
