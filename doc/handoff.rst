@@ -156,7 +156,7 @@ SDC
 The top's current route
 -----------------------
 
-On the top routed with the flow of commit 8d41c2a (the fourth route) and the
+On the top routed with the flow of commit 0a9ea50 (the fifth route) and the
 partition of commit b857032, ``make handoff`` passes every check: both LEFs
 against their GDS (359 and 1,877 pins; the partition's M6 supply straps are
 written as abutting pieces, one for each crossing of the top's M7 straps,
@@ -165,7 +165,7 @@ with one piece dropped), the six Liberty views read, all four netlists read
 by Yosys, both SPEF files annotated in full, the four stand-alone SDC files
 equal to the source constraints' slack within 0.05 ps (31,136 and 10,192
 slacks for ``dpd_path``, 28,294 and 12,021 for ``stilbite_dpd``), and the
-top's Liberty within 1.3 ps of the routed top at the slow corner and 1.2 ps
+top's Liberty within 1.5 ps of the routed top at the slow corner and 1.4 ps
 at the fast one (4.3 and 2.0 ps against a flat run). The top is not
 signed off, so these views are of a route with the open items that the
 README lists. An earlier route named each ``clk_f`` trunk buffer after the

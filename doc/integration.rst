@@ -226,18 +226,18 @@ of the top.
 
 ``make flat-timing`` measures the insertion delay of every register from the
 top's ports on the extracted route, with all eight placements read from the
-partition's netlist and extraction. On the fourth route (the flow of commit
-8d41c2a, on the partition of commit b857032), in ``func``
+partition's netlist and extraction. On the fifth route (the flow of commit
+0a9ea50, on the partition of commit b857032), in ``func``
 (``runs/insertion_skew.rst``):
 
 ================================  ====================  ====================  ======
 registers                         slow corner (ps)      fast corner (ps)      limit
 ================================  ====================  ====================  ======
-top, ``clk_f``                    491.6 to 496.9        283.3 to 295.4        590
-top, ``clk_h``                    439.8 to 511.8        267.4 to 316.6        700
-top, ``clk_q``                    437.8 to 499.1        261.4 to 305.3        700
-placements, ``clk_f``             415.3 to 475.4        257.4 to 288.6        590
-placements, ``clk_h`` and ``q``   420.3 to 485.0        256.7 to 295.6        700
+top, ``clk_f``                    487.7 to 493.0        281.4 to 291.3        590
+top, ``clk_h``                    435.7 to 501.5        264.5 to 305.9        700
+top, ``clk_q``                    435.5 to 497.9        258.9 to 303.8        700
+placements, ``clk_f``             412.1 to 469.9        254.3 to 285.6        590
+placements, ``clk_h`` and ``q``   416.5 to 479.5        253.7 to 292.7        700
 skew inside a placement           42.4 to 43.2          28.6                  80
 skew at the crossings             32.9 to 59.6          28.1 to 38.4          100
 ================================  ====================  ====================  ======
@@ -285,8 +285,8 @@ follows.
 level             from                                      share    measured         run
 ================  ========================================  =======  ===============  ===========================================
 ``dpd_path``      the partition's M6 pins to its cells      0.5%     0.38% (2.68 mV)  path sign-off, commit c723140
-``stilbite_dpd``  the bumps to the partition pins and the   2.5%     1.73% VSS,       top sign-off of the fourth route (flow of
-                  cells of the top                                   1.30% VDD        commit 8d41c2a), worst at the Gram stores
+``stilbite_dpd``  the bumps to the partition pins and the   2.5%     1.73% VSS,       top sign-off of the fifth route (flow of
+                  cells of the top                                   1.30% VDD        commit 0a9ea50), worst at the Gram stores
                                                                                       in the south-east corner
 ================  ========================================  =======  ===============  ===========================================
 
@@ -338,7 +338,7 @@ a partition's scan pin, so that the levels together keep the period. Hold
 
 The four chains of the routed partition and the 36 chains of the routed top
 (1,391 bits each, 32 of the chains through the strips) shift with no
-mismatch in ``make scan-shift`` on the fourth route, and a chain with a
+mismatch in ``make scan-shift`` on the fifth route, and a chain with a
 broken link fails it.
 
 Memory models
@@ -373,11 +373,11 @@ SPEF                one extraction of each level, read at every corner
 SDC                 the ``func`` and ``shift`` constraints, written to stand alone
 ==================  ==============================================================
 
-The views of the fourth route (flow of commit 8d41c2a) pass every read-back
+The views of the fifth route (flow of commit 0a9ea50) pass every read-back
 check of ``make handoff``: both LEFs against their GDS (1,877 and 359 pins,
 the partition's supply straps as pieces that tile their GDS pin shapes), the
-Liberty views read by OpenSTA, the top's Liberty within 1.3 ps of OpenSTA on
-the routed top at the slow corner and 1.2 ps at the fast one (10 ports, 30
+Liberty views read by OpenSTA, the top's Liberty within 1.5 ps of OpenSTA on
+the routed top at the slow corner and 1.4 ps at the fast one (10 ports, 30
 figures), the netlists, the SPEF and the stand-alone SDC of each mode at both
 levels. Every figure that times the memories is an estimate (`Memory
 models`_). The top is not signed off, so these are not release views.
@@ -389,11 +389,9 @@ The top level is not signed off. Each open check is listed in
 ``signoff/pending`` with its figure, and the runs are recorded in
 ``runs/top_closure.rst``.
 
-* Hold -2.6 ps at FF at one endpoint inside the Gram engine, in both modes.
-* Slew up to 0.502 ns at SS on 12 repeater inputs of nets that cross the
-  stack, mostly coefficient bus bits, whose routes detour round M7 congestion.
-* Clock pin slew 82.8 ps at TT (limit 60 ps) at one Gram engine register, on
-  a ``clk_h`` leaf net routed 459 um for 9 sinks.
-* One M2 spacing violation between a top wire in the west band column and the
+* Slew 0.345 ns at SS (limit 0.32 ns) at the input of one repair buffer on a
+  coefficient bus segment across ``u_path6``, which the final route took 148
+  um along its channel to cross at the east end of the stack.
+* One M4 spacing violation between a top wire in the west band column and the
   edge of ``u_path1``.
 * The release views and the release run are not made.

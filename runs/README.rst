@@ -32,6 +32,7 @@ top layout 8, ECO        6264fd9   GDS, sign-off    +131.0     0            -3.3
 top layout 9, drt        d813764   detailed route   +5.5       0            +0.4   145       1      3,539.7 (own, grt)
 top layout 9, ECO        d813764   GDS, partial     -93.9      -94          -3.6   n/a       0      3,656.3 (own)
 top layout 9, ECO 2      8d41c2a   GDS, sign-off    +166.2     0            -2.6   192       1      4,065.3 (own)
+top layout 10, ECO       0a9ea50   GDS, sign-off    +166.9     0            +7.2   56        1      4,065.6 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -78,7 +79,9 @@ Records:
   spine, hold at the memories, repeatability, routing and sign-off), and the
   third route: the supply drop at the strips, the crossings of the stack, the
   global route stage's repair, the scan budget, the band-port buffers, the
-  ECO stage and its sign-off run.
+  ECO stage and its sign-off run; the fourth route with the band columns;
+  the fifth, whose reroute knows the clock nets and whose crossings stand
+  clear of the M7 straps, and its sign-off run.
 - ``ci_time.rst``: CI's steps side by side, 30 to 12.6 minutes.
 - ``insertion_skew.rst``: the insertion delay and crossing skew report of
   the top's current route at SS and FF, as ``make flat-timing`` wrote it.
@@ -88,3 +91,16 @@ Records:
   alone, the FastRoute global route that does not converge, the CUGR route
   whose detailed routing stops at the Gram stores' pins, the whole sign-off
   run of the first route, and the second route with its sign-off run.
+
+Rebuild from a clean clone
+--------------------------
+
+``make layout-path`` on a clean clone of commit c09ee67, with an empty HOME
+and an empty build folder (21 December, 15:37 to 17:00 UTC, beside the top's
+fifth route on the same machine), wrote the partition's ``final.def``,
+``final.v``, LEF and slow, fast and typical Liberty views byte for byte equal
+to those of the signed-off partition, and a ``final.gds`` whose records are
+equal but for the dates in its library and structure headers (compared
+record by record with the dates left out); ``final.spef`` differs in its
+``*DATE`` line alone. The stages took 4,484 s in all, the longest drt (1,914 s) and
+eco (1,581 s).

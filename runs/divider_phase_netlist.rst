@@ -103,3 +103,13 @@ with the same partition netlist (03c050ac79ec), ``make
 divider-phase-netlist`` passed: 1,000 edges compared in 9 dividers, 2 slip
 pulses, 0 mismatches; the bad case failed with 1,501 mismatches, all on path
 3 (313 s).
+
+Fifth route
+-----------
+
+On the top's final netlist of the fifth route (flow of commit 0a9ea50,
+``stilbite_dpd/final.v`` written 21 December 17:37 UTC, sha256 e4370f8b2066)
+with the same partition netlist (03c050ac79ec), ``make
+divider-phase-netlist`` passed: 1,000 edges compared in 9 dividers, 2 slip
+pulses, 0 mismatches; the bad case failed with 1,501 mismatches, all on path
+3.

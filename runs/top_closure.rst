@@ -672,3 +672,149 @@ has been made or run.
 * Clock leaf and hold. The leaf net and the Gram engine endpoint are one-off
   results of the reroute; a repair on the final route that keeps the other
   wires is what the flow lacks (the trial above rerouted every net).
+
+Fifth route: the reroute with the clock nets known, crossings clear of the straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth route starts from the fourth route's drt stage (the flow of commit
+8d41c2a up to it, unchanged) and reruns the ``eco`` and ``eco_route`` stages
+with the flow of commit 0a9ea50. Each open item of the fourth run was read on
+its layout first.
+
+Clock nets in the reroute. The ``eco_route`` stage read the database alone,
+without libraries or constraints, and its global router found no clock net
+(``GRT-0019 Found 0 clock nets``; the drt stage found 412). It routed the
+clock nets as signals on M2 to M7 with no priority. The Gram engine leaf net
+``clknet_leaf_61_clk_h`` has one sink 30 um east of its driver, and its guide
+went 52 um north on M7, east on M6 and back. The same global route on the
+fourth route's ``eco`` database, run alone (a few seconds), left 192 of
+overflow from the database alone and 50 with the libraries and constraints
+loaded, and the leaf's guide went straight. ``eco_route`` now loads them as
+the drt stage does.
+
+Crossings under the straps. The fourth run's diagnosis, that the M7 tracks at
+x = 122 to 124 um were full, was wrong: over ``u_path2`` on that route, 31 of
+the 390 M7 tracks between x = 110 and 135 um carried a wire. The coefficient
+bus's pins stand at x = 121.9 to 124.9 um (the partition's pins at 119.772 to
+122.748 um plus the strips' x of 2.160), under the top's M7 strap pair at
+122.688 to 124.256 um, and its repeaters stood at the pins' x. A segment from
+a repeater there found no M7 track at its own x, and the global route sent 39
+of them 120 to 150 um along their channel to cross at the east end of the
+stack and come back (the guides of ``strip_repeater_51__net7062``: M4 east to
+x = 270.8 um, M7 up, M6 back). The ``eco`` stage now puts the crossing
+repeaters of each channel that stand closer than 0.4 um on a 0.4 um grid
+nearest their group's centre, clear of the strap columns by 0.3 um (898 of
+1,015 moved), moves the other cells of a channel that stand under a column
+on a net that crosses a strip to its nearest side (408), and gives ``pclk`` a
+BUFx12f beside its port at the north edge, since its tree's root buffer
+stands 344 um away in the south region. On the fourth route's ``eco``
+database, the same global route left 14 repeater segments wider than 20 um,
+against 35.
+
+Band column edges. The router left one M2 wire of a band column cell within
+spacing of ``u_path1``'s west edge on the drt stage's route and on the fourth
+route. ``eco_route`` lays M2 keep-outs 0.048 um wide along each strip's west
+and east edges while it routes, and takes them out after.
+
+Three reroutes from the same drt database, each with a partial sign-off run
+(``--only slack,electrical,routing,clocks,ir``, ``build/signoff/quick7`` to
+``quick9``):
+
+==============================  ================  ================  ================  ================
+check                           fourth route      trial A           fifth route       trial C
+==============================  ================  ================  ================  ================
+flow                            8d41c2a           before 0a9ea50    0a9ea50           after 0a9ea50
+eco_route overflow              192               87                56                50
+setup at SS                     +166.2 ps         +163.7 ps         +166.9 ps         +161.6 ps
+hold at FF                      -2.6 ps (1)       +6.3 ps           +7.2 ps           +7.1 ps
+clock pin slew at TT, worst     82.8 ps           59.0 ps           58.6 ps           58.7 ps
+slew pins over at SS            12 (0.502 ns)     2 (0.340 ns)      1 (0.345 ns)      1 (0.363 ns)
+routing violations              1                 1                 1                 2
+drop VSS / VDD                  1.73% / 1.30%     1.73% / 1.30%     1.73% / 1.30%     1.73% / 1.30%
+eco_route time                  3,522 s           3,549 s           3,160 s           3,692 s
+==============================  ================  ================  ================  ================
+
+Trial A had the clock nets known, the repeaters spread and the M2 keep-outs
+left in the database. Sign-off's routing check read a wire end 1 nm from a
+keep-out and 49 nm from the strip (spacing 18 nm) against the keep-out; its
+slew pins were a repair buffer of the place stage under the strap pair
+(0.340 ns), whose segment still went to the east end, and the root buffer of
+``pclk`` (0.3232 ns), driven from the north edge by the constraints' BUFx4.
+The fifth route (commit 0a9ea50) moves the other cells under the straps,
+buffers ``pclk`` and takes the keep-outs out after routing. Legalization then
+put one moved repair buffer, ``place4257``, back 0.55 um under the strap pair,
+and its segment went to the east end again (0.345 ns), and the router left an
+M4 wire of ``u_apb/_0334_``, a cell in the west band column, within spacing
+of ``u_path1``'s west edge at (2.130, 355.404) um.
+
+Trial C was tried and taken out. It legalized the changed cells with
+placement blockages over the strap columns in the channels (no changed cell
+under a column after it) and kept M4 off the strips' edges too, outside 1 um
+of the band pins. Another coefficient bus segment across ``u_path6``, from
+``strip_repeater_55`` clear of the straps at x = 116 um, went 301 um along its
+channel all the same (0.363 ns), and the router left two violations at
+``u_path1``'s west edge, on M4 beside a band pin and on M6. It gained
+nothing over the fifth route, whose flow is the committed one.
+
+Sign-off of the fifth route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make layout-top`` with the flow of commit 0a9ea50 on the partition of
+commit b857032 (the fourth route's stages up to drt, then ``eco`` and
+``eco_route`` anew), then ``signoff run signoff/stilbite_dpd.toml -j 8
+--record`` at commit 9e0ab87: **SIGNOFF OPEN**. 28 checks pass, among them
+``slack`` (setup +166.9 ps at SS, hold +7.2 ps at FF), ``clocks`` (clock pin
+slew at most 58.6 ps at TT), ``ir`` (1.73% VSS, 1.30% VDD), ``grid``,
+``drc`` (2,357 s), ``lvs``, ``gatesim``, ``equiv``, ``power`` (304.3 mW),
+``crossings``, ``levels`` and the locked outline goals; two are open, each
+on its row in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 103 s
+           fail slew/func/SS: 1 pins over; worst place4257/A 0.3446 ns (at most 0.32)
+   OPEN  routing      4 of 5 items passed, 522 s
+           fail rules/Metal_Spacing/M4: 1 ... inst:u_path1 and u_apb/_0334_ at 2.130 355.404 um
+   SIGNOFF OPEN stilbite_dpd (not signed off): 28 passed; open: routing, electrical
+
+Flat timing (``make flat-timing``, with ``FLAT_THREADS=4``):
+
+=========  ======  ==========  =========  ==========================
+mode       corner  setup (ps)  hold (ps)  clock plan
+=========  ======  ==========  =========  ==========================
+func       SS      +51.5       +18.3      met
+func       FF      +376.6      +4.6       met
+shift      SS      +5,321.6    +30.9      met
+shift      FF      +5,491.4    +8.2       met
+=========  ======  ==========  =========  ==========================
+
+The Gram engine endpoint that missed by 2.6 ps on the fourth route meets;
+the bad case fails on ``u_path3`` (crossing skew 158.5 ps). The insertion and
+skew report is ``insertion_skew.rst``: the top's ``clk_f`` registers 487.7 to
+493.0 ps at SS, ``clk_h`` up to 501.5, ``clk_q`` up to 497.9, the placements'
+registers 412.1 to 479.5 ps, skew inside each placement 42.4 to 43.2 ps (SS)
+and 28.6 ps (FF), and at the crossings 36.7 to 61.8 ps (SS) and 23.1 to 33.4
+ps (FF). ``make targets``: SLVT 0.1% flat (0.2% of the top's own cells),
+1,864 hold buffers ahead of 2,076 memory inputs, at most 4 ahead of one, and
+the bad case fails. ``make scan-shift``: the top's 36 chains and the
+partition's 4 flush with no mismatch, and the broken chain fails. ``make
+divider-phase-netlist`` passes and its bad case fails on path 3 alone (1,501
+mismatches). ``make handoff`` passes all 17 read-back checks, the top's
+Liberty within 1.5 ps of the routed top at the slow corner and 1.4 ps at the
+fast and typical ones (4.3, 2.0 and 2.9 ps against a flat run).
+
+What the fifth run leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* One coefficient bus segment in each of the three reroutes went to the east
+  end of the stack, each time a different one, once from a repeater clear of
+  the straps. The global router (CUGR, ``-allow_congestion``) reads no M7
+  capacity at those crossings that the detailed route's track use explains:
+  the cause is not found. Driving such segments in the ECO by their route
+  rather than their length, or a repair on the final route that keeps the
+  other wires, would answer it; neither is made.
+* The west band column beside ``u_path1`` holds APB and coefficient cells
+  besides the band buffers, and each reroute left one or two of their wires
+  within spacing of the strip's edge, on M2, M4 or M6. Keeping other cells
+  out of the band columns is the change that answers it at its cause, and
+  reruns the flow from placement.

@@ -15,24 +15,23 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 
 **Status: `dpd_path` is signed off; `stilbite_dpd` is not.** The partition's
 whole sign-off run gives SIGNOFF PASS (27 checks) at commit 635c846, recorded
-in `runs/signoff.csv`. The top has been routed four times at the locked
-outline. The fourth route (`make layout-top` with the flow of commit 8d41c2a,
-on the signed-off partition) adds a band column of rows beside each side of
-the strips for the band ports' buffers (272.700 x 432.000 um, 51.3% flat), M8
-at twice the density with M5 straps over the Gram stores, and a BUFx12f on
-every segment that crosses a strip. Its whole sign-off run with `--record` at
-commit 2bdc912 gives **SIGNOFF FAIL** (26 checks pass, `clocks` fails unlisted, three open).
-In [signoff/pending](signoff/pending) stand hold -2.6 ps at FF at one Gram
-engine endpoint, slew at 12 repeater inputs (up to 0.502 ns) on coefficient
-bus segments that the reroute took round M7 congestion, and one M2 spacing
-violation at the edge of `u_path1`; the clock pin slew of 82.8 ps at TT on one
-Gram engine leaf net, which failed unlisted, is listed now
-([runs/top_closure.rst](runs/top_closure.rst)). Static IR drop (1.73%), the
-band ports' buffers and the band inputs' hold, open after the third route,
-pass. The flat report meets setup at SS and FF in both modes and the clock
-plan, and misses hold by 2.6 ps at FF at the same Gram engine endpoint. RTL
-freeze is declared at commit 79afd15, with one change after it (the reference
-select chain, commit d094049, for routing).
+in `runs/signoff.csv`. The top has been routed five times at the locked
+outline (272.700 x 432.000 um, 51.3% flat), with a band column of rows beside
+each side of the strips for the band ports' buffers. The fifth route (`make
+layout-top` with the flow of commit 0a9ea50, on the signed-off partition)
+keeps the fourth route's placement, tree and detailed route, and redoes the
+ECO and its reroute: the reroute now knows the clock nets, and the ECO keeps
+the crossing repeaters clear of the M7 straps, under which the coefficient
+bus's pins stand. Its whole sign-off run with `--record` at commit 9e0ab87
+gives **SIGNOFF OPEN**: 28 checks pass, among them `slack` (setup +166.9 ps
+at SS, hold +7.2 ps at FF), `clocks`, `ir` (1.73%), DRC and LVS, and two are
+open, each in [signoff/pending](signoff/pending): slew 0.345 ns (limit 0.32)
+at one repair buffer whose coefficient bus segment the reroute took 148 um
+along its channel, and one M4 spacing violation between a band column cell's
+wire and the edge of `u_path1` ([runs/top_closure.rst](runs/top_closure.rst)).
+The flat report meets setup and hold at SS and FF in both modes and the clock
+plan. RTL freeze is declared at commit 79afd15, with one change after it (the
+reference select chain, commit d094049, for routing).
 
 ![routed dpd_path](doc/images/dpd_path_routed.png)
 
@@ -41,31 +40,31 @@ select chain, commit d094049, for routing).
 Slow corner is SS, 0.63 V, 100 C. "Path sign-off" is `signoff run
 signoff/dpd_path.toml --record` at commit 635c846 on the partition of
 commit b857032. "Top sign-off" is `signoff run signoff/stilbite_dpd.toml
---record` at commit 2bdc912 on the top routed by `make layout-top` with the
-flow of commit 8d41c2a, the fourth route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
+--record` at commit 9e0ab87 on the top routed by `make layout-top` with the
+flow of commit 0a9ea50, the fifth route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
 is `make flat-timing` on that route, "targets" is `make targets` on it,
 "scan" is `make scan-shift` on it, and "CI" is `.ci/run` at 8b77241 on a clean clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1228.8 MHz | setup +51.5 ps at SS, hold +3.3 ps at FF | path sign-off |
-| clock, top | 1228.8 MHz | setup met in every mode and corner (+166.2 ps at SS); hold -2.6 ps at FF in `func` and `shift`, one endpoint inside the Gram engine | top sign-off |
-| flat timing | every mode at SS and FF | `func` SS: setup +51.5 ps, hold +17.5 ps; `func` FF: setup +350.3, hold -2.6 (the same Gram engine endpoint); `shift` SS +5,321.6 / +30.9, FF +5,491.4 / +8.2 | flat |
+| clock, top | 1228.8 MHz | setup +166.9 ps at SS and hold +7.2 ps at FF, met in every mode and corner | top sign-off |
+| flat timing | every mode at SS and FF | `func` SS: setup +51.5 ps, hold +18.3 ps; `func` FF: setup +376.6, hold +4.6; `shift` SS +5,321.6 / +30.9, FF +5,491.4 / +8.2; all met | flat |
 | uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV | in every SDC; sign-off `sdc` passes at both levels | path and top sign-off |
 | port budgets | 40% in, 45% out, 55% feedback, APB 5 ns | in the SDC through `at_mean_arrival`; sign-off `clocks` passes at both levels (port registers within the limits) | path and top sign-off |
 | latency | at most 12 `clk_q`, equal for all bands | 10 `clk_q` (40 `clk_f`) on every band, checked on every sample | `dpd_path` bench |
 | throughput | 1228.8 Msps a path, 9830.4 for eight | 1228.8 and 9830.4 | both benches, `test=workload` |
 | Gram run | about 80,000 `clk_h` cycles | 81,950 | `stilbite_dpd` bench, `test=capture` |
 | partition cells | about 26,000 (ceiling 52,000) | 40,375 synthesized at `MEMORY_DEPTH` 1; 45,082 routed | path sign-off, targets |
-| top's own cells | about 16,000 (ceiling 32,000) | 25,114 synthesized (sign-off's count); 30,685 routed, 1,608 of them band port buffers (the flow's final report) | top sign-off, `make layout-top` |
+| top's own cells | about 16,000 (ceiling 32,000) | 25,114 synthesized (sign-off's count); 30,686 routed, 1,608 of them band port buffers (the flow's final report) | top sign-off, `make layout-top` |
 | memories | 22 | 16 `fakeram_256x64`, 6 `fakeregfile_128x64`, all placed legally | top sign-off |
 | outline | 1.6 times as tall as wide; die area 114,000 to 120,000 um2 (locked: 1.58 to 1.62) | 272.700 x 432.000 um, 117,806 um2, 1.584 | top sign-off |
 | starting utilization | partition 58%, top 52% | partition 58.0%; top 51.3% by the flat measure | `make check-path`, `make check-top` |
 | channels | at most 12 um | 4.86 um between strips | `make check-top` |
 | SLVT share | at most 32% | 0.1% in the partition, 0.1% flat (0.2% of the top's own cells) | targets |
-| insertion delay | 590 ps `clk_f`, 700 ps divided | at SS on the extracted route: top `clk_f` registers 491.6 to 496.9 ps, `clk_h` up to 511.8, `clk_q` up to 499.1, the placements' registers 415.3 to 485.0 ([runs/insertion_skew.rst](runs/insertion_skew.rst)) | flat |
-| skew | 100 ps at crossings, 80 ps in a partition | in each placement 42.4 to 43.2 ps (SS) and 28.6 ps (FF); at the crossings 32.9 to 59.6 ps (SS) and 28.1 to 38.4 ps (FF) | flat |
-| static IR drop | 3% (0.5% partition, 2.5% above) | partition 0.38% alone (c723140); top 1.73% on VSS and 1.30% on VDD, worst at the Gram stores (3.04% on the third route) | path sign-off, top sign-off |
+| insertion delay | 590 ps `clk_f`, 700 ps divided | at SS on the extracted route: top `clk_f` registers 487.7 to 493.0 ps, `clk_h` up to 501.5, `clk_q` up to 497.9, the placements' registers 412.1 to 479.5 ([runs/insertion_skew.rst](runs/insertion_skew.rst)) | flat |
+| skew | 100 ps at crossings, 80 ps in a partition | in each placement 42.4 to 43.2 ps (SS) and 28.6 ps (FF); at the crossings 36.7 to 61.8 ps (SS) and 23.1 to 33.4 ps (FF) | flat |
+| static IR drop | 3% (0.5% partition, 2.5% above) | partition 0.38% alone (c723140); top 1.73% on VSS and 1.30% on VDD, worst at the Gram stores | path sign-off, top sign-off |
 | power | none | partition 28.6 mW in the workload; top 304.3 mW | path sign-off, top sign-off |
 | hold buffers at memory inputs | room for about 5 an input | 1,864 ahead of 2,076 inputs, at most 4 ahead of one input | targets |
 | four-state start | no unknown control output after reset | none in 1,100 `clk_q` cycles | `make fourstate` in CI |
@@ -144,17 +143,19 @@ Closed:
 - `dpd_path` signed off: routed on M1 to M6, its ECO stage (slew and hold on
   every path), GDS, LEF and per-corner Liberty views, and a whole sign-off run
   with `--record` and SIGNOFF PASS at commit 635c846.
-- The top at the locked outline, routed four times; the fourth route (flow
-  of commit 8d41c2a) with band columns beside the strips, a denser M8 and M5
-  over the Gram stores, and a scripted ECO stage on the routed database:
-  setup met everywhere (+166.2 ps), static drop 1.73% against 2.5%, every
-  band port buffered, the band inputs' hold met, the clock plan met at SS and
-  FF in the flat report, and `grid`, `ir`, DRC, LVS, `gatesim`, `equiv`,
-  `power`, `crossings` and `levels` passing in its whole sign-off run
-  ([runs/top_closure.rst](runs/top_closure.rst)).
-- Scan shift through all 36 chains of the routed top and the 4 of the
-  partition, the insertion and skew report, and the divider phase on the final
-  netlists, each on the fourth route.
+- The top at the locked outline, routed five times; the fifth route (flow
+  of commit 0a9ea50) with band columns beside the strips, a denser M8 and M5
+  over the Gram stores, and a scripted ECO stage on the routed database and a
+  reroute that knows the clock nets: setup and hold met in every mode and
+  corner (+166.9 ps, +7.2 ps), clock pin slew within 60 ps, static drop 1.73%
+  against 2.5%, every band port buffered, the clock plan met at SS and FF in
+  the flat report, and 28 checks passing in its whole sign-off run, among them
+  `slack`, `clocks`, `grid`, `ir`, DRC, LVS, `gatesim`, `equiv`, `power`,
+  `crossings` and `levels` ([runs/top_closure.rst](runs/top_closure.rst)).
+- Flat timing met in every mode at SS and FF, scan shift through all 36
+  chains of the routed top and the 4 of the partition, the insertion and skew
+  report, and the divider phase on the final netlists, each on the fifth
+  route.
 - The tree, hold and global route stages repeat exactly at 8 threads (the
   global route runs on one thread).
 - CI in 12.6 minutes with every step kept ([runs/ci_time.rst](runs/ci_time.rst)).
@@ -164,33 +165,30 @@ Closed:
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
-- `stilbite_dpd` is not signed off. Its whole run at 2bdc912 gives
-  SIGNOFF FAIL: `clocks` failed unlisted, and three checks are open.
-  - `clocks`: clock pin slew 82.8 ps at TT (limit 60) at one Gram engine
-    register, on the `clk_h` leaf net `clknet_leaf_61_clk_h`, which the
-    reroute after the ECO took 459 um for 9 sinks within 30 um of their
-    driver. Listed in `signoff/pending` after the run.
-  - `slack`: hold -2.6 ps at FF in `func` and `shift` at one endpoint inside
-    the Gram engine, after the ECO's repair on the drt stage's wires and the
-    reroute after it (-2.6 ps in the flat report too).
-  - `electrical`: slew up to 0.502 ns at SS on 12 repeater inputs, mostly of
-    the coefficient bus, whose 41 um segments the reroute took 138 to 465 um
-    round the M7 tracks at x = 122 to 124 um, where every bit of the bus
-    crosses the stack at its pins' x.
-  - `routing`: one M2 spacing violation between a wire of a top cell in the
-    west band column and the edge of `u_path1`.
-  Each comes from the ECO's reroute, which routes every net afresh after the
-  repair has judged the drt stage's wires; a repair stage on the final route
-  that rerouted only the nets it changed was tried and taken out, because
-  detailed routing routed every net again (389,526 violations half way through
-  its first pass). Spreading the bus's crossings over more M7 tracks, and a
-  keep-out between band column wires and the strips' edges, are the next
-  changes; neither has been made.
+- `stilbite_dpd` is not signed off. Its whole run at 9e0ab87 gives
+  SIGNOFF OPEN, with two checks open:
+  - `electrical`: slew 0.345 ns at SS (limit 0.32) at `place4257/A`, a repair
+    buffer of the place stage that receives a coefficient bus segment across
+    `u_path6`. The ECO moved it clear of the M7 strap over the bus's pins,
+    legalization put it back 0.55 um under the strap, and the reroute took the
+    segment 148 um along its channel to cross at the east end of the stack.
+  - `routing`: one M4 spacing violation between a wire of `u_apb/_0334_`, a
+    cell in the west band column, and the edge of `u_path1`.
+  Three reroutes from the same detailed route each left one such segment
+  (each time another) and one or two wires at `u_path1`'s west edge; a trial
+  that legalized with blockages over the straps and kept M4 off the strips'
+  edges gained nothing and was taken out. Keeping other cells out of the band
+  columns, and a repair on the final route that keeps the other wires, are
+  the next changes; neither has been made.
 - Both levels synthesize above their planned sizes at the smallest accepted
   memory depth (40,375 and 25,114 cells against about 26,000 and 16,000),
   under the ceilings.
 - Release 1.0 is not made: the top is not signed off, and no `make signoff`
-  run from a clean checkout has been made.
+  run from a clean checkout has been made. `make signoff` now runs its steps
+  in four lanes (about 4 hours by the stage times, not yet run whole), and
+  the partition's layout, rebuilt from a clean clone of commit c09ee67, came
+  out byte for byte equal but for date stamps
+  ([runs/README.rst](runs/README.rst)).
 
 Weaknesses found and not answered by a test:
 
