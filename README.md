@@ -43,7 +43,7 @@ commit b857032. "Top sign-off" is `signoff run signoff/stilbite_dpd.toml
 --record` at commit 9e0ab87 on the top routed by `make layout-top` with the
 flow of commit 0a9ea50, the fifth route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
 is `make flat-timing` on that route, "targets" is `make targets` on it,
-"scan" is `make scan-shift` on it, and "CI" is `.ci/run` at 8b77241 on a clean clone.
+"scan" is `make scan-shift` on it, and "CI" is `.ci/run` at 9fca057 on a clean clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -92,8 +92,8 @@ top's netlist, builds the top's floorplan and grid on the placed partition's
 views, holds both to the floorplan and scan targets, and runs the four-state,
 divider phase and short reset simulations and the reference select proof,
 in four lanes side by side ([runs/ci_time.rst](runs/ci_time.rst)). `.ci/run`
-on a clean clone at commit 8b77241, with an empty HOME, passed every step in
-11 minutes 41 seconds.
+on a clean clone at commit 9fca057, with an empty HOME and only /usr/local/bin,
+/usr/bin and /bin on the path, passed every step in 11 minutes 17 seconds.
 The layout and sign-off targets take hours and run outside CI:
 
 | target | what it does |
