@@ -813,6 +813,20 @@ What the fifth run leaves
   the cause is not found. Driving such segments in the ECO by their route
   rather than their length, or a repair on the final route that keeps the
   other wires, would answer it; neither is made.
+* A reroute of the detoured segment alone was tried on the fifth route's
+  ``eco_route`` database, outside the flow: its wires and those of one net
+  whose pin lost its access point in a first attempt (DRT-1231) taken up, a
+  global route, every other net's guides cleared, and ``detailed_route``
+  with five iterations. The router kept the other nets' wires and took the
+  segment from 340.4 um to 53.2 um, in 2,055 s on 8 threads (its first pass
+  visits the whole die). It ended with 24 spacing findings: the M4 one that
+  is open, and 23 between clock wires with the tree's non-default rule and
+  the supply rails on M1 and M2 (21) or the divider's clock gates (2), which
+  it held to that rule and could not move for want of guides. Sign-off's
+  routing check holds such nets to the LEF's spacing; the result was not run
+  through it. A scripted stage of this kind on the
+  final route, for the nets that sign-off finds, is the next step for both
+  open items.
 * The west band column beside ``u_path1`` holds APB and coefficient cells
   besides the band buffers, and each reroute left one or two of their wires
   within spacing of the strip's edge, on M2, M4 or M6. Keeping other cells
