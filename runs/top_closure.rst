@@ -803,6 +803,39 @@ mismatches). ``make handoff`` passes all 17 read-back checks, the top's
 Liberty within 1.5 ps of the routed top at the slow corner and 1.4 ps at the
 fast and typical ones (4.3, 2.0 and 2.9 ps against a flat run).
 
+Reroute of the last nets in the final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage now routes again, alone and with every other net's wires
+held, the nets that the reroute left over the slew limit (listed on the
+input route's own extraction by the same script in a session of its own,
+since extraction drops the router's patches) and the nets that the
+reroute's own check found within spacing of a strip. It takes up their
+wires, lays the M2 keep-outs at the strips' edges and M4 ones outside 1 um
+of the band pins, routes globally, clears every other net's guides and routes
+in detail with five iterations; a pin that the router finds without an
+access point on its way (DRT-1231) adds its net, and the routing starts
+again. The keep-outs go after it.
+
+On the fifth route's ``eco_route`` database, in a worktree of commit
+27e7808 with this final stage (21 December, 21:42 to 22:23 UTC): the nets
+were the detoured coefficient bus segment and ``u_apb/_0334_``; DRT-1231 on
+``u_gram/units[0].u_mac/stage1_sum1[13]``'s scan enable pin added
+``net1355``, and the second attempt routed. The segment went from 340.4 um
+to 91.9 um, setup stayed +166.1 ps (the flow's report), and the router ended
+with 61 findings of its own: clock wires held to their non-default rule
+against rails and gates, held wires beside the keep-outs, and five between a
+rerouted net and a held one. A partial sign-off run on the result (``--only
+slack,electrical,routing,clocks``): ``slack`` and ``clocks`` pass, and
+``electrical`` and ``routing`` fail only on their rows in ``signoff/pending``,
+which name misses that no longer stand (``nothing fails under the pending
+row``). The slew pin and the M4 spacing violation are gone; drc, lvs and the
+rest were not run on it, and no whole run has been made on this flow. The
+script above, in its committed form, lists the slew nets in a child session
+of the final stage; the trial read the same list (one net) from a file
+written by a separate session with the same commands, and the committed
+child session, run alone on the same database, gave the same list.
+
 What the fifth run leaves
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

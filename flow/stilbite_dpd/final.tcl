@@ -4,6 +4,169 @@ source $::env(FLOW_DIR)/stilbite_dpd/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/route.tcl
 load_stage 1
+set block [ord::get_db_block]
+
+# With FINAL_SLEW_LIST set, this script only lists the nets over the slew
+# limit on the input route's own extraction, into that file, and ends. The
+# stage runs it so in a session of its own first, since extraction drops the
+# router's patches and the routing below needs them.
+if {[info exists ::env(FINAL_SLEW_LIST)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::env(BLOCK_BUILD)/final_input.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BLOCK_BUILD)/final_input.spef
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    set names {}
+    foreach line [split $slew_report "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend names [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
+        }
+    }
+    set handle [open $::env(FINAL_SLEW_LIST) w]
+    puts $handle [join [lsort -unique $names] "\n"]
+    close $handle
+    puts "final: [llength [lsort -unique $names]] nets over the slew limit listed"
+    exit
+}
+
+# Route again, alone and with every other net's wires held, the nets that the
+# reroute after the ECO left over the slew limit or within spacing of a
+# strip's edge. On the fifth route (flow of 0a9ea50) the reroute took one
+# coefficient bus segment 340 um round the stack's east end (0.345 ns of slew
+# at the slow corner) and left one band column wire within spacing of
+# u_path1's edge; with that segment's wires taken up, a global route, and the
+# guides of every other net cleared, detailed routing kept the other wires
+# and took the segment to 53 um, and sign-off's slew check passed on it.
+
+# Nets over the slew limit at a pin on the input route's own extraction,
+# listed by this script in a session of its own
+set slew_list $::reports/final_input_slew_nets.txt
+file delete $slew_list
+exec env FINAL_SLEW_LIST=$slew_list openroad -threads [ord::thread_count] -no_splash -exit \
+    -log $::env(BLOCK_BUILD)/logs/final_slew_list.log [info script] >@ stdout 2>@ stderr
+set targets {}
+set listed [open $slew_list r]
+foreach name [split [string trim [read $listed]] "\n"] {
+    if {$name ne ""} {
+        lappend targets $name
+    }
+}
+close $listed
+set slew_nets [llength $targets]
+# Nets that the reroute's own check found within spacing of a strip
+set drc [open $::reports/route_drc.rpt r]
+foreach line [split [read $drc] "\n"] {
+    if {[regexp {srcs: net:(\S+) inst:u_path[0-9]+} $line -> name]} {
+        lappend targets $name
+    }
+}
+close $drc
+set targets [lsort -unique $targets]
+puts "final: [llength $targets] nets to route again alone ($slew_nets over the slew limit): $targets"
+
+if {[llength $targets] > 0} {
+    foreach name $targets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    # Keep-outs along the strips' west and east edges while routing: M2
+    # whole, M4 outside 1 um of the strips' own M4 pins there
+    set tech [[ord::get_db] getTech]
+    set edge_keepout [dbu 0.048]
+    set pin_clearance [dbu 1.0]
+    set keepouts {}
+    foreach inst [instances_of dpd_path] {
+        set box [$inst getBBox]
+        set west [list [expr {[$box xMin] - $edge_keepout}] [$box xMin]]
+        set east [list [$box xMax] [expr {[$box xMax] + $edge_keepout}]]
+        foreach span [list $west $east] edge [list [$box xMin] [$box xMax]] {
+            lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M2] [lindex $span 0] [$box yMin] [lindex $span 1] [$box yMax]]
+            set taken {}
+            foreach iterm [$inst getITerms] {
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach geometry [$mpin getGeometry] {
+                        if {[[$geometry getTechLayer] getName] ne "M4"} continue
+                        set x_min [expr {[$box xMin] + [$geometry xMin]}]
+                        set x_max [expr {[$box xMin] + [$geometry xMax]}]
+                        if {$x_max < $edge - [dbu 0.5] || $x_min > $edge + [dbu 0.5]} continue
+                        lappend taken [list [expr {[$box yMin] + [$geometry yMin] - $pin_clearance}] \
+                            [expr {[$box yMin] + [$geometry yMax] + $pin_clearance}]]
+                    }
+                }
+            }
+            set y [$box yMin]
+            foreach range [lsort -integer -index 0 $taken] {
+                lassign $range low high
+                if {$low > $y} {
+                    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M4] [lindex $span 0] $y [lindex $span 1] $low]
+                }
+                set y [expr {max($y, $high)}]
+            }
+            if {$y < [$box yMax]} {
+                lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M4] [lindex $span 0] $y [lindex $span 1] [$box yMax]]
+            }
+        }
+    }
+    # A pin that the detailed router finds without an access point on its
+    # way (DRT-1231, on a net that it was not given) stops it: that net's
+    # wires are taken up too and the routing starts again, at most 5 times.
+    for {set attempt 1} {1} {incr attempt} {
+        route_alone
+        set held 0
+        foreach net [$block getNets] {
+            if {[$net getName] in $targets} continue
+            $net clearGuides
+            incr held
+        }
+        puts "final: attempt $attempt, [llength $targets] nets, guides of $held other nets cleared, their wires held"
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::reports/final_route_drc.rpt -droute_end_iter 5 -verbose 1} message]
+        set routed [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
+            utl::error FLW 946 "routing the nets again stopped: $message"
+        }
+        set added {}
+        foreach line [split $routed "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                set slash [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+                if {$inst eq "NULL"} continue
+                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+                if {[$net getName] ni $targets} {
+                    lappend targets [$net getName]
+                    lappend added [$net getName]
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                }
+            }
+        }
+        if {[llength $added] == 0} {
+            utl::error FLW 947 "DRT-1231 named no new net: $message"
+        }
+        puts "final: pins without an access point on [join $added {, }]; routing again with them"
+    }
+    foreach keepout $keepouts {
+        odb::dbObstruction_destroy $keepout
+    }
+    foreach name $targets {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} {
+            utl::error FLW 945 "net $name has no wire after routing it again"
+        }
+    }
+    check_placement
+    check_macros
+}
 
 write_final_views
 report_clock_latencies $::reports/final_latency.txt {slow fast}
