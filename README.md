@@ -30,7 +30,7 @@ at one repair buffer whose coefficient bus segment the reroute took 148 um
 along its channel, and one M4 spacing violation between a band column cell's
 wire and the edge of `u_path1` ([runs/top_closure.rst](runs/top_closure.rst)).
 The flat report meets setup and hold at SS and FF in both modes and the clock
-plan. The flow of commit FLOWCOMMIT adds a final-stage reroute of those nets alone,
+plan. The flow of commit 975c0b3 adds a final-stage reroute of those nets alone,
 with every other net's wires held: on the fifth route's databases a partial
 sign-off run (`slack`, `electrical`, `routing`, `clocks`) finds neither miss,
 so their rows are out of `signoff/pending`; no whole run has been made on
@@ -181,7 +181,7 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
   Three reroutes from the same detailed route each left one such segment
   (each time another) and one or two wires at `u_path1`'s west edge; a trial
   that legalized with blockages over the straps and kept M4 off the strips'
-  edges gained nothing and was taken out. The flow of commit FLOWCOMMIT routes
+  edges gained nothing and was taken out. The flow of commit 975c0b3 routes
   such nets again alone in the final stage, with the other wires held; on the
   fifth route a partial sign-off run finds neither miss
   ([runs/top_closure.rst](runs/top_closure.rst)), and its rows are out of
