@@ -24,8 +24,8 @@ ECO and its reroute: the reroute now knows the clock nets, and the ECO keeps
 the crossing repeaters clear of the M7 straps, under which the coefficient
 bus's pins stand. Its whole sign-off run with `--record` at commit 9e0ab87
 gives **SIGNOFF OPEN**: 28 checks pass, among them `slack` (setup +166.9 ps
-at SS, hold +7.2 ps at FF), `clocks`, `ir` (1.73%), DRC and LVS, and two are
-open, each in [signoff/pending](signoff/pending): slew 0.345 ns (limit 0.32)
+at SS, hold +7.2 ps at FF), `clocks`, `ir` (1.73%), DRC and LVS, and two were
+open, each then in [signoff/pending](signoff/pending): slew 0.345 ns (limit 0.32)
 at one repair buffer whose coefficient bus segment the reroute took 148 um
 along its channel, and one M4 spacing violation between a band column cell's
 wire and the edge of `u_path1` ([runs/top_closure.rst](runs/top_closure.rst)).
@@ -167,10 +167,10 @@ Closed:
   [doc/handoff.rst](doc/handoff.rst)) and integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
-Open (each in [signoff/pending](signoff/pending) with its figure):
+Open (the whole run's two misses are out of [signoff/pending](signoff/pending) since commit 975c0b3, as below):
 
-- `stilbite_dpd` is not signed off. Its whole run at 9e0ab87 gives
-  SIGNOFF OPEN, with two checks open:
+- `stilbite_dpd` is not signed off. Its whole run at 9e0ab87 (flow of
+  0a9ea50) gives SIGNOFF OPEN, with two checks open:
   - `electrical`: slew 0.345 ns at SS (limit 0.32) at `place4257/A`, a repair
     buffer of the place stage that receives a coefficient bus segment across
     `u_path6`. The ECO moved it clear of the M7 strap over the bus's pins,
