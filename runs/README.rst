@@ -107,3 +107,12 @@ equal but for the dates in its library and structure headers (compared
 record by record with the dates left out); ``final.spef`` differs in its
 ``*DATE`` line alone. The stages took 4,484 s in all, the longest drt (1,914 s) and
 eco (1,581 s).
+
+The same clone, brought to commit 2d533c4 (whose top flow is that of
+0a9ea50), then ran ``make layout-top`` from the top's synthesis to its GDS
+(21 December, 20:21 to 22:30 UTC, 5,788 s of stages, beside other runs):
+its ``drt``, ``eco``, ``eco_route`` and ``final`` databases, ``final.def``
+and ``final.v`` are byte for byte those of the fifth route that the whole
+sign-off run at 9e0ab87 judged. Its ``place.odb`` differs in the mirroring
+of some cells, which the tree stage's output does not carry: ``cts.odb``
+onwards are equal.
