@@ -834,7 +834,11 @@ rest were not run on it, and no whole run has been made on this flow. The
 script above, in its committed form, lists the slew nets in a child session
 of the final stage; the trial read the same list (one net) from a file
 written by a separate session with the same commands, and the committed
-child session, run alone on the same database, gave the same list.
+child session, run alone on the same database, gave the same list. The
+committed stage, started at 22:35 UTC in the clean clone whose top equals
+the fifth route, listed the same two nets and took the same retry on
+``net1355``; its second attempt had not ended when this was written, so its
+result is not recorded.
 
 What the fifth run leaves
 ~~~~~~~~~~~~~~~~~~~~~~~~~
