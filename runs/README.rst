@@ -34,6 +34,7 @@ top layout 9, ECO        d813764   GDS, partial     -93.9      -94          -3.6
 top layout 9, ECO 2      8d41c2a   GDS, sign-off    +166.2     0            -2.6   192       1      4,065.3 (own)
 top layout 10, ECO       0a9ea50   GDS, sign-off    +166.9     0            +7.2   56        1      4,065.6 (own)
 top layout 10, final     975c0b3   GDS, partial     +166.1     0            +7.2   n/a       0      4,065.6 (own)
+top layout 10, whole     d13817c   GDS, sign-off    +166.1     0            +7.2   n/a       0      4,066.0 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -42,6 +43,8 @@ at SS, hold in ``shift`` at FF, the router's and the deck's DRC); its first
 tree stage, which failed, is in the record. The row "top layout 10, final" is
 a partial sign-off run (slack, electrical, routing, clocks): its DRC column
 is sign-off's routing check alone, and the deck's DRC was not run on it.
+The row "top layout 10, whole" is the whole sign-off run of the same layout
+(the flow of 975c0b3, run at d13817c): SIGNOFF PASS.
 
 RTL freeze
 ----------

@@ -29,7 +29,7 @@ stilbite_dpd,multicycles,10
 stilbite_dpd,outline_aspect,1.58416
 stilbite_dpd,period_ns,0.813802
 stilbite_dpd,power_mw,304.268
-stilbite_dpd,setup_slack_ns,0.166853
+stilbite_dpd,setup_slack_ns,0.166125
 stilbite_dpd,synth_cells,25114
 stilbite_dpd,timed_endpoints,15986
-stilbite_dpd,wire_length_um,363724
+stilbite_dpd,wire_length_um,363494

@@ -13,29 +13,26 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 
 ![routed top level](doc/images/stilbite_dpd_routed.png)
 
-**Status: `dpd_path` is signed off; `stilbite_dpd` is not.** The partition's
-whole sign-off run gives SIGNOFF PASS (27 checks) at commit 635c846, recorded
-in `runs/signoff.csv`. The top has been routed five times at the locked
-outline (272.700 x 432.000 um, 51.3% flat), with a band column of rows beside
-each side of the strips for the band ports' buffers. The fifth route (`make
-layout-top` with the flow of commit 0a9ea50, on the signed-off partition)
-keeps the fourth route's placement, tree and detailed route, and redoes the
-ECO and its reroute: the reroute now knows the clock nets, and the ECO keeps
-the crossing repeaters clear of the M7 straps, under which the coefficient
-bus's pins stand. Its whole sign-off run with `--record` at commit 9e0ab87
-gives **SIGNOFF OPEN**: 28 checks pass, among them `slack` (setup +166.9 ps
-at SS, hold +7.2 ps at FF), `clocks`, `ir` (1.73%), DRC and LVS, and two were
-open, each then in [signoff/pending](signoff/pending): slew 0.345 ns (limit 0.32)
-at one repair buffer whose coefficient bus segment the reroute took 148 um
-along its channel, and one M4 spacing violation between a band column cell's
-wire and the edge of `u_path1` ([runs/top_closure.rst](runs/top_closure.rst)).
-The flat report meets setup and hold at SS and FF in both modes and the clock
-plan. The flow of commit 975c0b3 adds a final-stage reroute of those nets alone,
-with every other net's wires held: on the fifth route's databases a partial
-sign-off run (`slack`, `electrical`, `routing`, `clocks`) finds neither miss,
-so their rows are out of `signoff/pending`; no whole run has been made on
-that flow. RTL freeze is declared at commit 79afd15, with one change after it (the
-reference select chain, commit d094049, for routing).
+**Status: both levels are signed off.** The partition's whole sign-off run
+gives SIGNOFF PASS (27 checks) at commit 635c846, and the top's whole
+sign-off run, `signoff run signoff/stilbite_dpd.toml -j 8 --record` at
+commit d13817c, gives **SIGNOFF PASS** (30 checks; frozen, antenna, faults
+and record not applicable), both recorded in `runs/signoff.csv`. The top is
+routed at the locked outline (272.700 x 432.000 um, 51.3% flat), with a band
+column of rows beside each side of the strips for the band ports' buffers:
+the fifth route (`make layout-top`: the fourth route's placement, tree and
+detailed route, the ECO and reroute of commit 0a9ea50, and the final stage
+of commit 975c0b3, which routes again alone the nets left over the slew
+limit or within spacing of a strip). Setup is met by +166.1 ps at SS and
+hold by +7.2 ps at FF, clock pin slew is at most 58.6 ps, the static drop
+1.73%, and DRC, LVS and the router's check are clean
+([runs/top_closure.rst](runs/top_closure.rst), "Whole run on the
+final-stage reroute"). `signoff/pending` is empty. The flat report (on the
+fifth route before the final stage's reroute of two nets) meets setup and
+hold at SS and FF in both modes and the clock plan. Release 1.0 waits for
+`make signoff` from a clean checkout. RTL freeze is declared at commit
+79afd15, with one change after it (the reference select chain, commit
+d094049, for routing).
 
 ![routed dpd_path](doc/images/dpd_path_routed.png)
 
@@ -44,15 +41,16 @@ reference select chain, commit d094049, for routing).
 Slow corner is SS, 0.63 V, 100 C. "Path sign-off" is `signoff run
 signoff/dpd_path.toml --record` at commit 635c846 on the partition of
 commit b857032. "Top sign-off" is `signoff run signoff/stilbite_dpd.toml
---record` at commit 9e0ab87 on the top routed by `make layout-top` with the
-flow of commit 0a9ea50, the fifth route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
-is `make flat-timing` on that route, "targets" is `make targets` on it,
-"scan" is `make scan-shift` on it, and "CI" is `.ci/run` at 9fca057 on a clean clone.
+--record` at commit d13817c on the top routed by `make layout-top` with the
+flow of that commit, the fifth route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
+is `make flat-timing` on the fifth route before the final stage's reroute
+(flow of 0a9ea50), "targets" is `make targets` on it, "scan" is `make
+scan-shift` on it, and "CI" is `.ci/run` at 9fca057 on a clean clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1228.8 MHz | setup +51.5 ps at SS, hold +3.3 ps at FF | path sign-off |
-| clock, top | 1228.8 MHz | setup +166.9 ps at SS and hold +7.2 ps at FF, met in every mode and corner | top sign-off |
+| clock, top | 1228.8 MHz | setup +166.1 ps at SS and hold +7.2 ps at FF, met in every mode and corner | top sign-off |
 | flat timing | every mode at SS and FF | `func` SS: setup +51.5 ps, hold +18.3 ps; `func` FF: setup +376.6, hold +4.6; `shift` SS +5,321.6 / +30.9, FF +5,491.4 / +8.2; all met | flat |
 | uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV | in every SDC; sign-off `sdc` passes at both levels | path and top sign-off |
 | port budgets | 40% in, 45% out, 55% feedback, APB 5 ns | in the SDC through `at_mean_arrival`; sign-off `clocks` passes at both levels (port registers within the limits) | path and top sign-off |
@@ -147,15 +145,14 @@ Closed:
 - `dpd_path` signed off: routed on M1 to M6, its ECO stage (slew and hold on
   every path), GDS, LEF and per-corner Liberty views, and a whole sign-off run
   with `--record` and SIGNOFF PASS at commit 635c846.
-- The top at the locked outline, routed five times; the fifth route (flow
-  of commit 0a9ea50) with band columns beside the strips, a denser M8 and M5
-  over the Gram stores, and a scripted ECO stage on the routed database and a
-  reroute that knows the clock nets: setup and hold met in every mode and
-  corner (+166.9 ps, +7.2 ps), clock pin slew within 60 ps, static drop 1.73%
-  against 2.5%, every band port buffered, the clock plan met at SS and FF in
-  the flat report, and 28 checks passing in its whole sign-off run, among them
-  `slack`, `clocks`, `grid`, `ir`, DRC, LVS, `gatesim`, `equiv`, `power`,
-  `crossings` and `levels` ([runs/top_closure.rst](runs/top_closure.rst)).
+- `stilbite_dpd` signed off: the top at the locked outline, routed five
+  times; the fifth route with band columns beside the strips, a denser M8
+  and M5 over the Gram stores, a scripted ECO stage on the routed database, a
+  reroute that knows the clock nets, and a final stage that routes the last
+  nets again alone: setup and hold met in every mode and corner (+166.1 ps,
+  +7.2 ps), clock pin slew within 60 ps, static drop 1.73% against 2.5%,
+  every band port buffered, and a whole sign-off run with `--record` and
+  SIGNOFF PASS at commit d13817c ([runs/top_closure.rst](runs/top_closure.rst)).
 - Flat timing met in every mode at SS and FF, scan shift through all 36
   chains of the routed top and the 4 of the partition, the insertion and skew
   report, and the divider phase on the final netlists, each on the fifth
@@ -167,35 +164,21 @@ Closed:
   [doc/handoff.rst](doc/handoff.rst)) and integration notes
   ([doc/integration.rst](doc/integration.rst)).
 
-Open (the whole run's two misses are out of [signoff/pending](signoff/pending) since commit 975c0b3, as below):
+Open:
 
-- `stilbite_dpd` is not signed off. Its whole run at 9e0ab87 (flow of
-  0a9ea50) gives SIGNOFF OPEN, with two checks open:
-  - `electrical`: slew 0.345 ns at SS (limit 0.32) at `place4257/A`, a repair
-    buffer of the place stage that receives a coefficient bus segment across
-    `u_path6`. The ECO moved it clear of the M7 strap over the bus's pins,
-    legalization put it back 0.55 um under the strap, and the reroute took the
-    segment 148 um along its channel to cross at the east end of the stack.
-  - `routing`: one M4 spacing violation between a wire of `u_apb/_0334_`, a
-    cell in the west band column, and the edge of `u_path1`.
-  Three reroutes from the same detailed route each left one such segment
-  (each time another) and one or two wires at `u_path1`'s west edge; a trial
-  that legalized with blockages over the straps and kept M4 off the strips'
-  edges gained nothing and was taken out. The flow of commit 975c0b3 routes
-  such nets again alone in the final stage, with the other wires held; on the
-  fifth route a partial sign-off run finds neither miss
-  ([runs/top_closure.rst](runs/top_closure.rst)), and its rows are out of
-  `signoff/pending`, but DRC, LVS and the other checks have not been run on
-  that layout and no whole run has been made.
 - Both levels synthesize above their planned sizes at the smallest accepted
   memory depth (40,375 and 25,114 cells against about 26,000 and 16,000),
   under the ceilings.
-- Release 1.0 is not made: the top is not signed off, and no `make signoff`
-  run from a clean checkout has been made. `make signoff` now runs its steps
-  in four lanes (about 4 hours by the stage times, not yet run whole), and
-  the partition's layout, rebuilt from a clean clone of commit c09ee67, came
-  out byte for byte equal but for date stamps
+- Release 1.0 is not made: no `make signoff` run from a clean checkout has
+  ended yet. `make signoff` runs its steps in four lanes; the partition's
+  layout, rebuilt from a clean clone of commit c09ee67, came out byte for
+  byte equal but for date stamps, and the top's stages from the tree on
+  from a clean clone of 2d533c4 equal to the fifth route
   ([runs/README.rst](runs/README.rst)).
+- The flat report, the insertion and skew report, scan shift, targets and
+  the divider phase on the netlists were last run on the fifth route before
+  the final stage's reroute of two nets; they are not yet rerun on the
+  signed-off layout.
 
 Weaknesses found and not answered by a test:
 
