@@ -144,6 +144,11 @@ flat-timing: layout-top
 	code=$$?; grep '^flat_timing' build/flat/bad.out; \
 	if [ $$code -eq 1 ] && grep -q '^miss: .*u_path3' build/flat/bad/summary.txt; then echo "flat_timing: the bad case failed on u_path3, as it must"; \
 	else echo "flat_timing: the bad case exited with $$code, not 1"; status=1; fi; \
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=build/flat/bad_divided FLAT_BAD=divided \
+	  sta -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > build/flat/bad_divided.out 2>&1; \
+	code=$$?; grep '^flat_timing' build/flat/bad_divided.out; \
+	if [ $$code -eq 1 ] && grep -q '^miss: divided crossing skew top' build/flat/bad_divided/summary.txt; then echo "flat_timing: the divided bad case failed on the top's divided crossing, as it must"; \
+	else echo "flat_timing: the divided bad case exited with $$code, not 1 with a miss at the top's divided crossing"; status=1; fi; \
 	exit $$status
 
 # Targets that sign-off does not measure, on the final databases

@@ -110,6 +110,15 @@ if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "1"} {
     set_assigned_delay -cell -from $input -to $output 200
     puts "flat_timing: bad case, [get_full_name $output] ahead of [get_full_name $pin] takes 200 ps"
 }
+# The second bad case: the top's clk_h gates take 200 ps from clk_f, so that
+# the top's clk_h registers stand about 180 ps after its clk_f registers,
+# which the divided crossing limit must catch.
+if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "divided"} {
+    foreach gate [get_cells u_divider/u_gate_h/u_icg*] {
+        set_assigned_delay -cell -from [get_pins [get_full_name $gate]/CLK] -to [get_pins [get_full_name $gate]/GCLK] 200
+        puts "flat_timing: bad case, [get_full_name $gate] takes 200 ps from CLK to GCLK"
+    }
+}
 puts "flat_timing: $mode at $corner, $dropped multicycle lines on partition pins left out"
 
 set summary [open $out/summary.txt w]
@@ -252,6 +261,66 @@ foreach path $paths {
     puts $table [format "%-8s crossing skew %.1f over %d paths" $path $worst $counted]
     if {$mode eq "func" && abs($worst) > $limit_crossing} {
         lappend misses "crossing skew $path [format %.1f $worst] > $limit_crossing"
+    }
+}
+
+# Skew at each crossing between clk_f and a divided clock, inside the top and
+# inside each placement: capture less launch latency over the worst setup and
+# hold paths from the registers of one clock to those of the other, both in
+# the same group. Only clk_f runs in shift.
+puts $table "\n# Skew at the crossings between clk_f and the divided clocks, inside the top and inside each placement, capture less launch latency on the worst paths between the clocks (limit $limit_crossing ps)"
+set group_clocks [list top {clk_f clk_h clk_q}]
+foreach path $paths {
+    set k [string range $path end end]
+    lappend group_clocks $path [list clk_f clk_h_p$k clk_q_p$k]
+}
+foreach {group clocks} $group_clocks {
+    set present {}
+    foreach clock $clocks {
+        if {[llength [get_clocks -quiet $clock]]} {
+            lappend present $clock
+        }
+    }
+    if {[llength $present] < 2} {
+        puts $table [format "%-8s divided crossing skew none, no divided clock in %s" $group $mode]
+        continue
+    }
+    # The registers of each clock in this group: clock pins and cells
+    set clock_pins [dict create]
+    dict for {name entry} $latency {
+        lassign $entry entry_group clock value
+        if {$entry_group eq $group && $clock in $present} {
+            dict lappend clock_pins $clock $name
+        }
+    }
+    set worst 0.0
+    set counted 0
+    foreach launch_clock $present {
+        foreach capture_clock $present {
+            if {$launch_clock eq $capture_clock || ![dict exists $clock_pins $launch_clock] ||
+                ![dict exists $clock_pins $capture_clock]} continue
+            set from [get_pins [dict get $clock_pins $launch_clock]]
+            set to [get_cells -of_objects [get_pins [dict get $clock_pins $capture_clock]]]
+            foreach side {max min} {
+                foreach found [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 200 -endpoint_path_count 1] {
+                    set launch [register_clock_pin [get_property $found startpoint]]
+                    set capture [register_clock_pin [get_property $found endpoint]]
+                    if {$launch eq "" || $capture eq ""} continue
+                    set skew [expr {[lindex [dict get $latency $capture] 2] - [lindex [dict get $latency $launch] 2]}]
+                    if {abs($skew) > abs($worst)} {
+                        set worst $skew
+                    }
+                    incr counted
+                }
+            }
+        }
+    }
+    puts $table [format "%-8s divided crossing skew %.1f over %d paths" $group $worst $counted]
+    if {$mode eq "func" && $counted == 0} {
+        lappend misses "divided crossing $group: no path between clk_f and a divided clock found"
+    }
+    if {$mode eq "func" && abs($worst) > $limit_crossing} {
+        lappend misses "divided crossing skew $group [format %.1f $worst] > $limit_crossing"
     }
 }
 close $table
