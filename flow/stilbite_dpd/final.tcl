@@ -42,6 +42,21 @@ if {[info exists ::env(FINAL_SLEW_LIST)]} {
 # guides of every other net cleared, detailed routing kept the other wires
 # and took the segment to 53 um, and sign-off's slew check passed on it.
 
+# Nets that a router's check report finds within spacing of a strip: a
+# violation whose sources are a net and a dpd_path placement
+proc strip_spacing_nets {report} {
+    set names {}
+    set source [open $report r]
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {srcs: net:(\S+) inst:u_path[0-9]+} $line -> name] ||
+            [regexp {srcs: inst:u_path[0-9]+ net:(\S+)} $line -> name]} {
+            lappend names [string map {\\ ""} $name]
+        }
+    }
+    close $source
+    return [lsort -unique $names]
+}
+
 # Nets over the slew limit at a pin on the input route's own extraction,
 # listed by this script in a session of its own
 set slew_list $::reports/final_input_slew_nets.txt
@@ -58,13 +73,9 @@ foreach name [split [string trim [read $listed]] "\n"] {
 close $listed
 set slew_nets [llength $targets]
 # Nets that the reroute's own check found within spacing of a strip
-set drc [open $::reports/route_drc.rpt r]
-foreach line [split [read $drc] "\n"] {
-    if {[regexp {srcs: net:(\S+) inst:u_path[0-9]+} $line -> name]} {
-        lappend targets $name
-    }
+foreach name [strip_spacing_nets $::reports/route_drc.rpt] {
+    lappend targets $name
 }
-close $drc
 set targets [lsort -unique $targets]
 puts "final: [llength $targets] nets to route again alone ($slew_nets over the slew limit): $targets"
 
@@ -115,35 +126,65 @@ if {[llength $targets] > 0} {
     }
     # A pin that the detailed router finds without an access point on its
     # way (DRT-1231, on a net that it was not given) stops it: that net's
-    # wires are taken up too and the routing starts again, at most 5 times.
+    # wires are taken up too and the routing starts again. A net that the
+    # router's own check still finds within spacing of a strip when it ends
+    # (it held a wire there, or moved one to clear a keep-out) is taken up
+    # and routed again alone in the same way. At most 5 attempts.
+    set routing $targets
     for {set attempt 1} {1} {incr attempt} {
         route_alone
         set held 0
         foreach net [$block getNets] {
-            if {[$net getName] in $targets} continue
+            if {[$net getName] in $routing} continue
             $net clearGuides
             incr held
         }
-        puts "final: attempt $attempt, [llength $targets] nets, guides of $held other nets cleared, their wires held"
+        puts "final: attempt $attempt, [llength $routing] nets, guides of $held other nets cleared, their wires held"
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $::reports/final_route_drc.rpt -droute_end_iter 5 -verbose 1} message]
         set routed [utl::teeStringEnd]
+        set added {}
         if {!$failed} {
-            break
+            set near [strip_spacing_nets $::reports/final_route_drc.rpt]
+            if {[llength $near] == 0} {
+                break
+            }
+            if {$attempt >= 5} {
+                puts "final: after $attempt attempts the router still finds [join $near {, }] within spacing of a strip"
+                break
+            }
+            set routing {}
+            foreach name $near {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    utl::error FLW 948 "the router's check names net $name, which is not in the block"
+                }
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                lappend routing $name
+                if {$name ni $targets} {
+                    lappend targets $name
+                }
+            }
+            puts "final: the router's check finds [join $near {, }] within spacing of a strip; routing again with them alone"
+            continue
         }
         if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
             utl::error FLW 946 "routing the nets again stopped: $message"
         }
-        set added {}
         foreach line [split $routed "\n"] {
             if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
                 set slash [string last / $pin]
                 set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
                 if {$inst eq "NULL"} continue
                 set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-                if {[$net getName] ni $targets} {
-                    lappend targets [$net getName]
+                if {[$net getName] ni $routing} {
+                    lappend routing [$net getName]
                     lappend added [$net getName]
+                    if {[$net getName] ni $targets} {
+                        lappend targets [$net getName]
+                    }
                     if {[$net getWire] ne "NULL"} {
                         odb::dbWire_destroy [$net getWire]
                     }
