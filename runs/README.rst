@@ -35,6 +35,7 @@ top layout 9, ECO 2      8d41c2a   GDS, sign-off    +166.2     0            -2.6
 top layout 10, ECO       0a9ea50   GDS, sign-off    +166.9     0            +7.2   56        1      4,065.6 (own)
 top layout 10, final     975c0b3   GDS, partial     +166.1     0            +7.2   n/a       0      4,065.6 (own)
 top layout 10, whole     d13817c   GDS, sign-off    +166.1     0            +7.2   n/a       0      4,066.0 (own)
+top layout 11, clone     d13817c   GDS, sign-off    +164.0     0            n/a    n/a       1      4,066.1 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -44,7 +45,13 @@ tree stage, which failed, is in the record. The row "top layout 10, final" is
 a partial sign-off run (slack, electrical, routing, clocks): its DRC column
 is sign-off's routing check alone, and the deck's DRC was not run on it.
 The row "top layout 10, whole" is the whole sign-off run of the same layout
-(the flow of 975c0b3, run at d13817c): SIGNOFF PASS.
+(the flow of 975c0b3, run at d13817c): SIGNOFF PASS. The row "top layout 11,
+clone" is ``make signoff`` from a clean checkout of d13817c, whose power grid
+stage gave another grid and so another route (``top_closure.rst``, "make
+signoff from a clean checkout of d13817c"): its setup is the flow's final
+report, its DRC column sign-off's routing check (one M4 spacing violation),
+and its hold was not reported, since the run was stopped before it wrote its
+report.
 
 RTL freeze
 ----------
@@ -119,3 +126,12 @@ and ``final.v`` are byte for byte those of the fifth route that the whole
 sign-off run at 9e0ab87 judged. Its ``place.odb`` differs in the mirroring
 of some cells, which the tree stage's output does not carry: ``cts.odb``
 onwards are equal.
+
+``make signoff`` on a clean clone of commit d13817c (21 December 23:09 to
+22 December 02:23 UTC) rebuilt the partition byte for byte again (2,916 s of
+stages), but not the top: its ``pdn`` stage, on the same input, placed one M6
+core strap 0.192 um lower than the fifth route's, and the stage gives the one
+grid or the other from run to run on the same database (``top_closure.rst``,
+"make signoff from a clean checkout of d13817c"). The top's layout is
+therefore not repeatable from a clean checkout; its stages after ``pdn``
+were shown to repeat only from equal inputs.
