@@ -157,8 +157,9 @@ Closed:
   chains of the routed top and the 4 of the partition, the insertion and skew
   report, and the divider phase on the final netlists, each on the fifth
   route.
-- The tree, hold and global route stages repeat exactly at 8 threads (the
-  global route runs on one thread).
+- The tree, hold and global route stages repeat exactly at 8 threads from
+  equal inputs (the global route runs on one thread); the power grid stage
+  does not (below).
 - CI in 12.6 minutes with every step kept ([runs/ci_time.rst](runs/ci_time.rst)).
 - Hand-off views with read-back checks (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst)) and integration notes
@@ -190,6 +191,25 @@ Weaknesses found and not answered by a test:
   shows only when `rst_n` is released before the first sync), and a Gram
   pair-read compare (adds store reads whose data no output uses; 163,720
   extra reads in `test=capture` with identical port traces).
+- Two mutants of the top survive its own bench in sign-off's `mutants`
+  (28 of 30 killed, 93.3%, against the bar of 26; runs at d13817c), and no
+  test has been added for them yet: `u_apb.u_request.settle[0]` stuck at 1 on
+  the hold input of its decrement (`rtl/apb_request.sv`, line 34), which
+  makes `settle` toggle between 0 and 1 after reset, so that the request side
+  is ready only every second `pclk` cycle and an access waits one more cycle,
+  which the bench, judging function and not the count of wait states, does
+  not see; and `chain_out[84]` of reference select stage 4 stuck at 1 on its
+  pass-through input (`rtl/ref_select_stage.sv`, line 17), which sets bit 20
+  of the band-C reference data when a path before stage 4 is selected, and
+  which the bench's captures do not expose. A bench that counts the APB wait
+  states after reset, and one that captures band C of paths 0 to 3 with bit
+  20 low, would kill them.
+- The top's power grid stage is not repeatable: on the same input database
+  it gives one of two positions of one M6 core strap (y = 226.768 or 226.576
+  um, in the channel between path 4 and path 5) from run to run, and every
+  later stage follows, so a clean checkout can give another route than the
+  one signed off ([runs/top_closure.rst](runs/top_closure.rst), "make signoff
+  from a clean checkout of d13817c"). The cause is not found.
 - `scan_out` is not judged by the partition bench, because the RTL ties it low
   and the flow stitches it. Sign-off's `equiv` and `rtl` compare the partition
   with `scan_en` at 0 and leave the scan outputs out.
