@@ -226,21 +226,29 @@ of the top.
 
 ``make flat-timing`` measures the insertion delay of every register from the
 top's ports on the extracted route, with all eight placements read from the
-partition's netlist and extraction. On the fifth route (the flow of commit
-0a9ea50, on the partition of commit b857032), in ``func``
-(``runs/insertion_skew.rst``):
+partition's netlist and extraction. On the signed-off top (the fifth route
+with the final stage's reroute, whose whole sign-off run at commit d13817c
+gives SIGNOFF PASS, on the partition of commit b857032), in ``func``
+(``runs/insertion_skew.rst``, written by ``make flat-timing`` at commit
+d99b247):
 
 ================================  ====================  ====================  ======
 registers                         slow corner (ps)      fast corner (ps)      limit
 ================================  ====================  ====================  ======
 top, ``clk_f``                    487.7 to 493.0        281.4 to 291.3        590
-top, ``clk_h``                    435.7 to 501.5        264.5 to 305.9        700
+top, ``clk_h``                    435.7 to 501.6        264.5 to 306.0        700
 top, ``clk_q``                    435.5 to 497.9        258.9 to 303.8        700
 placements, ``clk_f``             412.1 to 469.9        254.3 to 285.6        590
-placements, ``clk_h`` and ``q``   416.5 to 479.5        253.7 to 292.7        700
+placements, ``clk_h`` and ``q``   416.5 to 479.5        253.7 to 292.6        700
 skew inside a placement           42.4 to 43.2          28.6                  80
-skew at the crossings             32.9 to 59.6          28.1 to 38.4          100
+skew, top against a placement     36.7 to 61.8          23.1 to 33.4          100
+skew, ``clk_f`` against divided   -45.4 (top), 36.1     -26.2 (top), -25.4    100
+clocks                            to 36.9 (placements)  (placements)
 ================================  ====================  ====================  ======
+
+A skew is the capture register's insertion less the launch register's, on
+the worst setup and hold paths across the crossing, so a negative figure is
+a capture clock that arrives early.
 
 The neighbours' trees should reach their port registers near 480 ps at the
 slow corner, the mean arrival from which the port budgets count. The report
@@ -285,8 +293,8 @@ follows.
 level             from                                      share    measured         run
 ================  ========================================  =======  ===============  ===========================================
 ``dpd_path``      the partition's M6 pins to its cells      0.5%     0.38% (2.68 mV)  path sign-off, commit c723140
-``stilbite_dpd``  the bumps to the partition pins and the   2.5%     1.73% VSS,       top sign-off of the fifth route (flow of
-                  cells of the top                                   1.30% VDD        commit 0a9ea50), worst at the Gram stores
+``stilbite_dpd``  the bumps to the partition pins and the   2.5%     1.73% VSS,       top sign-off at commit d13817c (fifth
+                  cells of the top                                   1.30% VDD        route), worst at the Gram stores
                                                                                       in the south-east corner
 ================  ========================================  =======  ===============  ===========================================
 
@@ -373,25 +381,31 @@ SPEF                one extraction of each level, read at every corner
 SDC                 the ``func`` and ``shift`` constraints, written to stand alone
 ==================  ==============================================================
 
-The views of the fifth route (flow of commit 0a9ea50) pass every read-back
-check of ``make handoff``: both LEFs against their GDS (1,877 and 359 pins,
+The views of the signed-off top (the fifth route with the final stage's
+reroute, ``make handoff`` at commit d13817c, 22 December 00:46 to 00:58 UTC)
+pass every read-back check: both LEFs against their GDS (1,877 and 359 pins,
 the partition's supply straps as pieces that tile their GDS pin shapes), the
 Liberty views read by OpenSTA, the top's Liberty within 1.5 ps of OpenSTA on
 the routed top at the slow corner and 1.4 ps at the fast one (10 ports, 30
 figures), the netlists, the SPEF and the stand-alone SDC of each mode at both
 levels. Every figure that times the memories is an estimate (`Memory
-models`_). The top is not signed off, so these are not release views.
+models`_). They are views of the route signed off in the project's build,
+not of a release: ``make signoff`` from a clean checkout gives another route
+(below), and 1.0 is not released.
 
 Open items
 ----------
 
-The top level is not signed off. Each open check is listed in
-``signoff/pending`` with its figure, and the runs are recorded in
-``runs/top_closure.rst``.
+Both levels pass their whole sign-off runs on the routes recorded in
+``runs/top_closure.rst`` and ``runs/path_layout.rst``. What stays open:
 
-* Slew 0.345 ns at SS (limit 0.32 ns) at the input of one repair buffer on a
-  coefficient bus segment across ``u_path6``, which the final route took 148
-  um along its channel to cross at the east end of the stack.
-* One M4 spacing violation between a top wire in the west band column and the
-  edge of ``u_path1``.
-* The release views and the release run are not made.
+* The top's layout is not repeatable from a clean checkout: its power grid
+  stage gives one of two positions of one M6 core strap from run to run on
+  the same input, and the routes that follow differ. ``make signoff`` from a
+  clean checkout of commit d13817c gave such a route, and its top sign-off
+  failed one M4 spacing violation between a coefficient net in the west band
+  column and the corner of ``u_path1``; the final stage was changed to route
+  such a net again alone, and the next run on that route is recorded in
+  ``runs/top_closure.rst``.
+* Release 1.0 is not made, and these are not release views.
+* The memories have typical views only.
