@@ -43,15 +43,15 @@ signoff/dpd_path.toml --record` at commit 635c846 on the partition of
 commit b857032. "Top sign-off" is `signoff run signoff/stilbite_dpd.toml
 --record` at commit d13817c on the top routed by `make layout-top` with the
 flow of that commit, the fifth route ([runs/top_closure.rst](runs/top_closure.rst)). "Flat"
-is `make flat-timing` on the fifth route before the final stage's reroute
-(flow of 0a9ea50), "targets" is `make targets` on it, "scan" is `make
-scan-shift` on it, and "CI" is `.ci/run` at 9fca057 on a clean clone.
+is `make flat-timing` at commit d99b247 on that signed-off route, and
+"targets" and "scan" are `make targets` and `make scan-shift` at d13817c on
+it, and "CI" is `.ci/run` at 9fca057 on a clean clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1228.8 MHz | setup +51.5 ps at SS, hold +3.3 ps at FF | path sign-off |
 | clock, top | 1228.8 MHz | setup +166.1 ps at SS and hold +7.2 ps at FF, met in every mode and corner | top sign-off |
-| flat timing | every mode at SS and FF | `func` SS: setup +51.5 ps, hold +18.3 ps; `func` FF: setup +376.6, hold +4.6; `shift` SS +5,321.6 / +30.9, FF +5,491.4 / +8.2; all met | flat |
+| flat timing | every mode at SS and FF | `func` SS: setup +51.5 ps, hold +29.2 ps; `func` FF: setup +376.6, hold +4.6; `shift` SS +5,328.9 / +32.5, FF +5,495.2 / +10.1; all met | flat |
 | uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV | in every SDC; sign-off `sdc` passes at both levels | path and top sign-off |
 | port budgets | 40% in, 45% out, 55% feedback, APB 5 ns | in the SDC through `at_mean_arrival`; sign-off `clocks` passes at both levels (port registers within the limits) | path and top sign-off |
 | latency | at most 12 `clk_q`, equal for all bands | 10 `clk_q` (40 `clk_f`) on every band, checked on every sample | `dpd_path` bench |
@@ -64,8 +64,8 @@ scan-shift` on it, and "CI" is `.ci/run` at 9fca057 on a clean clone.
 | starting utilization | partition 58%, top 52% | partition 58.0%; top 51.3% by the flat measure | `make check-path`, `make check-top` |
 | channels | at most 12 um | 4.86 um between strips | `make check-top` |
 | SLVT share | at most 32% | 0.1% in the partition, 0.1% flat (0.2% of the top's own cells) | targets |
-| insertion delay | 590 ps `clk_f`, 700 ps divided | at SS on the extracted route: top `clk_f` registers 487.7 to 493.0 ps, `clk_h` up to 501.5, `clk_q` up to 497.9, the placements' registers 412.1 to 479.5 ([runs/insertion_skew.rst](runs/insertion_skew.rst)) | flat |
-| skew | 100 ps at crossings, 80 ps in a partition | in each placement 42.4 to 43.2 ps (SS) and 28.6 ps (FF); at the crossings 36.7 to 61.8 ps (SS) and 23.1 to 33.4 ps (FF) | flat |
+| insertion delay | 590 ps `clk_f`, 700 ps divided | at SS on the extracted route: top `clk_f` registers 487.7 to 493.0 ps, `clk_h` up to 501.6, `clk_q` up to 497.9, the placements' registers 412.1 to 479.5 ([runs/insertion_skew.rst](runs/insertion_skew.rst)) | flat |
+| skew | 100 ps at crossings, 80 ps in a partition | in each placement 42.4 to 43.2 ps (SS) and 28.6 ps (FF); top against each placement 36.7 to 61.8 ps (SS) and 23.1 to 33.4 ps (FF); `clk_f` against the divided clocks -45.4 ps in the top and at most 36.9 in a placement (SS), -26.2 and -25.4 (FF) | flat |
 | static IR drop | 3% (0.5% partition, 2.5% above) | partition 0.38% alone (c723140); top 1.73% on VSS and 1.30% on VDD, worst at the Gram stores | path sign-off, top sign-off |
 | power | none | partition 28.6 mW in the workload; top 304.3 mW | path sign-off, top sign-off |
 | hold buffers at memory inputs | room for about 5 an input | 1,864 ahead of 2,076 inputs, at most 4 ahead of one input | targets |
@@ -170,16 +170,17 @@ Open:
 - Both levels synthesize above their planned sizes at the smallest accepted
   memory depth (40,375 and 25,114 cells against about 26,000 and 16,000),
   under the ceilings.
-- Release 1.0 is not made: no `make signoff` run from a clean checkout has
-  ended yet. `make signoff` runs its steps in four lanes; the partition's
-  layout, rebuilt from a clean clone of commit c09ee67, came out byte for
-  byte equal but for date stamps, and the top's stages from the tree on
-  from a clean clone of 2d533c4 equal to the fifth route
-  ([runs/README.rst](runs/README.rst)).
-- The flat report, the insertion and skew report, scan shift, targets and
-  the divider phase on the netlists were last run on the fifth route before
-  the final stage's reroute of two nets; they are not yet rerun on the
-  signed-off layout.
+- Release 1.0 is not made. `make signoff` from a clean checkout of commit
+  d13817c rebuilt and signed off the partition (SIGNOFF PASS, and
+  `--release` PASS), but the top came out as another route (the power grid
+  stage below) whose sign-off failed `routing` on one M4 spacing violation
+  between `u_coef/net3579`, in the west band column, and the corner of
+  `u_path1` ([runs/top_closure.rst](runs/top_closure.rst), "make signoff from
+  a clean checkout of d13817c"). The final stage now routes such a net again
+  alone (commit bde4ca1); its run on that route is recorded there.
+- The divider phase on the netlists and the hand-off views were last made at
+  d13817c on the signed-off route (`make divider-phase-netlist`, `make
+  handoff`: pass); they are not release views.
 
 Weaknesses found and not answered by a test:
 
