@@ -13,7 +13,7 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 
 ![routed top level](doc/images/stilbite_dpd_routed.png)
 
-**Status: both levels are signed off.** The partition's whole sign-off run
+**Status: both levels pass their whole sign-off runs in the project's build; a clean checkout does not yet reproduce the top's pass, and 1.0 is not released.** The partition's whole sign-off run
 gives SIGNOFF PASS (27 checks) at commit 635c846, and the top's whole
 sign-off run, `signoff run signoff/stilbite_dpd.toml -j 8 --record` at
 commit d13817c, gives **SIGNOFF PASS** (30 checks; frozen, antenna, faults
@@ -27,10 +27,16 @@ limit or within spacing of a strip). Setup is met by +166.1 ps at SS and
 hold by +7.2 ps at FF, clock pin slew is at most 58.6 ps, the static drop
 1.73%, and DRC, LVS and the router's check are clean
 ([runs/top_closure.rst](runs/top_closure.rst), "Whole run on the
-final-stage reroute"). `signoff/pending` is empty. The flat report (on the
-fifth route before the final stage's reroute of two nets) meets setup and
-hold at SS and FF in both modes and the clock plan. Release 1.0 waits for
-`make signoff` from a clean checkout. RTL freeze is declared at commit
+final-stage reroute"). The flat report on that route meets setup and
+hold at SS and FF in both modes and the clock plan. **Release 1.0 is not
+made**: `make signoff` from a clean checkout of d13817c rebuilt the partition
+byte for byte and passed it (also with `--release`), but its power grid stage
+placed one strap differently (the stage is not repeatable, see the
+weaknesses below), so the top came out as another route, whose sign-off
+failed `routing` on one M4 spacing violation at `u_path1`'s south-west
+corner; the final stage's changed reroute (bde4ca1) put that net back in the
+same place. `signoff/pending` is empty because it follows the signed-off
+route's run; the clean checkout's miss is listed under Open. RTL freeze is declared at commit
 79afd15, with one change after it (the reference select chain, commit
 d094049, for routing).
 
@@ -174,10 +180,15 @@ Open:
   d13817c rebuilt and signed off the partition (SIGNOFF PASS, and
   `--release` PASS), but the top came out as another route (the power grid
   stage below) whose sign-off failed `routing` on one M4 spacing violation
-  between `u_coef/net3579`, in the west band column, and the corner of
-  `u_path1` ([runs/top_closure.rst](runs/top_closure.rst), "make signoff from
-  a clean checkout of d13817c"). The final stage now routes such a net again
-  alone (commit bde4ca1); its run on that route is recorded there.
+  between `u_coef/net3579` and the south-west corner of `u_path1` (at 2.136,
+  352.068 um). The net joins 14 cells in the channel below `u_path1` to three
+  cells in the west band column, so its wire must turn into the 0.864 um
+  column at the strip's corner; the final stage of commit bde4ca1 routes such
+  a net again alone, and on that route put it back in the same place in two
+  more attempts ([runs/top_closure.rst](runs/top_closure.rst), "make signoff
+  from a clean checkout of d13817c" and the section after it). The answer at
+  the cause is to keep cells other than the band buffers out of the band
+  columns, a placement change that reruns the top from placement.
 - The divider phase on the netlists and the hand-off views were last made at
   d13817c on the signed-off route (`make divider-phase-netlist`, `make
   handoff`: pass); they are not release views.
