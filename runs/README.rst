@@ -135,3 +135,10 @@ grid or the other from run to run on the same database (``top_closure.rst``,
 "make signoff from a clean checkout of d13817c"). The top's layout is
 therefore not repeatable from a clean checkout; its stages after ``pdn``
 were shown to repeat only from equal inputs.
+
+``make signoff`` at commit bde4ca1 on a copy of that build (22 December from
+02:23 UTC) found the partition and the top up to ``eco_route`` up to date,
+passed the partition's sign-off again, and reran the top's final stage with
+its new retry; that stage put the violating net back in the same place in
+two further attempts and was in its fifth when this was written
+(``top_closure.rst``, "The changed final stage on that route").

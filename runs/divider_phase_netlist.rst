@@ -113,3 +113,10 @@ with the same partition netlist (03c050ac79ec), ``make
 divider-phase-netlist`` passed: 1,000 edges compared in 9 dividers, 2 slip
 pulses, 0 mismatches; the bad case failed with 1,501 mismatches, all on path
 3.
+
+The final stage's reroute of the last nets (the flow of 975c0b3, run at
+d13817c) changes wires only: its ``final.v`` is the same file (sha256
+e4370f8b2066), and ``make divider-phase-netlist`` at d13817c on the
+signed-off top (22 December, 00:38 to 00:46 UTC) passed again with 1,000 edges
+compared in 9 dividers, 2 slip pulses and 0 mismatches, its bad case failing
+on path 3 alone (1,501 mismatches).
