@@ -87,7 +87,10 @@ if {[llength $targets] > 0} {
         }
     }
     # Keep-outs along the strips' west and east edges while routing: M2
-    # whole, M4 outside 1 um of the strips' own M4 pins there
+    # whole, M4 outside 1 um of the strips' own M4 pins there. Each reaches
+    # past the strip's corners by its own width: a net that turns from a
+    # channel into a band column at a corner was otherwise routed within
+    # spacing of the strip there, attempt after attempt.
     set tech [[ord::get_db] getTech]
     set edge_keepout [dbu 0.048]
     set pin_clearance [dbu 1.0]
@@ -97,7 +100,7 @@ if {[llength $targets] > 0} {
         set west [list [expr {[$box xMin] - $edge_keepout}] [$box xMin]]
         set east [list [$box xMax] [expr {[$box xMax] + $edge_keepout}]]
         foreach span [list $west $east] edge [list [$box xMin] [$box xMax]] {
-            lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M2] [lindex $span 0] [$box yMin] [lindex $span 1] [$box yMax]]
+            lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M2] [lindex $span 0] [expr {[$box yMin] - $edge_keepout}] [lindex $span 1] [expr {[$box yMax] + $edge_keepout}]]
             set taken {}
             foreach iterm [$inst getITerms] {
                 foreach mpin [[$iterm getMTerm] getMPins] {
@@ -111,7 +114,7 @@ if {[llength $targets] > 0} {
                     }
                 }
             }
-            set y [$box yMin]
+            set y [expr {[$box yMin] - $edge_keepout}]
             foreach range [lsort -integer -index 0 $taken] {
                 lassign $range low high
                 if {$low > $y} {
@@ -119,8 +122,8 @@ if {[llength $targets] > 0} {
                 }
                 set y [expr {max($y, $high)}]
             }
-            if {$y < [$box yMax]} {
-                lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M4] [lindex $span 0] $y [lindex $span 1] [$box yMax]]
+            if {$y < [$box yMax] + $edge_keepout} {
+                lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M4] [lindex $span 0] $y [lindex $span 1] [expr {[$box yMax] + $edge_keepout}]]
             }
         }
     }
