@@ -186,9 +186,13 @@ Open:
   column at the strip's corner; the final stage of commit bde4ca1 routes such
   a net again alone, and on that route put it back in the same place in two
   more attempts ([runs/top_closure.rst](runs/top_closure.rst), "make signoff
-  from a clean checkout of d13817c" and the section after it). The answer at
-  the cause is to keep cells other than the band buffers out of the band
-  columns, a placement change that reruns the top from placement.
+  from a clean checkout of d13817c" and the section after it). Commit
+  24716f5 extends the final stage's keep-outs past the strips' corners; a
+  trial of that on the failing route, outside the flow, left no net against
+  a strip in the router's own check, but was not run through sign-off, and
+  the flow's final stage with it has not run. The answer at the cause is to
+  keep cells other than the band buffers out of the band columns, a
+  placement change that reruns the top from placement.
 - The divider phase on the netlists and the hand-off views were last made at
   d13817c on the signed-off route (`make divider-phase-netlist`, `make
   handoff`: pass); they are not release views.
