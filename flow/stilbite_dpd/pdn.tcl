@@ -31,7 +31,22 @@ if {$east_m5 < [um [expr {[$strip_box xMax] - [$core xMin]}]] || $east_m5 + 0.31
     utl::error FLW 110 "the east band column's M5 pair at [format %.3f $east_m5] um misses the column"
 }
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $east_m5 -number_of_straps 1
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 pairs every 5.4 um over the south region, and one pair centred in each
+# channel between strips. With the 5.4 um set run through the stack, some
+# channels held a strap of one rail only, and pdngen's channel repair then
+# added the other at one of two heights from run to run (226.576 or 226.768
+# um between path 4 and path 5), so the top's route did not repeat.
+set strips_by_height [lsort -real -index 0 [lmap inst [instances_of dpd_path] {
+    list [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]
+}]]
+set south_top [expr {[lindex $strips_by_height 0 0] - $::env(MACRO_HALO_Y_UM) - [um [$core yMin]]}]
+set south_pairs [expr {int(floor(($south_top - 0.513 - 0.528) / 5.4)) + 1}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -number_of_straps $south_pairs
+foreach lower [lrange $strips_by_height 0 end-1] upper [lrange $strips_by_height 1 end] {
+    set centre [expr {([lindex $lower 1] + [lindex $upper 0]) / 2 - [um [$core yMin]]}]
+    set offset [expr {round(($centre - 0.192) / 0.004) * 0.004}]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $offset -number_of_straps 1
+}
 # M7 stands 2.0 um into each strip and every 10.8 um from there, where the
 # strips' split supply pins have their centres (flow/dpd_path/abstract.tcl)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset [expr {2.0 + $column}]
