@@ -41,6 +41,7 @@ module stilbite_dpd_tb;
   localparam int FB_RING = 256;
   localparam real PCLK_HALF = 5.0;
   localparam int APB_WAIT_LIMIT = 40;
+  localparam int PCLK_SIDE_WAITS = 1;
   localparam int FOREVER = 32'h3fffffff;
   localparam int GRAM_ACCUMULATE = 81920;
   localparam int GRAM_OVERHEAD_LIMIT = 64;
@@ -854,8 +855,9 @@ module stilbite_dpd_tb;
   realtime apb_start_time = 0.0;
   realtime apb_end_time = 0.0;
   int handshake_min_waits = FOREVER;
-  int pclk_waits = -1;
   int presetn_waits = -1;
+  int sample_waits [3] = '{-1, -1, -1};
+  int sample_judged = 0;
   bit apb_request = 1'b0;
   int apb_mode = APB_PLAIN;
   bit apb_write = 1'b0;
@@ -884,26 +886,42 @@ module stilbite_dpd_tb;
            || address == REG_IRQ_STATUS || address == REG_COEF_ADDR || address == REG_COEF_PATHS;
   endfunction
 
+  function automatic int sample_kind(input logic [15:0] address);
+    if (address >= CAPTURE_WINDOW) return 2;
+    if (address >= GRAM_WINDOW) return 1;
+    return 0;
+  endfunction
+
   // Judge a finished access
   function automatic void apb_judge();
     string kind_text;
+    int access_kind;
     kind_text = apb_write ? "write" : "read";
     if (apb_error !== apb_expect_error) begin
       fail($sformatf("%s %04h: pslverr %b, expected %b", kind_text, apb_address, apb_error, apb_expect_error));
     end
-    if (!apb_expect_error && pclk_register(apb_address)) begin
-      if (pclk_waits < 0) pclk_waits = apb_waits;
-      if (apb_waits != pclk_waits) begin
-        fail($sformatf("%s %04h on the APB side took %0d wait states, earlier ones %0d", kind_text, apb_address,
-                       apb_waits, pclk_waits));
-      end
+    if (!apb_expect_error && pclk_register(apb_address) && apb_waits != PCLK_SIDE_WAITS) begin
+      fail($sformatf("%s %04h on the APB side took %0d wait states, expected %0d", kind_text, apb_address,
+                     apb_waits, PCLK_SIDE_WAITS));
     end
     if (!apb_expect_error && !pclk_register(apb_address) && !(write_only(apb_address) && !apb_write)) begin
-      if (apb_waits <= pclk_waits) begin
+      if (apb_waits <= PCLK_SIDE_WAITS) begin
         fail($sformatf("sample-side access to %04h took %0d wait states, no more than the APB side", apb_address,
                        apb_waits));
       end else if (apb_waits < handshake_min_waits) begin
         handshake_min_waits = apb_waits;
+      end
+
+      // One length for each kind of access. Coefficient writes are left out,
+      // because the top may hold one after a commit or a reset.
+      access_kind = sample_kind(apb_address);
+      if (!(apb_write && apb_address == REG_COEF_DATA)) begin
+        if (sample_waits[access_kind] < 0) sample_waits[access_kind] = apb_waits;
+        if (apb_waits != sample_waits[access_kind]) begin
+          fail($sformatf("sample-side %s %04h took %0d wait states, earlier ones of its kind %0d", kind_text,
+                         apb_address, apb_waits, sample_waits[access_kind]));
+        end
+        sample_judged++;
       end
     end
     if (apb_check_data && apb_rdata !== apb_expect_data) begin
@@ -1404,10 +1422,12 @@ module stilbite_dpd_tb;
 
   task automatic run_final_checks();
     logic [31:0] value;
-    if (presetn_waits >= 0 && presetn_waits != pclk_waits) begin
-      fail($sformatf("first APB-side access after presetn took %0d wait states, every other %0d", presetn_waits,
-                     pclk_waits));
+    if (presetn_waits >= 0 && presetn_waits != PCLK_SIDE_WAITS) begin
+      fail($sformatf("first APB-side access after presetn took %0d wait states, expected %0d", presetn_waits,
+                     PCLK_SIDE_WAITS));
     end
+    note($sformatf("sample-side wait states %0d (registers), %0d (Gram window), %0d (capture window) over %0d accesses",
+                   sample_waits[0], sample_waits[1], sample_waits[2], sample_judged));
     run_wait_events();
     repeat (2 * LATENCY) @(negedge clk_f);
     run_check_sat_register();
@@ -2154,6 +2174,11 @@ module stilbite_dpd_tb;
     reg_write(REG_REF_SELECT, 32'hFFFF_FFFA);
     reg_expect(REG_REF_SELECT, 32'h0000_0002, "REF_SELECT width");
 
+    // Turn off the reference path, so that its taps carry only zero samples while the paths above it run
+    note("output enable of path 2 off for its reference capture");
+    set_out_enable(8'hFB);
+    wait_events();
+
     note("capture, with requests that collide with it");
     start_capture();
     repeat (6) @(negedge pclk);
@@ -2178,6 +2203,14 @@ module stilbite_dpd_tb;
     reg_expect(REG_IRQ_STATUS, 32'd1, "IRQ_STATUS after the capture");
     reg_read(capture_address(8, 5), value);
     reg_expect(REG_GRAM_CYCLES, 32'd0, "GRAM_CYCLES with no Gram run");
+
+    note("band-C reference capture of path 2 reads zero");
+    for (int n = 0; n < 1024; n += 341) begin
+      reg_expect(capture_address(first_memory(2, 1'b0) + (n >> 9), n), 32'd0,
+                 $sformatf("band-C reference sample %0d of path 2", n));
+    end
+    set_out_enable(8'hFF);
+    wait_events();
 
     note("APB-side registers unchanged");
     reg_expect(REG_COEF_ADDR, 32'h15, "COEF_ADDR");
