@@ -153,24 +153,21 @@ SDC
   ``dpd_path``, 28,294 and 12,021 for ``stilbite_dpd``, all equal. Bad cases:
   a budget 100 ps longer, and an SDC that still sources ``sdc.tcl``.
 
-The top's current route
------------------------
+The release route
+-----------------
 
-On the signed-off top (the fifth route with the final stage's reroute,
-whose whole sign-off run at commit d13817c gives SIGNOFF PASS) and the
-partition of commit b857032, ``make handoff`` at d13817c (22 December, 00:46
-to 00:58 UTC) passes every check: both LEFs
-against their GDS (359 and 1,877 pins; the partition's M6 supply straps are
-written as abutting pieces, one for each crossing of the top's M7 straps,
-which the check takes when they tile their GDS pin shape exactly, and fails
-with one piece dropped), the six Liberty views read, all four netlists read
-by Yosys, both SPEF files annotated in full, the four stand-alone SDC files
-equal to the source constraints' slack within 0.05 ps (31,136 and 10,192
-slacks for ``dpd_path``, 28,294 and 12,021 for ``stilbite_dpd``), and the
-top's Liberty within 1.5 ps of the routed top at the slow corner and 1.4 ps
-at the fast one (4.3 and 2.0 ps against a flat run). These views are of
-the route signed off in the project's build; they are not release views,
-since ``make signoff`` from a clean checkout gave another route of the top
-(README, Open). An earlier route named each ``clk_f`` trunk buffer after the
+On the release route (``make signoff`` from a clean checkout of commit
+1c3d039, whose whole sign-off runs give SIGNOFF PASS at both levels), its
+``make handoff`` step (22 December, 16:58 to 17:13 UTC) passes all 17
+checks: both LEFs against their GDS (359 and 1,877 pins; the partition's M6
+supply straps are written as abutting pieces, one for each crossing of the
+top's M7 straps, which the check takes when they tile their GDS pin shape
+exactly, and fails with one piece dropped), the six Liberty views read, all
+four netlists read by Yosys, both SPEF files annotated in full, the four
+stand-alone SDC files equal to the source constraints' slack within 0.05 ps
+(31,136 and 10,192 slacks for ``dpd_path``, 28,294 and 12,021 for
+``stilbite_dpd``), and the top's Liberty within 1.3 ps of the routed top at
+the slow corner and 1.2 ps at the fast and typical ones (4.3, 2.0 and 2.9 ps
+against a flat run). An earlier route named each ``clk_f`` trunk buffer after the
 net that it drives, which Yosys refused and which cost the trunk wires in
 the SPEF; the flow has named them apart since commit 432440a.

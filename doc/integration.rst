@@ -226,23 +226,22 @@ of the top.
 
 ``make flat-timing`` measures the insertion delay of every register from the
 top's ports on the extracted route, with all eight placements read from the
-partition's netlist and extraction. On the signed-off top (the fifth route
-with the final stage's reroute, whose whole sign-off run at commit d13817c
-gives SIGNOFF PASS, on the partition of commit b857032), in ``func``
-(``runs/insertion_skew.rst``, written by ``make flat-timing`` at commit
-d99b247):
+partition's netlist and extraction. On the release route (``make signoff``
+from a clean checkout of commit 1c3d039, whose whole sign-off runs give
+SIGNOFF PASS at both levels), in ``func`` (``runs/insertion_skew.rst``,
+written by that run's ``make flat-timing``):
 
 ================================  ====================  ====================  ======
 registers                         slow corner (ps)      fast corner (ps)      limit
 ================================  ====================  ====================  ======
-top, ``clk_f``                    487.7 to 493.0        281.4 to 291.3        590
-top, ``clk_h``                    435.7 to 501.6        264.5 to 306.0        700
-top, ``clk_q``                    435.5 to 497.9        258.9 to 303.8        700
-placements, ``clk_f``             412.1 to 469.9        254.3 to 285.6        590
-placements, ``clk_h`` and ``q``   416.5 to 479.5        253.7 to 292.6        700
+top, ``clk_f``                    490.8 to 502.7        282.5 to 300.4        590
+top, ``clk_h``                    445.7 to 508.3        273.3 to 312.9        700
+top, ``clk_q``                    446.3 to 509.1        268.1 to 313.4        700
+placements, ``clk_f``             419.4 to 480.9        260.8 to 292.1        590
+placements, ``clk_h`` and ``q``   423.8 to 490.5        260.2 to 299.1        700
 skew inside a placement           42.4 to 43.2          28.6                  80
-skew, top against a placement     36.7 to 61.8          23.1 to 33.4          100
-skew, ``clk_f`` against divided   -45.4 (top), 36.1     -26.2 (top), -25.4    100
+skew, top against a placement     34.0 to 62.8          24.5 to 34.8          100
+skew, ``clk_f`` against divided   -46.1 (top), 36.1     -27.5 (top), -25.4    100
 clocks                            to 36.9 (placements)  (placements)
 ================================  ====================  ====================  ======
 
@@ -250,10 +249,13 @@ A skew is the capture register's insertion less the launch register's, on
 the worst setup and hold paths across the crossing, so a negative figure is
 a capture clock that arrives early.
 
-The neighbours' trees should reach their port registers near 480 ps at the
-slow corner, the mean arrival from which the port budgets count. The report
+The neighbours' trees should reach their port registers near the block's
+mean arrivals at the slow corner, from which the port budgets count: 499 ps
+for ``clk_f``, 491 ps for ``clk_h`` and 487 ps for ``clk_q`` at the top's
+port registers on the release route (top sign-off, ``clocks``). The report
 fails on a bad case with 200 ps ahead of ``u_path3``'s clock pin (crossing
-skew 160.2 ps).
+skew 155.2 ps), and on a bad case with 200 ps in the top's ``clk_h`` gate
+(divided crossing skew -207.4 ps).
 
 Power
 -----
@@ -292,10 +294,10 @@ follows.
 ================  ========================================  =======  ===============  ===========================================
 level             from                                      share    measured         run
 ================  ========================================  =======  ===============  ===========================================
-``dpd_path``      the partition's M6 pins to its cells      0.5%     0.38% (2.68 mV)  path sign-off, commit c723140
-``stilbite_dpd``  the bumps to the partition pins and the   2.5%     1.73% VSS,       top sign-off at commit d13817c (fifth
-                  cells of the top                                   1.30% VDD        route), worst at the Gram stores
-                                                                                      in the south-east corner
+``dpd_path``      the partition's M6 pins to its cells      0.5%     0.46% (3.19 mV)  path sign-off, release run
+``stilbite_dpd``  the bumps to the partition pins and the   2.5%     1.73% VSS,       top sign-off, release run, worst
+                  cells of the top                                   1.30% VDD        at the Gram stores in the south-east
+                                                                                      corner
 ================  ========================================  =======  ===============  ===========================================
 
 Both shares are met. The worst point of the top is at the Gram stores in the
@@ -304,9 +306,12 @@ why M8 carries each rail every 10 um and the stores have M5 straps of their
 own; with M8 every 20 um and the core's straps alone, the third route read
 3.04% there.
 
-A partition draws 28.2 mW in the workload (path sign-off, commit c723140).
-Sign-off counts 1.8 mW for each capture memory and 1.2 mW for each Gram
-store. The power of the whole top has not been measured.
+A partition draws 28.6 mW in the workload (path sign-off, release run). The
+top's sign-off reads 304.3 mW in the same workload, counting each of the
+eight partitions at the 28.6 mW of its own run and the memories at what their
+typical Liberty view and the sign-off configuration state, so that figure is
+an estimate. Activity comes from a simulation without cell delays, so glitch
+power is left out.
 
 Test
 ----
@@ -346,7 +351,7 @@ a partition's scan pin, so that the levels together keep the period. Hold
 
 The four chains of the routed partition and the 36 chains of the routed top
 (1,391 bits each, 32 of the chains through the strips) shift with no
-mismatch in ``make scan-shift`` on the fifth route, and a chain with a
+mismatch in ``make scan-shift`` on the release route, and a chain with a
 broken link fails it.
 
 Memory models
@@ -381,31 +386,22 @@ SPEF                one extraction of each level, read at every corner
 SDC                 the ``func`` and ``shift`` constraints, written to stand alone
 ==================  ==============================================================
 
-The views of the signed-off top (the fifth route with the final stage's
-reroute, ``make handoff`` at commit d13817c, 22 December 00:46 to 00:58 UTC)
-pass every read-back check: both LEFs against their GDS (1,877 and 359 pins,
-the partition's supply straps as pieces that tile their GDS pin shapes), the
-Liberty views read by OpenSTA, the top's Liberty within 1.5 ps of OpenSTA on
-the routed top at the slow corner and 1.4 ps at the fast one (10 ports, 30
-figures), the netlists, the SPEF and the stand-alone SDC of each mode at both
-levels. Every figure that times the memories is an estimate (`Memory
-models`_). They are views of the route signed off in the project's build,
-not of a release: ``make signoff`` from a clean checkout gives another route
-(below), and 1.0 is not released.
+The views of the release route (``make handoff`` within ``make signoff``
+from a clean checkout of commit 1c3d039) pass all 17 read-back checks: both LEFs against their GDS (1,877 and 359
+pins, the partition's supply straps as pieces that tile their GDS pin
+shapes), the Liberty views read by OpenSTA, the top's Liberty within 1.3 ps
+of OpenSTA on the routed top at the slow corner, 1.2 ps at the fast and
+typical ones (10 ports, 30 figures each), the netlists, the SPEF and the
+stand-alone SDC of each mode at both levels.
+Every figure that times the memories is an estimate (`Memory models`_).
 
 Open items
 ----------
 
-Both levels pass their whole sign-off runs on the routes recorded in
-``runs/top_closure.rst`` and ``runs/path_layout.rst``. What stays open:
+Both levels are signed off by the release run (``runs/top_closure.rst``,
+"Release run"). What stays open:
 
-* The top's layout is not repeatable from a clean checkout: its power grid
-  stage gives one of two positions of one M6 core strap from run to run on
-  the same input, and the routes that follow differ. ``make signoff`` from a
-  clean checkout of commit d13817c gave such a route, and its top sign-off
-  failed one M4 spacing violation between a coefficient net in the west band
-  column and the corner of ``u_path1``; the final stage was changed to route
-  such a net again alone, and the next run on that route is recorded in
-  ``runs/top_closure.rst``.
-* Release 1.0 is not made, and these are not release views.
+* The top's detailed routing starts from global-route overflow (129 at the
+  drt stage and 41 at the ECO's reroute on the release route) and ends with
+  none; sign-off's routing check passes.
 * The memories have typical views only.

@@ -36,6 +36,8 @@ top layout 10, ECO       0a9ea50   GDS, sign-off    +166.9     0            +7.2
 top layout 10, final     975c0b3   GDS, partial     +166.1     0            +7.2   n/a       0      4,065.6 (own)
 top layout 10, whole     d13817c   GDS, sign-off    +166.1     0            +7.2   n/a       0      4,066.0 (own)
 top layout 11, clone     d13817c   GDS, sign-off    +164.0     0            n/a    n/a       1      4,066.1 (own)
+partition, release       1c3d039   GDS, sign-off    +51.5      0            +3.3   0         0      6,120.6
+top layout 12, release   1c3d039   GDS, sign-off    +158.8     0            +6.7   41        0      4,062.6 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -142,3 +144,13 @@ passed the partition's sign-off again, and reran the top's final stage with
 its new retry; that stage put the violating net back in the same place in
 two further attempts and was in its fifth when this was written
 (``top_closure.rst``, "The changed final stage on that route").
+
+``make signoff`` on a clean clone of commit 6aafd53, moved to 1c3d039 before
+any step that reads what changed (22 December from 13:14 UTC), is the
+release run: the rows "partition, release" and "top layout 12, release",
+both whole sign-off runs with SIGNOFF PASS. The top's grid stage no longer
+uses pdngen's channel repair, and gave the same database in five runs on
+the release run's input (``top_closure.rst``, "Power grid stage made
+repeatable" and "Release run"). The partition's results cannot be compared
+byte for byte with the earlier builds, whose databases are no longer
+kept; its sign-off figures equal theirs.

@@ -111,3 +111,13 @@ thread pool would shorten synthesis, but with more than one thread Yosys's ABC
 has given different netlists from run to run (YosysHQ/yosys#6170), against the
 flow's content-hashed stages. ``check-bad`` checks the good floorplan again
 before the bad one, as ``check-top`` does; that costs 3 s.
+
+Run at 1c3d039
+--------------
+
+``.ci/run`` on a clean clone at commit 1c3d039 (22 December, 13:26 to 13:35 UTC,
+an empty HOME, only /usr/local/bin, /usr/bin and /bin on the path, 15 cores,
+beside the release run's partition layout on eight threads) passed every step
+in 527 s of steps and 8 min 47 s in all. The longest lanes were the path lane
+(``place-path`` 397 s, ``abstract-path`` 30 s, ``floorplan-top`` 96 s) and
+``function-top`` (364 s, mutants 30 of 30 after the top bench's new checks).

@@ -120,3 +120,14 @@ e4370f8b2066), and ``make divider-phase-netlist`` at d13817c on the
 signed-off top (22 December, 00:38 to 00:46 UTC) passed again with 1,000 edges
 compared in 9 dividers, 2 slip pulses and 0 mismatches, its bad case failing
 on path 3 alone (1,501 mismatches).
+
+Release route
+-------------
+
+On the top's final netlist of the release run (``make signoff`` from a clean
+checkout of commit 1c3d039; ``stilbite_dpd/final.v`` sha256 b15c26c68548)
+with the partition netlist of the same run, which is the same file as
+before (03c050ac79ec), ``make divider-phase-netlist`` (22 December, 16:50 to
+16:58 UTC) passed: 1,000 edges compared in 9 dividers, 2 slip pulses, 0
+mismatches. Its bad case, with path 3's ``sync`` taken from a flop a
+``clk_f`` cycle late, failed with 1,501 mismatches, all on path 3.
