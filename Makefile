@@ -222,7 +222,7 @@ RELEASE_HANDOFF ?= build/handoff
 # The top's pclk chain, which holds the APB interrupt logic that the ECO changes
 ECO1_BREAK_CHAIN ?= 35
 
-fourstate-eco1:
+fourstate-eco1: eco1-source
 	FOURSTATE_DESIGN=$(ECO1_DESIGN) FOURSTATE_OUT=$(ECO1_VERIFY)/fourstate scripts/fourstate_sim.sh
 
 # Divider phase and flat timing: the recipes of 1.0's targets, on the ECO'd top
@@ -250,9 +250,10 @@ targets-eco1:
 # Hand-off views of 1.1 into ECO1_HANDOFF: the top's from the ECO stage's files,
 # the partition's copied from 1.0's hand-off. The top's views are read back as
 # 1.0's are, and its LEF, written the same way, must equal 1.0's; a copy with
-# one pin moved must fail that comparison.
+# one pin moved must fail that comparison. Its SDC and Liberty sessions read the
+# netlist, since the SPEF reader finds the ECO's new cells only there.
 ECO1_FLOW := $(BLOCK_FLOW) BLOCK=stilbite_dpd BLOCK_BUILD=$(ECO1_DIR) HANDOFF_DIR=$(ECO1_HANDOFF) \
-  PARTITION_DIR=$(ECO1_PARTITION_DIR)/views_final
+  PARTITION_DIR=$(ECO1_PARTITION_DIR)/views_final HANDOFF_FROM=netlist
 ECO1_PARTITION_VIEWS := .gds .lef .v _pg.v .spef .func.sdc .shift.sdc _slow.lib _fast.lib _typical.lib
 handoff-eco1: handoff-check-eco1
 

@@ -139,6 +139,10 @@ HANDOFF_DIR := build/handoff
 HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps/$(BLOCK)
 HANDOFF_WORK := $(BLOCK_BUILD)/handoff
 HANDOFF_MODES := func shift
+# What the SDC and Liberty sessions read of the routed block: the database, or
+# the netlist written from it (netlist: the ECO stage's top, whose new cells
+# the SPEF reader finds only in the netlist; flow/common/handoff.tcl)
+HANDOFF_FROM ?= database
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_SCRIPTS := flow/$(BLOCK)/handoff.tcl flow/$(BLOCK)/setup.tcl flow/common/handoff.tcl $(EARLY_COMMON)
 HANDOFF_OWN_VIEWS := $(if $(ABSTRACT_CORNERS),,liberty lef)
@@ -166,7 +170,7 @@ handoff-copy:
 # Each mode's constraints with the mean arrivals resolved, one session a mode
 handoff-sdc:
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_STAMPS) $(HANDOFF_WORK)
-	$(call hashed,$(HANDOFF_STAMPS)/handoff_sdc.sha,$(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.spef $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN).$(mode).sdc) $(SIGNOFF_SDC_TCL) $(HANDOFF_SCRIPTS) $(CONFIG) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS),\
+	$(call hashed,$(HANDOFF_STAMPS)/handoff_sdc.sha,$(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.v $(BLOCK_BUILD)/final.spef $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN).$(mode).sdc) $(SIGNOFF_SDC_TCL) $(HANDOFF_SCRIPTS) $(CONFIG) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS),\
 	  $(foreach mode,$(HANDOFF_MODES),\
 	    HANDOFF_STEP=sdc HANDOFF_MODE=$(mode) \
 	    openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/handoff_sdc_$(mode).log flow/$(BLOCK)/handoff.tcl | { $(progress); } &&) true)
@@ -174,7 +178,7 @@ handoff-sdc:
 # The timing model of each corner, one session a corner with that corner alone
 handoff-liberty:
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_STAMPS) $(HANDOFF_WORK)
-	$(call hashed,$(HANDOFF_STAMPS)/handoff_liberty.sha,$(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.spef $(SDC_FILES) $(HANDOFF_SCRIPTS) $(CONFIG) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TYPICAL_LIBS),\
+	$(call hashed,$(HANDOFF_STAMPS)/handoff_liberty.sha,$(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.v $(BLOCK_BUILD)/final.spef $(SDC_FILES) $(HANDOFF_SCRIPTS) $(CONFIG) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TYPICAL_LIBS),\
 	  $(foreach corner,$(HANDOFF_CORNERS),\
 	    HANDOFF_STEP=liberty HANDOFF_CORNER=$(corner) \
 	    openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/handoff_liberty_$(corner).log flow/$(BLOCK)/handoff.tcl | { $(progress); } &&) true)

@@ -60,6 +60,14 @@ proc handoff_reference_pins {} {
     return $found
 }
 
+# The routed design as the views' headers name it
+proc handoff_design_words {} {
+    if {[info exists ::handoff_design_file] && $::handoff_design_file eq "final.v"} {
+        return "netlist (final.v with final.spef)"
+    }
+    return "database (final.odb with final.spef)"
+}
+
 # Write the constraints of one mode as they stand after reading, the mean
 # arrivals resolved, with a header that says where they come from and what
 # each reference pin's latency is at each corner
@@ -70,7 +78,7 @@ proc handoff_write_sdc {level mode source_sdc out corners} {
         "$level $mode mode: hand-off constraints (ps, fF)" \
         "" \
         "Written by make handoff (flow/common/handoff.tcl) from $source_sdc, read with" \
-        "OpenSTA's write_sdc on the routed database (final.odb with final.spef) at the" \
+        "OpenSTA's write_sdc on the routed [handoff_design_words] at the" \
         "[join $corners { and }] corners. It stands alone: the source's 'source /opt/signoff/sdc.tcl'" \
         "and its at_mean_arrival calls are resolved here. Every port budget counts" \
         "from the clock's mean arrival at the block's registers, written as" \
@@ -136,16 +144,54 @@ proc handoff_slack {value} {
     return [format %.2f $value]
 }
 
+# The routed design of a hand-off session: the database, or where HANDOFF_FROM
+# is 'netlist' the netlist written from it. The ECO stage leaves its new cells
+# in the database's top module under their flat names, beside the modules that
+# hold the other cells, and OpenROAD's SPEF reader finds none of their pins
+# there (STA-1650), so their nets would be timed with part of their wire. The
+# netlist links flat, and the same SPEF then annotates every net. Returns the
+# file read, for the views' headers.
+proc handoff_read_design {build design} {
+    if {[info exists ::env(HANDOFF_FROM)] && $::env(HANDOFF_FROM) eq "netlist"} {
+        read_layouts
+        read_verilog $build/final.v
+        link_design $design
+        return final.v
+    }
+    if {[info exists ::env(HANDOFF_FROM)] && $::env(HANDOFF_FROM) ni {"" database}} {
+        error "handoff: HANDOFF_FROM is '$::env(HANDOFF_FROM)', not database or netlist"
+    }
+    read_db $build/final.odb
+    return final.odb
+}
+
+# Stop the session unless the SPEF just read reaches every load of every net
+# that it annotates: a driver with parasitics to only some of its loads is
+# timed with part of its wire
+proc handoff_require_annotation {spef} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set log [sta::redirect_string_end]
+    if {![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
+        error "handoff: report_parasitic_annotation gave no count of partially annotated drivers"
+    }
+    if {$partial > 0} {
+        error "handoff: $partial drivers have parasitics in $spef to only some of their loads"
+    }
+    puts "handoff: every driver that $spef annotates is annotated to all of its loads"
+}
+
 # One mode's hand-off SDC and slack table, in a session of its own on the
-# routed database at the flow's corners, the extraction read at each
+# routed design at the flow's corners, the extraction read at each
 proc handoff_sdc_session {level mode} {
     set corners {slow fast}
     set build $::env(BLOCK_BUILD)
     read_timing_libraries $corners
-    read_db $build/final.odb
+    set ::handoff_design_file [handoff_read_design $build $level]
     foreach corner $corners {
         read_spef -corner $corner $build/final.spef
     }
+    handoff_require_annotation $build/final.spef
     # Port budgets count from the mean arrival with the tree built; the test
     # inputs are held as the mode says, not left free as the flow does
     set ::clock_tree_built 1

@@ -71,11 +71,12 @@ switch $::env(HANDOFF_STEP) {
         # One corner alone: with several loaded, write_timing_model gives every
         # view the slow corner's clock-to-output
         read_timing_libraries [list $corner]
-        read_db $build/final.odb
+        set ::handoff_design_file [handoff_read_design $build stilbite_dpd]
         set views_sdc $work/views_$corner.sdc
         set clocks [handoff_port_clocks $::env(SDC_FILES) $views_sdc]
         read_sdc $views_sdc
         read_spef $build/final.spef
+        handoff_require_annotation $build/final.spef
         set_propagated_clock [all_clocks]
         set view $out/stilbite_dpd_$corner.lib
         write_timing_model -library_name stilbite_dpd_$corner -cell_name stilbite_dpd $view
@@ -85,7 +86,7 @@ switch $::env(HANDOFF_STEP) {
         set lines [list \
             "stilbite_dpd timing model, $corner corner, written by make handoff" \
             "(flow/stilbite_dpd/handoff.tcl) with OpenROAD's write_timing_model in a session" \
-            "with this corner alone loaded, on the routed top: final.odb, its extraction" \
+            "with this corner alone loaded, on the routed top: $::handoff_design_file, its extraction" \
             "final.spef read, clocks propagated. Constraints:" \
             {*}[lmap line $clocks {string cat "  " $line}] \
             "Left out: the generated clocks clk_h and clk_q (their registers are timed from" \
