@@ -181,8 +181,15 @@ Liberty view a corner from the ECO stage's final files in ``build/eco1``, each
 read back as 1.0's are, and a LEF of the ECO'd top written the same way, which
 must equal 1.0's macro, pins and obstructions (a copy with one pin moved must
 fail that comparison). ECO 1 keeps the partition, so its views are copies of
-1.0's. On the ECO's results of 23 December, every check passes (the
-top's LEF and all 1,877 pins equal 1.0's, and the moved-pin copy fails),
-except the stand-alone SDC of each mode: 1,475 slacks in ``func`` and 862 in
-``shift`` differ from the source constraints' by up to 0.38 ps at the
-``pclk`` ports, against the check's 0.05 ps. That miss stands open.
+1.0's. The top's SDC and Liberty sessions read the ECO'd netlist
+``build/eco1/final.v``, not its database: the ECO's new cells stand in the
+database's top module under flat names, and OpenROAD's SPEF reader finds no
+pin of them there. Every hand-off session stops when the SPEF annotates a
+driver to only some of its loads. On the ECO's results of 23 December, at
+commit 07e56e0, every check passes: the top's LEF and all 1,877 pins equal
+1.0's (the moved-pin copy fails), the stand-alone SDC gives 28,422 ``func``
+and 12,113 ``shift`` slacks within 0.05 ps of the reference, and the Liberty
+views agree with the netlist's timing within 1.3 ps. Before that commit the
+sessions read the database, and the SDC read-back failed by up to 0.38 ps at
+the ``pclk`` ports (``runs/eco1.rst``, "Hand-off read-back of the
+stand-alone SDC").

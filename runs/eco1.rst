@@ -148,10 +148,11 @@ targets                           SLVT 0.1% flat, 1,871 hold buffers ahead of 2,
                                   (at most 4); the bad case fails
 divider phase on the netlists     passes; the late sync of path 3 fails on path 3 alone
 four-state run of the 1.1 RTL     passes
-hand-off views of 1.1             every read-back passes (LEF against GDS, LEF and pins equal 1.0's
-                                  for all 1,877 pins, the moved-pin case fails, Liberty within 1.3
-                                  ps at SS, netlists, SPEF) but the stand-alone SDC: 1,475 ``func``
-                                  and 862 ``shift`` slacks differ by up to 0.38 ps (bound 0.05 ps)
+hand-off views of 1.1             at 07e56e0 every read-back passes (LEF against GDS, LEF and pins
+                                  equal 1.0's for all 1,877 pins, the moved-pin case fails, Liberty
+                                  within 1.3 ps at SS and 1.2 at FF, netlists, SPEF, stand-alone SDC
+                                  28,422 ``func`` and 12,113 ``shift`` slacks within 0.05 ps); at
+                                  00de65e the SDC failed (see below)
 ================================  ==================================================================
 
 Not run or not shown
@@ -160,7 +161,32 @@ Not run or not shown
 ``make signoff`` from a clean checkout with ECO 1 in it has not been run: the
 figures above come from the ECO stages and sign-off run on the release run's
 1.0 build, which the unchanged 1.0 sources rebuild. Zero global-route
-overflow on the changed nets is not shown (see above). The stand-alone SDC
-of the 1.1 hand-off fails its read-back at the ``pclk`` ports; the ECO's
-registers on the ``pclk`` tree move its mean arrival, and that one side of
-the comparison still takes 1.0's figure is suspected but not shown.
+overflow on the changed nets is not shown (see above).
+
+Hand-off read-back of the stand-alone SDC
+-----------------------------------------
+
+At 00de65e the 1.1 hand-off failed one read-back: the stand-alone SDC gave
+1,475 ``func`` and 862 ``shift`` slacks that differed from the reference
+slacks by more than 0.05 ps, by up to 0.38 ps at the ``pclk`` ports and by up
+to 134 ps inside (``u_gram_outcome/ran`` to ``done_toggle``). A path report
+in each session (23 December, 04:25 UTC) showed the cause on the reference
+side: the session that writes the reference slacks read ``final.odb`` with
+``final.spef``, and OpenROAD's SPEF reader warned STA-1650 for every pin of
+a new cell (``u_capture_outcome/eco1__26_`` and the like) and timed their
+nets with part of their wire (``u_capture_outcome/eco1__25_/Y`` at 0.38 fF
+where the read-back had 5.64 fF). The ECO stage creates its cells in the
+database's top module under flat names, while 1.0's cells stand in 65
+modules, and the reader looks such a name up through the modules. The same
+SPEF on the netlist ``final.v``, in OpenROAD or OpenSTA, annotates every net,
+and gives the read-back's slacks (2,889.69 and 2,823.56 ps on the two paths
+in both).
+
+From 07e56e0 the top's SDC and Liberty sessions of 1.1 read the netlist
+(``HANDOFF_FROM=netlist`` in ``make handoff-eco1``), and every hand-off
+session stops when a driver is annotated to only some of its loads. On the
+ECO'd database that stop fires (103 drivers); on 1.0's databases of both
+levels it passes, and their SDC and Liberty views came out as before (the
+Liberty byte for byte, the SDC but for its date line and the order of two
+derate lines). ``make handoff-eco1`` at 07e56e0 on the ECO's results then
+passed every check (table above).

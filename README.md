@@ -68,9 +68,10 @@ of `clk_q` now 1,335 flops, chain 35 of `pclk` 199). The project's own
 scripts pass on the ECO'd top (flat timing in both modes at SS and FF, scan
 shift through all 36 chains, `make targets`, the divider phase on the
 netlists, the four-state run of the 1.1 RTL), and the 1.1 hand-off passes
-every read-back check but one (open below). The ECO's sign-off run and
-scripts ran on 23 December 2026 on the 1.0 release run's build, with the
-ECO stages of commit 00de65e (see [runs/eco1.rst](runs/eco1.rst)).
+every read-back check (at commit 07e56e0, whose hand-off sessions read the
+ECO'd top's netlist; see below). The ECO's sign-off run and scripts ran on
+23 December 2026 on the 1.0 release run's build, with the ECO stages of
+commit 00de65e (see [runs/eco1.rst](runs/eco1.rst)).
 
 ## Targets
 
@@ -224,7 +225,15 @@ Closed:
   ([runs/eco1.rst](runs/eco1.rst)).
 - Hand-off views with read-back checks (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst)) and integration notes
-  ([doc/integration.rst](doc/integration.rst)).
+  ([doc/integration.rst](doc/integration.rst)). The 1.1 hand-off (`make
+  handoff-eco1`) passes every read-back check since commit 07e56e0: the
+  stand-alone SDC's slacks had differed by up to 0.38 ps at the `pclk` ports
+  (and by up to 134 ps inside), because the session that writes the
+  reference slacks read the database, where OpenROAD's SPEF reader found no
+  pin of the ECO's new cells and left 103 drivers partly without wire. The
+  top's SDC and Liberty sessions of 1.1 now read its netlist, and every
+  hand-off session stops on a partly annotated driver (that stop was seen on
+  the ECO'd database).
 
 Open:
 
@@ -234,13 +243,6 @@ Open:
   from the ECO stages and their whole sign-off run on the 1.0 release run's
   build, which the unchanged 1.0 sources rebuild ([runs/eco1.rst](runs/eco1.rst)).
   `make signoff` now includes ECO 1's steps.
-- The hand-off of 1.1 fails one read-back check: the top's stand-alone SDC
-  gives 1,475 slacks in `func` and 862 in `shift` that differ from the
-  source constraints' by up to 0.38 ps (bound 0.05 ps), at the `pclk`
-  ports. The ECO added registers on the `pclk` tree, which moves that
-  clock's mean arrival; that one side of the comparison still takes 1.0's
-  figure is suspected and not shown. Every other 1.1 view checks, and the
-  top's LEF and pins equal 1.0's. It stands in `signoff/pending`.
 - Zero global-route overflow on ECO 1's changed nets is not shown: the ECO
   routes them after CUGR's global route of every net, whose total overflow is
   38 and which writes no report of the nets that carry it. Detailed routing
@@ -308,6 +310,13 @@ Weaknesses found and not answered by a test:
 - The three mutant survivors of the 1.1 bench are those of 1.0 (the divider's
   `clock_on`, a Gram pair-read compare, `commit_third` of a coefficient
   bank); none is in the logic that ECO 1 changed.
+- The ECO stage creates its new cells in the database's top module under
+  their flat names (such as `u_capture_outcome/eco1__26_`), beside the
+  modules that hold 1.0's cells, so a tool that reads the database's
+  hierarchy does not find them: OpenROAD's SPEF reader left 103 drivers
+  partly without wire there. Sign-off reads the layout flat, and the
+  hand-off sessions of 1.1 read the netlist, which links flat; any other
+  session on `build/eco1/final.odb` with a SPEF must do the same.
 
 ## Releases
 
