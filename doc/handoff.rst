@@ -186,7 +186,8 @@ fail that comparison). ECO 1 keeps the partition, so its views are copies of
 database's top module under flat names, and OpenROAD's SPEF reader finds no
 pin of them there. Every hand-off session stops when the SPEF annotates a
 driver to only some of its loads. On the ECO's results of 23 December, at
-commit 07e56e0, every check passes: the top's LEF and all 1,877 pins equal
+commit 07e56e0, every check passes, in a run on the earlier build and again
+in the release run of 1.1 (``runs/eco1.rst``, "Release run of 1.1"): the top's LEF and all 1,877 pins equal
 1.0's (the moved-pin copy fails), the stand-alone SDC gives 28,422 ``func``
 and 12,113 ``shift`` slacks within 0.05 ps of the reference, and the Liberty
 views agree with the netlist's timing within 1.3 ps. Before that commit the

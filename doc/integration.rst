@@ -13,10 +13,12 @@ the south, and firmware reaches the registers over APB from the north. Ports
 and registers are described in :doc:`interface` and the design in
 :doc:`plan`.
 
-Both levels of release 1.0 are signed off. Release 1.1 changes the top by
-ECO 1 (:doc:`interface`, "Run events"), whose layout keeps 1.0's outline,
-pins, placement and clock tree, so the figures on this page are those of 1.0
-unless they say otherwise (see `Open items`_).
+Both levels of release 1.0 are signed off, and release 1.1, which changes
+the top by ECO 1 (:doc:`interface`, "Run events"), is signed off at
+``stilbite_dpd_eco1`` by its release run (``runs/eco1.rst``, "Release run of
+1.1"). ECO 1 keeps 1.0's outline, pins, placement and clock tree, so the
+figures on this page are those of 1.0 unless they say otherwise (see `Open
+items`_).
 
 Outline
 -------
@@ -404,10 +406,17 @@ Every figure that times the memories is an estimate (`Memory models`_).
 Open items
 ----------
 
-Both levels are signed off by the release run (``runs/top_closure.rst``,
-"Release run"). What stays open:
+Both levels of 1.0 are signed off by its release run
+(``runs/top_closure.rst``, "Release run"), and the ECO'd top of 1.1 by the
+release run of 1.1 (``runs/eco1.rst``, "Release run of 1.1"), which rebuilt
+1.0 from a clean checkout as well. What stays open:
 
 * The top's detailed routing starts from global-route overflow (129 at the
   drt stage and 41 at the ECO's reroute on the release route) and ends with
   none; sign-off's routing check passes.
 * The memories have typical views only.
+* ECO 1's new cells stand in the top module of ``build/eco1/final.odb``
+  under flat names, beside the modules of 1.0's cells: a tool that reads the
+  database's hierarchy with a SPEF (OpenROAD's reader) does not find their
+  pins. Read the netlist ``stilbite_dpd.v`` of the hand-off instead, as its
+  own timing sessions do.

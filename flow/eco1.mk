@@ -100,3 +100,10 @@ gds: route
 frozen: route
 	$(call hashed,$(BLOCK_BUILD)/frozen.sha,$(BLOCK_BUILD)/final.odb scripts/eco_frozen.py,\
 	  python3 scripts/eco_frozen.py --reports $(BLOCK_BUILD)/reports --out $(BLOCK_BUILD)/reports/frozen.toml)
+
+# Layout picture of the ECO'd top, with the cells that the ECO added marked
+.PHONY: picture
+picture: route
+	$(call hashed,$(BLOCK_BUILD)/picture.sha,$(BLOCK_BUILD)/final.def $(RELEASED)/final.def $(ECO_DIR)/picture.py,\
+	  PICTURE_DEF=$(BLOCK_BUILD)/final.def PICTURE_REFERENCE_DEF=$(RELEASED)/final.def PICTURE_PNG=$(BLOCK_BUILD)/reports/final.png \
+	  klayout -zz -r $(ECO_DIR)/picture.py 2>&1 | tee $(BLOCK_BUILD)/logs/picture.log | grep '^picture:')

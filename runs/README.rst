@@ -38,7 +38,10 @@ top layout 10, whole     d13817c   GDS, sign-off    +166.1     0            +7.2
 top layout 11, clone     d13817c   GDS, sign-off    +164.0     0            n/a    n/a       1      4,066.1 (own)
 partition, release       1c3d039   GDS, sign-off    +51.5      0            +3.3   0         0      6,120.6
 top layout 12, release   1c3d039   GDS, sign-off    +158.8     0            +6.7   41        0      4,062.6 (own)
-top ECO 1                (1.1)     GDS, sign-off    +158.7     0            +6.7   38        0      4,082.1 (own)
+top ECO 1                00de65e   GDS, sign-off    +158.7     0            +6.7   38        0      4,082.1 (own)
+partition, 1.1 release   07e56e0   GDS, sign-off    +51.5      0            +3.3   0         0      6,120.6
+top, 1.1 release         07e56e0   GDS, sign-off    +158.8     0            +6.7   41        0      4,062.6 (own)
+top ECO 1, 1.1 release   07e56e0   GDS, sign-off    +158.7     0            +6.7   38        0      4,082.1 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
 Hold, global-route overflow and DRC are not reported before the clock tree
@@ -156,7 +159,14 @@ repeatable" and "Release run"). The partition's results cannot be compared
 byte for byte with the earlier builds, whose databases are no longer
 kept; its sign-off figures equal theirs.
 
-The row "top ECO 1" is ECO 1's stages and whole sign-off run on the release
-run's build of 1.0, on 23 December 2026, at the commit that adds it (release
-1.1): SIGNOFF PASS at ``stilbite_dpd_eco1``; its overflow is CUGR's total
-over every net before the changed nets were routed (``eco1.rst``).
+The row "top ECO 1" is ECO 1's stages (commit 00de65e) and whole sign-off
+run on the release run's build of 1.0, on 23 December 2026: SIGNOFF PASS at
+``stilbite_dpd_eco1``; its overflow is CUGR's total over every net before
+the changed nets were routed (``eco1.rst``).
+
+The three rows "1.1 release" are the release run of 1.1, ``make signoff`` on
+a clean clone of 07e56e0 with an empty build folder (23 December from 04:41
+UTC): the partition, the 1.0 top and the ECO'd top, each a whole sign-off
+run with SIGNOFF PASS and ``--release`` passing after it. Every database,
+DEF and netlist of the three equals the earlier run's byte for byte, so
+their figures are the same (``eco1.rst``, "Release run of 1.1").

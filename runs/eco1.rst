@@ -158,10 +158,11 @@ hand-off views of 1.1             at 07e56e0 every read-back passes (LEF against
 Not run or not shown
 --------------------
 
-``make signoff`` from a clean checkout with ECO 1 in it has not been run: the
-figures above come from the ECO stages and sign-off run on the release run's
-1.0 build, which the unchanged 1.0 sources rebuild. Zero global-route
-overflow on the changed nets is not shown (see above).
+Zero global-route overflow on the changed nets is not shown (see above):
+CUGR reports a total wire overflow of 38 on 226 nets over the whole die and
+names none of them, and the usage that it leaves in the database's GCell
+grid exceeds capacity in 3,746 GCells, which does not reproduce that total
+(a scratch session on the route stage's input, 23 December 2026).
 
 Hand-off read-back of the stand-alone SDC
 -----------------------------------------
@@ -190,3 +191,58 @@ levels it passes, and their SDC and Liberty views came out as before (the
 Liberty byte for byte, the SDC but for its date line and the order of two
 derate lines). ``make handoff-eco1`` at 07e56e0 on the ECO's results then
 passed every check (table above).
+
+Release run of 1.1
+------------------
+
+``make signoff`` on a clean clone of commit 07e56e0 with an empty build
+folder (23 December 2026, from 04:41 UTC, 15 cores) is the release run of
+1.1. It built 1.0 at both levels, then ECO 1, and ran every sign-off run and
+own script:
+
+==========================  ========  ===============  ========  ================================================================================================
+step                        lane      from - to (s)     seconds  result
+==========================  ========  ===============  ========  ================================================================================================
+layout-path                 layout    0 - 3154            3,154  pass
+fourstate                   sim       0 - 33                 33  pass
+divider-phase               sim       33 - 41                 8  pass
+short-reset                 sim       41 - 236              195  pass
+ref-select-proof            sim       236 - 239               3  pass
+fourstate-eco1              sim       239 - 272              33  pass
+layout-top                  layout    3154 - 11795        8,641  pass
+signoff-path                path      3155 - 3614           459  pass: SIGNOFF PASS, 27 checks
+signoff-top                 layout    11795 - 14191       2,396  pass: SIGNOFF PASS, 30 checks
+layout-eco1                 path      11796 - 14713       2,917  pass: 160 cells placed, 289 nets routed clean in one pass
+scan-shift                  final     11796 - 12137         341  pass
+flat-timing                 final     12137 - 13705       1,568  pass: func SS +51.5 / +29.2, FF +376.6 / +4.6; shift SS +5,338.9 / +32.9, FF +5,503.2 / +10.5
+targets                     final     13705 - 13716          11  pass
+divider-phase-netlist       final     13716 - 14122         406  pass
+handoff                     final     14122 - 14961         839  pass: every read-back passes
+signoff-eco1                layout    14714 - 16469       1,755  pass: SIGNOFF PASS, 31 checks
+scan-shift-eco1             final     14961 - 15506         545  pass: 36 chains, 0 mismatches; chain 35 broken fails alone
+flat-timing-eco1            final     15506 - 17181       1,675  pass: func SS +51.5 / +29.2, FF +376.6 / +4.6; shift SS +5,305.4 / +31.8, FF +5,484.5 / +10.3
+targets-eco1                final     17181 - 17194          13  pass
+divider-phase-netlist-eco1  final     17194 - 17620         426  pass
+handoff-eco1                final     17620 - 18251         631  pass: 11 of 11 read-backs; moved-pin case fails
+==========================  ========  ===============  ========  ================================================================================================
+
+Total wall time 18,251 s (5 h 4 min); ``make signoff: every step passed``.
+The sign-off runs end with ``SIGNOFF PASS dpd_path: 27 passed``, ``SIGNOFF
+PASS stilbite_dpd: 30 passed`` and ``SIGNOFF PASS stilbite_dpd_eco1: 31
+passed; not applicable: antenna, faults, record``. ``signoff run
+signoff/NAME.toml --release`` on the same results, from the same checkout
+with the locked limits beside it, each level once its whole run had ended:
+``dpd_path`` 05:53 to 06:04 UTC, SIGNOFF PASS, 28 checks;
+``stilbite_dpd`` 08:38 to 09:29, SIGNOFF PASS, 31 checks;
+``stilbite_dpd_eco1`` @ECOREL@; ``lock`` and ``record`` among the checks at
+each level.
+
+The partition's and the 1.0 top's final database, DEF and netlist are byte
+for byte those of 1.0's release run, their SPEF differ only in the date
+line, and their GDS only in the date fields of the library and structure
+headers. The ECO stages, on five threads here against eight in the run of
+00de65e (the route stage took 2,706 s against 1,784), wrote the same
+``final.odb``, ``final.def`` and ``final.v`` byte for byte, the same GDS but
+for its dates, and the same frozen table, so every 1.1 figure of the tables
+above stands as recorded, and ``--record`` left ``runs/signoff.csv`` as it
+was at all three levels.

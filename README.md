@@ -13,14 +13,18 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 
 ![routed top level](doc/images/stilbite_dpd_routed.png)
 
-**Status: release 1.0 is signed off; release 1.1 (ECO 1) is signed off at
-its own level on the released build, but not yet by `make signoff` from a
-clean checkout (see below).** Release 1.0 is the design at commit 1c3d039,
-signed off by its release run, `make signoff` from a clean checkout
-(22 December 2026): SIGNOFF PASS at `dpd_path` (27 checks) and
-`stilbite_dpd` (30 checks), `--release` at both, and every own script. Its
-documents stand at commit 378e9c9. Release 1.1 is the design at the commit
-that carries this README, which changes the top alone by ECO 1.
+**Status: releases 1.0 and 1.1 are signed off.** Release 1.1 (ECO 1) is the
+design at commit 07e56e0, signed off by its release run, `make signoff`
+from a clean checkout of that commit (23 December 2026): it built 1.0 at
+both levels and then ECO 1, and gave SIGNOFF PASS at `dpd_path` (27
+checks), `stilbite_dpd` (30 checks) and `stilbite_dpd_eco1` (31 checks),
+`--release` at all three, and every own script on the 1.0 top and on the
+ECO'd top ([runs/eco1.rst](runs/eco1.rst), "Release run of 1.1"). Release
+1.0 is the design at commit 1c3d039, signed off by its own release run (22
+December 2026); its documents stand at commit 378e9c9. The figures of this
+README come from the release run of 1.1 unless a row says otherwise. One
+step of the ECO procedure is not shown: that the global route left no
+overflow on the changed nets (see "Closed and open").
 
 ## Release 1.1: ECO 1
 
@@ -45,7 +49,7 @@ and `make layout-eco1` runs the scripted ECO stage (`flow/eco1.mk`,
 `flow/stilbite_dpd/eco1/`). `dpd_path` is not touched
 ([runs/eco1.rst](runs/eco1.rst)).
 
-| figure | 1.0 (release run) | 1.1 (ECO 1 sign-off run) |
+| figure | 1.0 (1.0's release run; 1.1's release run equal) | 1.1 (1.1's release run) |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 30 checks; `--release` 31 | SIGNOFF PASS, 31 checks (with `frozen`; antenna, faults and record not applicable); `--release` SIGNOFF PASS, 32 checks (`lock` and `record` among them) |
 | setup at SS (`func`) | +158.8 ps | +158.7 ps |
@@ -68,49 +72,60 @@ of `clk_q` now 1,335 flops, chain 35 of `pclk` 199). The project's own
 scripts pass on the ECO'd top (flat timing in both modes at SS and FF, scan
 shift through all 36 chains, `make targets`, the divider phase on the
 netlists, the four-state run of the 1.1 RTL), and the 1.1 hand-off passes
-every read-back check (at commit 07e56e0, whose hand-off sessions read the
-ECO'd top's netlist; see below). The ECO's sign-off run and scripts ran on
-23 December 2026 on the 1.0 release run's build, with the ECO stages of
-commit 00de65e (see [runs/eco1.rst](runs/eco1.rst)).
+every read-back check. The ECO stages first ran at commit 00de65e on the 1.0
+release run's build; the release run of 1.1 at 07e56e0 rebuilt everything
+from a clean checkout and wrote the same ECO'd database, netlist and DEF byte
+for byte, so the table's figures are those of both runs
+([runs/eco1.rst](runs/eco1.rst)).
+
+![routed top of release 1.1, a blue square of 3 um around each of the 160 cells that ECO 1 added](doc/images/stilbite_dpd_eco1_routed.png)
+
+The 160 new cells lie in the south region, in and above the channel between
+the second and third memory columns from the west, beside the APB and engine
+logic that they join
+(`make picture-eco1`; each blue square is 3 um, the cells are under 1 um).
 
 ## Targets
 
-Slow corner is SS, 0.63 V, 100 C. The 1.1 top's figures are in the table of
-release 1.1 above, and where it differs from 1.0 no target moves. Every
-figure below comes from the 1.0 release run, `make signoff` on a clean clone of commit 1c3d039 ([runs/README.rst](runs/README.rst)):
-"path sign-off" and "top sign-off" are its whole `signoff run ... --record`
-of each level, "flat" its `make flat-timing`, "targets" and "scan" its `make
-targets` and `make scan-shift`, and "divider" its `make
-divider-phase-netlist`. "CI" is `.ci/run` at 1c3d039 on a clean clone.
+Slow corner is SS, 0.63 V, 100 C. Every figure below comes from the release
+run of 1.1, `make signoff` on a clean clone of commit 07e56e0
+([runs/eco1.rst](runs/eco1.rst), "Release run of 1.1"): "path sign-off" is
+its whole `signoff run ... --record` of `dpd_path`, "top sign-off" its whole
+run of `stilbite_dpd_eco1` (the 1.1 top; its run of `stilbite_dpd` gave
+1.0's figures again), and "flat", "targets", "scan" and "divider" its `make
+flat-timing-eco1`, `targets-eco1`, `scan-shift-eco1` and
+`divider-phase-netlist-eco1` on the ECO'd top. Where 1.1 differs from 1.0,
+1.0's figure follows in brackets. "CI" is `.ci/run` on a clean clone at
+2efeb5c.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1228.8 MHz | setup +51.5 ps at SS, hold +3.3 ps at FF | path sign-off |
-| clock, top | 1228.8 MHz | setup +158.8 ps at SS and hold +6.7 ps at FF, met in every mode and corner | top sign-off |
-| flat timing | every mode at SS and FF | `func` SS: setup +51.5 ps, hold +29.2 ps; `func` FF: setup +376.6, hold +4.6; `shift` SS +5,338.9 / +32.9, FF +5,503.2 / +10.5; all met | flat |
+| clock, top | 1228.8 MHz | setup +158.7 ps at SS (+158.8) and hold +6.7 ps at FF, met in every mode and corner | top sign-off |
+| flat timing | every mode at SS and FF | `func` SS: setup +51.5 ps, hold +29.2 ps; `func` FF: setup +376.6, hold +4.6; `shift` SS +5,305.4 / +31.8 (+5,338.9 / +32.9), FF +5,484.5 / +10.3 (+5,503.2 / +10.5); all met | flat |
 | uncertainty, derates | 25 ps setup, 8 ps hold, 5% OCV | in every SDC; sign-off `sdc` passes at both levels | path and top sign-off |
 | port budgets | 40% in, 45% out, 55% feedback, APB 5 ns | in the SDC through `at_mean_arrival`; sign-off `clocks` passes at both levels (port registers within the limits) | path and top sign-off |
 | latency | at most 12 `clk_q`, equal for all bands | 10 `clk_q` (40 `clk_f`) on every band, checked on every sample | `dpd_path` bench |
 | throughput | 1228.8 Msps a path, 9830.4 for eight | 1228.8 and 9830.4 | both benches, `test=workload` |
 | Gram run | about 80,000 `clk_h` cycles | 81,950 | `stilbite_dpd` bench, `test=capture` |
 | partition cells | about 26,000 (ceiling 52,000) | 40,375 synthesized at `MEMORY_DEPTH` 1; 45,082 routed | path sign-off, targets |
-| top's own cells | about 16,000 (ceiling 32,000) | 25,114 synthesized (sign-off's count); 30,640 routed, 1,608 of them band port buffers (the flow's final and placement reports) | top sign-off, `make layout-top` |
+| top's own cells | about 16,000 (ceiling 32,000) | 25,100 synthesized (25,114) and 30,784 placed (30,650), sign-off's counts; 1,608 of them band port buffers (the flow's placement report of 1.0, which ECO 1 keeps) | top sign-off, `make layout-top` |
 | memories | 22 | 16 `fakeram_256x64`, 6 `fakeregfile_128x64`, all placed legally | top sign-off |
 | outline | 1.6 times as tall as wide; die area 114,000 to 120,000 um2 (locked: 1.58 to 1.62) | 272.700 x 432.000 um, 117,806 um2, 1.584 | top sign-off |
 | starting utilization | partition 58%, top 52% | partition 58.0%; top 51.3% by the flat measure | `make check-path`, `make check-top` |
 | channels | at most 12 um | 4.86 um between strips | `make check-top` |
 | SLVT share | at most 32% | 0.1% in the partition, 0.1% flat (0.2% of the top's own cells) | targets |
 | insertion delay | 590 ps `clk_f`, 700 ps divided | at SS on the extracted route: top `clk_f` registers 490.8 to 502.7 ps, `clk_h` up to 508.3, `clk_q` up to 509.1, the placements' registers 419.4 to 490.5 ([runs/insertion_skew.rst](runs/insertion_skew.rst)) | flat |
-| skew | 100 ps at crossings, 80 ps in a partition | in each placement 42.4 to 43.2 ps (SS) and 28.6 ps (FF); top against each placement 34.0 to 62.8 ps (SS) and 24.5 to 34.8 ps (FF); `clk_f` against the divided clocks -46.1 ps in the top and at most 36.9 in a placement (SS), -27.5 and -25.4 (FF) | flat |
+| skew | 100 ps at crossings, 80 ps in a partition | in each placement 42.4 to 43.2 ps (SS) and 28.6 ps (FF); top against each placement 34.0 to 62.8 ps (SS) and 24.5 to 34.8 ps (FF); `clk_f` against the divided clocks -49.6 ps (-46.1) in the top and at most 36.9 in a placement (SS), -26.7 (-27.5) and -25.4 (FF) | flat |
 | static IR drop | 3% (0.5% partition, 2.5% above) | partition 0.46% alone; top 1.73% on VSS and 1.30% on VDD, worst at the Gram stores | path sign-off, top sign-off |
 | power | none | partition 28.6 mW in the workload; top 304.3 mW | path sign-off, top sign-off |
 | hold buffers at memory inputs | room for about 5 an input | 1,871 ahead of 2,076 inputs, at most 4 ahead of one input | targets |
-| four-state start | no unknown control output after reset | none in 1,100 `clk_q` cycles | `make fourstate` in CI and in the release run |
+| four-state start | no unknown control output after reset | none in 1,100 `clk_q` cycles, in the 1.0 and the 1.1 RTL | `make fourstate` in CI, `make fourstate-eco1` |
 | divider phase | nine dividers in phase after sync and a second sync | 1,000 edges, 0 mismatches, in the RTL and in the final netlists of the routed top and the partition; the late-sync bad case fails on path 3 alone ([runs/divider_phase_netlist.rst](runs/divider_phase_netlist.rst)) | `make divider-phase` in CI, divider |
 | APB across a short reset | an access that ends in `apb_pslverr` has no effect | 98 writes against 26.5 and 30 ns `rst_n` pulses, 0 failures (24 before the fix) | `make short-reset` in CI |
 | reference select | the chain equals the direct 8 to 1 select | 96 registers proved equal; the reversed chain fails | `make ref-select-proof` in CI |
-| scan | every chain shifts | the routed partition's 4 chains and the routed top's 36 chains (32 through the strips) flush with 0 mismatches; a broken chain fails | scan |
-| testbenches | pass, coverage 90%, mutants 26 of 30 and 14 of 20 | pass, also on both final netlists (sign-off `gatesim`); 100% lines and branches; top 30/30 and 18/20, partition 29/30 and 19/20 | CI, path and top sign-off |
+| scan | every chain shifts | the routed partition's 4 chains and the ECO'd top's 36 chains (32 through the strips; chain 32 1,335 flops, chain 35 199) flush with 0 mismatches; a broken chain fails alone | scan |
+| testbenches | pass, coverage 90%, mutants 26 of 30 and 14 of 20 | pass, also on both final netlists (sign-off `gatesim`); 100% lines and branches; 1.1 top bench 30/30 and 17/20 (1.0 bench 30/30 and 18/20), partition 29/30 and 19/20 | CI, path and top sign-off |
 
 ## Using it
 
@@ -157,6 +172,7 @@ The layout and sign-off targets take hours and run outside CI:
 | `make picture-top`, `make images` | layout pictures of the placed and routed top, and the small copies in `doc/images` |
 | `make layout-eco1` | ECO 1 on the top's final database: the patched sources, their synthesis, the logic patch, placement in place of fill, repair one corner a session, routing of the changed nets, fill, GDS and the frozen table's exceptions, in `build/eco1` |
 | `make signoff-eco1` | the whole `signoff run` of `stilbite_dpd_eco1` |
+| `make picture-eco1` | layout picture of the ECO'd top with the cells that ECO 1 added marked (`build/eco1/reports/final.png`; `make images` makes the small copy) |
 | `make function-eco1` | the patches apply, and `signoff run --only lock,design,bench,mutants` of the 1.1 bench (in CI) |
 | `make scan-shift-eco1`, `flat-timing-eco1`, `targets-eco1`, `divider-phase-netlist-eco1`, `fourstate-eco1`, `handoff-eco1` | the project's own checks on the ECO'd top, each with its bad case; `handoff-eco1` writes the 1.1 views into `build/handoff_eco1` and checks that the top's LEF and pins equal 1.0's |
 
@@ -205,7 +221,7 @@ Closed:
   grid stage since it no longer relies on pdngen's channel repair (commit
   6aafd53; the same database in 8 runs on the placed partition's views and 5
   on the release run's input).
-- CI in under 9 minutes with every step kept ([runs/ci_time.rst](runs/ci_time.rst)).
+- CI in under 15 minutes with every step kept ([runs/ci_time.rst](runs/ci_time.rst)).
 - The planned sizes are the counted ones at the smallest accepted depth,
   about 40,000 cells for `dpd_path` and 25,000 for the top's own, under the
   ceilings of 52,000 and 32,000 ([doc/plan.rst](doc/plan.rst), "Size").
@@ -221,7 +237,9 @@ Closed:
   in `eco/eco1` (four new tests written from the specification, mutants 30
   of 30), the scripted ECO stage on the released database, and SIGNOFF PASS
   at `stilbite_dpd_eco1` (31 checks, `frozen` with only its listed
-  exceptions) with the own scripts passing on the ECO'd top
+  exceptions) with the own scripts passing on the ECO'd top, all of it again
+  in the release run of 1.1, `make signoff` from a clean checkout of
+  07e56e0, with `--release` at all three levels
   ([runs/eco1.rst](runs/eco1.rst)).
 - Hand-off views with read-back checks (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst)) and integration notes
@@ -237,25 +255,22 @@ Closed:
 
 Open:
 
-- ECO 1's done-when asks for `make signoff` from a clean checkout with
-  SIGNOFF PASS at `dpd_path`, `stilbite_dpd` and `stilbite_dpd_eco1`. That
-  run has not been made: it takes about 4.5 hours. Release 1.1's figures come
-  from the ECO stages and their whole sign-off run on the 1.0 release run's
-  build, which the unchanged 1.0 sources rebuild ([runs/eco1.rst](runs/eco1.rst)).
-  `make signoff` now includes ECO 1's steps.
 - Zero global-route overflow on ECO 1's changed nets is not shown: the ECO
-  routes them after CUGR's global route of every net, whose total overflow is
-  38 and which writes no report of the nets that carry it. Detailed routing
-  of the 289 changed nets ended with no violation on a signal net in one
-  pass.
+  routes them after CUGR's global route of every net, whose total wire
+  overflow is 38 on 226 nets and which names none of them. The usage that it
+  leaves in the database's GCell grid exceeds capacity in 3,746 GCells,
+  which does not reproduce its own total, so it cannot stand in for a
+  per-net figure (scratch session on the route stage's input, 23 December).
+  Detailed routing of the 289 changed nets ended with no violation on a
+  signal net in one pass. It stands in `signoff/pending`.
 - The top's detailed routing starts from global-route overflow, not from
   zero: CUGR reports 129 at the drt stage and 41 at the ECO's reroute of the
   release route (79 at the grt stage). Detailed routing ends with 0
   violations at each, and sign-off's routing check passes.
-- The final stage's reroute of the last nets took three attempts and 3,855 s
-  in the release run, because the router twice stopped on a pin with no
-  access point (DRT-1231) on nets it had not been asked to route; each
-  attempt visits the whole die.
+- The final stage's reroute of the last nets took three attempts in both
+  release runs (3,855 s in 1.0's, 3,882 s in 1.1's), because the router
+  twice stopped on a pin with no access point (DRT-1231) on nets it had not
+  been asked to route; each attempt visits the whole die.
 
 Weaknesses found and not answered by a test:
 
@@ -323,7 +338,29 @@ Weaknesses found and not answered by a test:
 | release | design | documents | signed off by |
 |---|---|---|---|
 | 1.0 | commit 1c3d039 | commit 378e9c9, which adds the release run's figures and changes no RTL, constraint, flow or bench | `make signoff` from a clean checkout of 1c3d039 |
-| 1.1 (ECO 1) | the commit that carries this README | the same commit | `signoff run signoff/stilbite_dpd_eco1.toml` on the released build; `make signoff` from a clean checkout with ECO 1 not yet run |
+| 1.1 (ECO 1) | commit 07e56e0 | the commit that carries this README, which adds the release run's figures and changes no RTL, patch, constraint, flow or bench | `make signoff` from a clean checkout of 07e56e0 |
+
+### Release 1.1
+
+The release run of 1.1 is `make signoff` on a clean clone of commit 07e56e0
+with an empty build folder, started on 23 December 2026 at 04:41 UTC. Every
+step passed in 5 h 4 min ([runs/eco1.rst](runs/eco1.rst), "Release run of
+1.1"). `--release` ran on its results from the same checkout, which holds
+the locked limits beside it, each level once its whole run had ended.
+
+| level | whole sign-off run (`--record`) | `--release` |
+|---|---|---|
+| `dpd_path` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (`lock` and `record` among them) |
+| `stilbite_dpd` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`lock` and `record` among them) |
+| `stilbite_dpd_eco1` | SIGNOFF PASS, 31 checks (`frozen` with only its listed exceptions) | @ECOREL@ |
+
+The project's own checks in the same run passed on the 1.0 top and on the
+ECO'd top: scan shift through every chain of the final netlists, flat timing
+in both modes at SS and FF with the insertion and skew report, `make
+targets`, the divider phase on the final netlists and the hand-off views
+with their read-back checks (1.1's LEF and pins equal to 1.0's), and the
+four-state run of both RTLs and the divider phase, short reset and
+reference select runs on the RTL.
 
 ### Release 1.0
 
