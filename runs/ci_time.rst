@@ -136,3 +136,8 @@ is now the longest: ``function-top`` 326 s, then ``function-eco1`` 440 s
 The same on a clean clone at commit 2efeb5c (23 December, 03:52 to 04:06 UTC,
 with nothing else running) passed every step in 878 s of steps
 (``function-eco1`` 530 s).
+
+The same on a clean clone at commit a73a805 (23 December, 09:57 to 10:11 UTC,
+an empty HOME, only /usr/local/bin, /usr/bin and /bin on the path, 15 cores,
+beside the last minutes of a ``--release`` run of ``stilbite_dpd_eco1`` on
+four threads) passed every step in 810 s, ``function-eco1`` in 492 s.

@@ -234,7 +234,7 @@ signoff/NAME.toml --release`` on the same results, from the same checkout
 with the locked limits beside it, each level once its whole run had ended:
 ``dpd_path`` 05:53 to 06:04 UTC, SIGNOFF PASS, 28 checks;
 ``stilbite_dpd`` 08:38 to 09:29, SIGNOFF PASS, 31 checks;
-``stilbite_dpd_eco1`` @ECOREL@; ``lock`` and ``record`` among the checks at
+``stilbite_dpd_eco1`` 09:18 to 10:13, SIGNOFF PASS, 32 checks; ``lock`` and ``record`` among the checks at
 each level.
 
 The partition's and the 1.0 top's final database, DEF and netlist are byte

@@ -146,7 +146,7 @@ top's netlist, builds the top's floorplan and grid on the placed partition's
 views, holds both to the floorplan and scan targets, and runs the four-state,
 divider phase and short reset simulations and the reference select proof,
 in four lanes side by side ([runs/ci_time.rst](runs/ci_time.rst)). `.ci/run`
-on a clean clone at commit 2efeb5c, with an empty HOME and only /usr/local/bin,
+on a clean clone at commit a73a805 (810 s) and before that at 2efeb5c, with an empty HOME and only /usr/local/bin,
 /usr/bin and /bin on the path, passed every step in 14 minutes 38 seconds on
 15 cores ([runs/ci_time.rst](runs/ci_time.rst)).
 The layout and sign-off targets take hours and run outside CI:
@@ -352,7 +352,7 @@ the locked limits beside it, each level once its whole run had ended.
 |---|---|---|
 | `dpd_path` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (`lock` and `record` among them) |
 | `stilbite_dpd` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`lock` and `record` among them) |
-| `stilbite_dpd_eco1` | SIGNOFF PASS, 31 checks (`frozen` with only its listed exceptions) | @ECOREL@ |
+| `stilbite_dpd_eco1` | SIGNOFF PASS, 31 checks (`frozen` with only its listed exceptions) | SIGNOFF PASS, 32 checks (`lock` and `record` among them) |
 
 The project's own checks in the same run passed on the 1.0 top and on the
 ECO'd top: scan shift through every chain of the final netlists, flat timing
