@@ -146,9 +146,9 @@ top's netlist, builds the top's floorplan and grid on the placed partition's
 views, holds both to the floorplan and scan targets, and runs the four-state,
 divider phase and short reset simulations and the reference select proof,
 in four lanes side by side ([runs/ci_time.rst](runs/ci_time.rst)). `.ci/run`
-on a clean clone at commit a73a805 (810 s) and before that at 2efeb5c, with an empty HOME and only /usr/local/bin,
-/usr/bin and /bin on the path, passed every step in 14 minutes 38 seconds on
-15 cores ([runs/ci_time.rst](runs/ci_time.rst)).
+on a clean clone at commit a73a805, with an empty HOME and only /usr/local/bin,
+/usr/bin and /bin on the path, passed every step in 13 minutes 30 seconds on
+15 cores (14 minutes 38 seconds at 2efeb5c; [runs/ci_time.rst](runs/ci_time.rst)).
 The layout and sign-off targets take hours and run outside CI:
 
 | target | what it does |
