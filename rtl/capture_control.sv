@@ -41,7 +41,10 @@ module capture_control (
   logic [31:0]       fb_c_last;
   logic [31:0]       ref_b_last;
   logic [31:0]       ref_c_last;
+  logic [12:0]       fb_start_a;
   logic [11:0]       fb_delay_a;
+  logic [11:0]       fb_delay_b;
+  logic [11:0]       fb_delay_c;
   logic [5:0]        stream_busy;
   logic [15:0]       write_enable;
   logic [5:0][7:0]   write_address;
@@ -82,18 +85,23 @@ module capture_control (
   end
 
   // Pair the samples of a word
-  // An odd band-A feedback offset starts the word on an odd slot, so the
-  // pair is taken one clk_h cycle earlier and the first write one clk_q later.
-  // The reference streams start one clk_q later and band A pairs one clk_h
-  // back, to take out the slot that the reference-select register adds.
-  assign write_data[0] = fb_offset_a[0] ? {fb_a_last, fb_a_before} : {fb_a, fb_a_last};
+  // Each feedback stream starts one slot of its band after its offset, and
+  // each reference stream one clk_q cycle late with band A paired one clk_h
+  // back. That takes out the slot that the feedback input registers and the
+  // reference-select register add, so that a feedback port wired straight to
+  // an output port pairs at offset zero. An odd band-A start slot takes the
+  // pair one clk_h cycle earlier and the first write one clk_q later.
+  assign fb_start_a = 13'(fb_offset_a) + 13'd1;
+  assign write_data[0] = fb_start_a[0] ? {fb_a_last, fb_a_before} : {fb_a, fb_a_last};
   assign write_data[1] = {fb_b, fb_b_last};
   assign write_data[2] = {fb_c, fb_c_last};
   assign write_data[3] = {ref_a_last, ref_a_before};
   assign write_data[4] = {ref_b, ref_b_last};
   assign write_data[5] = {ref_c, ref_c_last};
 
-  assign fb_delay_a = 12'((13'(fb_offset_a) + 13'd1) >> 1);
+  assign fb_delay_a = 12'((fb_start_a + 13'd1) >> 1);
+  assign fb_delay_b = 12'(fb_offset_b) + 12'd1;
+  assign fb_delay_c = 12'(fb_offset_c) + 12'd1;
 
   // Sequence the six streams
   capture_stream #(.WORD_BITS(10), .PAIRED(1'b1)) u_fb_a (
@@ -110,7 +118,7 @@ module capture_control (
     .clk_q         (clk_q),
     .rst_n_q       (rst_n_q),
     .start         (start),
-    .delay         ({1'b0, fb_offset_b}),
+    .delay         (fb_delay_b),
     .busy          (stream_busy[1]),
     .write_enable  (write_enable[5:4]),
     .write_address (write_address[1])
@@ -120,7 +128,7 @@ module capture_control (
     .clk_q         (clk_q),
     .rst_n_q       (rst_n_q),
     .start         (start),
-    .delay         ({1'b0, fb_offset_c}),
+    .delay         (fb_delay_c),
     .busy          (stream_busy[2]),
     .write_enable  (write_enable[7:6]),
     .write_address (write_address[2])

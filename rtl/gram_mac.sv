@@ -125,36 +125,73 @@ module gram_mac #(
     assign basis_im[5] = last_phi2_im;
   end
 
-  // Entry sequence: R row by row, then p. The clk_h counters run while the
-  // clk_q valid bit is set. Loads come every ENTRIES clk_h cycles, so entry 0
-  // always takes its operands on the clk_h edge after a load.
+  // Entry sequence: R row by row, then p
+  // A sync at a new phase can stretch a clk_q cycle to three clk_h cycles, so
+  // the sequence must not count on ENTRIES clk_h edges between two loads. A
+  // clk_q toggle marks each load, entry 0 is issued in the first clk_h cycle
+  // after it, and the sequence then holds after its last entry until the
+  // next load.
+  logic       load_toggle;
+  logic       load_seen;
+  logic       fresh;
+  logic       active;
+  logic       issue;
   logic [2:0] row;
   logic [2:0] column;
   logic       reference;
   logic [6:0] entry;
+  logic [2:0] row_now;
+  logic [2:0] column_now;
+  logic       reference_now;
+  logic [6:0] entry_now;
+
+  always_ff @(posedge clk_q) begin
+    if (!rst_n_q) begin
+      load_toggle <= 1'b0;
+    end else if (loading) begin
+      load_toggle <= !load_toggle;
+    end
+  end
 
   always_ff @(posedge clk_h) begin
-    if (!valid) begin
+    if (!rst_n_q) begin
+      load_seen <= 1'b0;
+    end else begin
+      load_seen <= load_toggle;
+    end
+  end
+
+  assign fresh = load_toggle != load_seen;
+  assign issue = valid && (fresh || active);
+  assign row_now = fresh ? 3'd0 : row;
+  assign column_now = fresh ? 3'd0 : column;
+  assign reference_now = fresh ? 1'b0 : reference;
+  assign entry_now = fresh ? 7'd0 : entry;
+
+  always_ff @(posedge clk_h) begin
+    if (!rst_n_q || !valid) begin
+      active <= 1'b0;
       row <= 3'd0;
       column <= 3'd0;
       reference <= 1'b0;
       entry <= 7'd0;
-    end else begin
-      entry <= (entry == 7'(ENTRIES - 1)) ? 7'd0 : entry + 7'd1;
-      if (reference) begin
-        if (row == 3'(K - 1)) begin
+    end else if (issue) begin
+      active <= entry_now != 7'(ENTRIES - 1);
+      entry <= entry_now + 7'd1;
+      row <= row_now;
+      column <= column_now;
+      reference <= reference_now;
+      if (reference_now) begin
+        row <= row_now + 3'd1;
+      end else if (column_now == 3'(K - 1)) begin
+        row <= row_now + 3'd1;
+        column <= row_now + 3'd1;
+        reference <= row_now == 3'(K - 1);
+        if (row_now == 3'(K - 1)) begin
           row <= 3'd0;
-          column <= 3'd0;
-          reference <= 1'b0;
-        end else begin
-          row <= row + 3'd1;
         end
-      end else if (column == 3'(K - 1)) begin
-        row <= (row == 3'(K - 1)) ? 3'd0 : row + 3'd1;
-        column <= row + 3'd1;
-        reference <= row == 3'(K - 1);
       end else begin
-        column <= column + 3'd1;
+        column <= column_now + 3'd1;
       end
     end
   end
@@ -166,14 +203,14 @@ module gram_mac #(
   logic signed [17:0] right_im;
 
   always_comb begin
-    left_re = basis_re[row];
-    left_im = basis_im[row];
-    if (reference) begin
+    left_re = basis_re[row_now];
+    left_im = basis_im[row_now];
+    if (reference_now) begin
       right_re = 18'(basis_r_re);
       right_im = 18'(basis_r_im);
     end else begin
-      right_re = basis_re[column];
-      right_im = basis_im[column];
+      right_re = basis_re[column_now];
+      right_im = basis_im[column_now];
     end
   end
 
@@ -194,10 +231,10 @@ module gram_mac #(
     if (!rst_n_q) begin
       stage1_valid <= 1'b0;
     end else begin
-      stage1_valid <= valid;
+      stage1_valid <= issue;
     end
     stage1_first <= first;
-    stage1_entry <= entry;
+    stage1_entry <= entry_now;
     stage1_left_re <= left_re;
     stage1_left_im <= left_im;
     stage1_right_re <= right_re;
