@@ -92,10 +92,16 @@ set gram_low [lindex [lsort -integer [lmap box $gram_boxes {$box yMax}]] 0]
 set gram_high [lindex [lsort -integer [lmap box $gram_boxes {$box yMin}]] end]
 set column_west [expr {$gram_west + $gram_width + $gram_channel}]
 set column_east [expr {$gram_west + $gram_pair + $gram_width}]
+# The stores' pins lie on M4 along their west edges, so on M4 the gap's
+# keep-out stops 0.05 um short of both tiers, beyond M4's corner spacing of
+# 0.048 um. Ending on the upper store's edge, it stood too close to a wire
+# on that store's read_re[0] pin (sign-off's routing check).
+set gap_margin [dbu 0.05]
 foreach layer_name {M2 M3 M4} {
     set layer [$tech findLayer $layer_name]
     odb::dbObstruction_create $block $layer [expr {$gram_west - [dbu 1.5]}] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [expr {[$core yMin] - [dbu 0.1]}]
-    odb::dbObstruction_create $block $layer $column_west $gram_low $column_east $gram_high
+    set margin [expr {$layer_name eq "M4" ? $gap_margin : 0}]
+    odb::dbObstruction_create $block $layer $column_west [expr {$gram_low + $margin}] $column_east [expr {$gram_high - $margin}]
 }
 puts [format "floorplan: M2 to M4 kept out of the Gram margin and of the tier gap over x %.3f to %.3f um" [um $column_west] [um $column_east]]
 
