@@ -45,7 +45,7 @@
   "bench": {"top": "stilbite_dpd_tb", "files": ["tb/stilbite_dpd_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 20,
             "plusargs": ["+test=workload+saturation", "+test=rst_traffic+sync_slip+collisions+commit",
-                         "+test=apb_resets", "+test=capture", "+test=run_back_to_back+run_abort+run_end"]},
+                         "+test=apb_resets", "+test=capture", "+test=run_back_to_back+run_abort+run_end", "+test=loop_pairing", "+test=gram_phase"]},
   "spec": "doc/plan.rst",
   "model": "model/dpd_model.py",
   "macros": ["fakeram_256x64", "fakeregfile_128x64", "dpd_path"],
