@@ -147,7 +147,8 @@ scan-shift: layout-top
 	! scripts/scan_shift_sim.sh dpd_path --break 2
 	python3 tests/cases/scan_bad/spare_on_chain.py build/scan/dpd_path/dpd_path.v --out build/scan/spare_on_chain
 
-# Flat timing across the hierarchy, with the clock insertion and skew report, each mode and corner in a session of its own
+# Flat timing across the hierarchy, with the clock insertion and skew report, each mode and corner in a session of its own.
+# A run fails on negative setup or hold slack or a missed clock plan limit; three bad cases must fail.
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 # The kit and the memories' views; the partition is read as its netlist, not its views
 FLAT_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
@@ -177,6 +178,11 @@ flat-timing:
 	code=$$?; grep '^flat_timing' $(FLAT_RESULTS)/bad_divided.out; \
 	if [ $$code -eq 1 ] && grep -q '^miss: divided crossing skew top' $(FLAT_RESULTS)/bad_divided/summary.txt; then echo "flat_timing: the divided bad case failed on the top's divided crossing, as it must"; \
 	else echo "flat_timing: the divided bad case exited with $$code, not 1 with a miss at the top's divided crossing"; status=1; fi; \
+	$(FLAT_ENV) $(FLAT_FILES) FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(FLAT_RESULTS)/bad_slack FLAT_BAD=slack \
+	  sta -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_RESULTS)/bad_slack.out 2>&1; \
+	code=$$?; grep '^flat_timing' $(FLAT_RESULTS)/bad_slack.out; \
+	if [ $$code -eq 1 ] && grep -q '^miss: setup slack -' $(FLAT_RESULTS)/bad_slack/summary.txt; then echo "flat_timing: the slack bad case failed on negative setup slack, as it must"; \
+	else echo "flat_timing: the slack bad case exited with $$code, not 1 with a negative setup slack"; status=1; fi; \
 	exit $$status
 
 # Targets that sign-off does not measure, on the final databases, and the

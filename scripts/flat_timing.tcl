@@ -15,8 +15,8 @@
 # Writes summary.txt (slack by mode and corner, and for every group of
 # partition pins the flat slack beside the one that the top's multicycle
 # paths give on the partition's views), latency.txt (insertion and skew)
-# and worst paths. Exits 1 when a limit of the clock plan is missed, 2 when
-# something it needs is missing.
+# and worst paths. Exits 1 when setup or hold slack is negative or a limit
+# of the clock plan is missed, 2 when something it needs is missing.
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -141,6 +141,40 @@ if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "divided"} {
         puts "flat_timing: bad case, [get_full_name $gate] takes 200 ps from CLK to GCLK"
     }
 }
+# The slack bad case: the boundary net into one data input of the fourth
+# placement takes 4 ns, longer than any clock period, which the slack verdict
+# must catch.
+if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "slack"} {
+    set pin [get_pins [lindex $paths 3]/in_a_tdata\[0\]]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+    if {[llength $driver] == 0} {
+        set driver [get_ports -quiet -of_objects $net]
+    }
+    # Follow the net down through the partition's hierarchy to its leaf loads
+    set loads {}
+    set hierarchical [list $pin]
+    while {[llength $hierarchical]} {
+        set inner [get_nets -quiet [get_full_name [lindex $hierarchical 0]]]
+        set hierarchical [lrange $hierarchical 1 end]
+        if {[llength $inner] == 0} continue
+        foreach load [get_pins -quiet -of_objects $inner -filter "direction == input"] {
+            if {[get_property $load is_hierarchical]} {
+                lappend hierarchical $load
+            } else {
+                lappend loads $load
+            }
+        }
+    }
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+        puts "flat_timing: bad case, no driver or load found on [get_full_name $pin]"
+        exit 2
+    }
+    foreach load $loads {
+        set_assigned_delay -net -from $driver -to $load 4000
+        puts "flat_timing: bad case, the net from [get_full_name $driver] to [get_full_name $load] takes 4000 ps"
+    }
+}
 puts "flat_timing: $mode at $corner, $dropped multicycle lines on partition pins left out"
 
 set summary [open $out/summary.txt w]
@@ -149,9 +183,11 @@ proc say {line} {
     puts "flat_timing: $line"
 }
 say "mode $mode corner $corner"
-say [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+say [format "setup_wns_ps %.1f" $setup_wns]
 say [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-say [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+say [format "hold_wns_ps %.1f" $hold_wns]
 say [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold_paths.rpt
@@ -217,6 +253,15 @@ puts $table "# Clock latency of register clock pins from the top's ports, $mode 
 puts $table [format "%-8s %-8s %-9s %-8s %-8s %-8s %-8s" group clock registers least mean most limit]
 set misses {}
 set by_group [dict create]
+
+# Slack verdict: a negative or missing worst slack fails the run
+foreach {check wns} [list setup $setup_wns hold $hold_wns] {
+    if {$wns > 1e6} {
+        lappend misses "$check slack: no timed path"
+    } elseif {$wns < 0} {
+        lappend misses "$check slack [format %.1f $wns] < 0"
+    }
+}
 dict for {name entry} $latency {
     lassign $entry group clock value
     dict lappend by_group $group $value
@@ -350,6 +395,6 @@ close $table
 foreach miss $misses {
     say "miss: $miss"
 }
-say "clock_plan_misses [llength $misses]"
+say "misses [llength $misses]"
 close $summary
 exit [expr {[llength $misses] ? 1 : 0}]
