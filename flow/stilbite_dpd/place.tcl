@@ -302,6 +302,68 @@ foreach inst [$block getInsts] {
 }
 puts "place: $divider divider cells beside the clk_f pin"
 
+# Hang each spare flop on a clock of the registers that now stand around it.
+# Clocks chosen from the first global placement left two flops 59 and 75 um
+# from the nearest register of their clock (spare_g03_flop1 on pclk,
+# spare_g10_flop1 on clk_f), and the leaf that reached the first read 89.3 ps
+# of clock slew at the typical corner against 60 in sign-off. flop0 takes the
+# clock of the nearest register, flop1 the clock used most by the 40 nearest
+# other than that, if one of its registers stands within 15 um, else the same.
+set spare_reach [dbu 15.0]
+set clocked {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
+    if {[llength [$net getBTerms]] == 0 && ![string match u_divider/* $driver]} continue
+    lassign [$inst getLocation] x y
+    lappend clocked [list $x $y $net]
+}
+set rehung 0
+foreach group [lsort -unique [lmap inst [spare_instances] {
+    expr {[regexp {^(spare_g\d+)_flop} [$inst getName] -> name] ? $name : [continue]}
+}]] {
+    set flop0 [$block findInst ${group}_flop0]
+    lassign [$flop0 getLocation] x y
+    set nearest [lrange [lsort -integer -index 0 [lmap entry $clocked {
+        list [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}] [lindex $entry 2]
+    }]] 0 39]
+    set first [lindex $nearest 0 1]
+    set uses [dict create]
+    set closest [dict create]
+    foreach entry $nearest {
+        lassign $entry distance net
+        dict incr uses $net
+        if {![dict exists $closest $net]} {
+            dict set closest $net $distance
+        }
+    }
+    set second $first
+    set most 0
+    dict for {net count} $uses {
+        if {$net ne $first && $count > $most && [dict get $closest $net] <= $spare_reach} {
+            set second $net
+            set most $count
+        }
+    }
+    foreach kind {flop0 flop1} net [list $first $second] {
+        set pin [[$block findInst ${group}_$kind] findITerm CLK]
+        if {[$pin getNet] ne $net} {
+            $pin disconnect
+            $pin connect $net
+            incr rehung
+        }
+    }
+}
+puts "place: $rehung spare flop clocks moved to the registers around them"
+
 # Stitch the top's own chains in placement order, one chain for the registers
 # behind each of the divider's gates and one for pclk: chain 32 takes clk_q,
 # 33 clk_h, 34 clk_f and the divider's own registers, 35 pclk. A chain that
