@@ -48,6 +48,7 @@ module stilbite_dpd (
   logic         clk_h;
   logic         clk_q;
   logic         top_slip;
+  logic [1:0]   divider_phase;
   logic [7:0]   sync_path;
   logic         sync_top;
 
@@ -135,7 +136,7 @@ module stilbite_dpd (
     .clk_fg    (clk_fg),
     .clk_h     (clk_h),
     .clk_q     (clk_q),
-    .phase     (),
+    .phase     (divider_phase),
     .sync_slip (top_slip)
   );
 
@@ -481,6 +482,7 @@ module stilbite_dpd (
   top_flag_capture u_flags (
     .clk_f      (clk_fg),
     .clk_h      (clk_h),
+    .phase      (divider_phase),
     .sat_a      (sat_a),
     .sync_slip  ({top_slip, path_slip}),
     .sat_a_seen (sat_a_seen),
