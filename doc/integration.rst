@@ -122,14 +122,14 @@ then ``scan_out[0]`` to ``scan_out[35]``.
 Clocks and bring-up
 -------------------
 
-=========  ===========  ====================================================
-clock      frequency    source
-=========  ===========  ====================================================
-``clk_f``  1228.8 MHz   south pin, 813.802 ps
-``clk_h``  614.4 MHz    ``clk_f`` / 2, made inside by the dividers
-``clk_q``  307.2 MHz    ``clk_f`` / 4, made inside by the dividers
-``pclk``   100 MHz      north pin, asynchronous to the sample clocks
-=========  ===========  ====================================================
+=========  =================  ====================================================
+clock      frequency          source
+=========  =================  ====================================================
+``clk_f``  1228.8 MHz         south pin, 813.802 ps
+``clk_h``  614.4 MHz          ``clk_f`` / 2, made inside by the dividers
+``clk_q``  307.2 MHz          ``clk_f`` / 4, made inside by the dividers
+``pclk``   100 MHz or slower  north pin, at any phase to ``clk_f``
+=========  =================  ====================================================
 
 The block has nine dividers (one in the top and one in each strip), and they
 take their phase from ``sync`` alone. A ``sync`` sampled at the port on
@@ -149,8 +149,12 @@ Bring the block up in this order:
    cycles after the ``sync``, and every assertion of it for at least 3
    ``pclk`` cycles, because it clears the run outcome units on ``clk_q`` and
    their synchronized view on ``pclk`` (:doc:`plan`, "Run outcomes").
-4. Write and commit a coefficient set for each path, then set the bit of the
-   path in ``OUT_ENABLE``. Until then the path sends zero samples.
+4. Write and commit a coefficient set for each path.
+5. Write 0xFFFFFF to ``SAT`` before you set ``IRQ_ENABLE[2]``, because
+   samples that arrive before the first commit can clamp with the power-up
+   coefficients and set its bits.
+6. Set the bit of each path in ``OUT_ENABLE``. Until then the path sends zero
+   samples.
 
 A later ``rst_n`` keeps the coefficient banks and the divider phase but
 clears ``OUT_ENABLE``, so firmware must set it again. A later ``sync`` at the

@@ -179,14 +179,14 @@ after it has written and committed a coefficient set.
 Clocks
 ------
 
-=========  ============  ============================================
-clock      frequency     source
-=========  ============  ============================================
-``clk_f``  1228.8 MHz    port, ten times the 122.88 MHz base rate
-``clk_h``  614.4 MHz     ``clk_f`` / 2, divider at each level
-``clk_q``  307.2 MHz     ``clk_f`` / 4, divider at each level
-``pclk``   100 MHz       port at the top, asynchronous to the rest
-=========  ============  ============================================
+=========  =================  ============================================
+clock      frequency          source
+=========  =================  ============================================
+``clk_f``  1228.8 MHz         port, ten times the 122.88 MHz base rate
+``clk_h``  614.4 MHz          ``clk_f`` / 2, divider at each level
+``clk_q``  307.2 MHz          ``clk_f`` / 4, divider at each level
+``pclk``   100 MHz or slower  port at the top, at any phase to ``clk_f``
+=========  =================  ============================================
 
 Each level has its own divider: a two-bit counter on ``clk_f`` whose decoded
 and registered enables drive clock-gate cells (ICG). ``clk_h`` passes every
@@ -434,9 +434,13 @@ is the output slot at ``clk_q`` edge S + n, and of band A the output slot at
 ``clk_h`` edge 2S + n. The feedback capture of band b starts ``FB_OFFSET_b``
 slots of band b later, to take out the loop delay through the upconverter, the
 amplifier and the observation receiver, which firmware measures from a trial
-capture. With a loop of zero delay, an offset of zero pairs the samples
-exactly. A capture is complete when its last sample, reference or feedback
-after its offset, is written.
+capture. With the feedback ports wired straight to the output ports (a loop
+of zero delay), an offset of zero pairs the samples exactly. A capture across
+a ``sync`` at a new phase can lose one band-A slot of the reference and one of
+the feedback near the move, since one ``clk_q`` cycle then holds three band-A
+slots. Band-A sample 2k stays paired with band-B and band-C sample k. A
+capture is complete when its last sample, reference or feedback after its
+offset, is written.
 
 Gram engine
 -----------
@@ -475,15 +479,18 @@ Each band's results sit in two two-port 128 x 64 memories
 parts, as 64-bit two's complement sums. No sum of a capture can exceed 2^46 in
 magnitude, so the engine keeps 48 bits and sign-extends them into the word. R[i][j] is entry
 i K - i (i - 1) / 2 + (j - i), and p[k] follows at entry K (K + 1) / 2 + k.
-That is 20 entries a sample at ``MEMORY_DEPTH`` 1 and 44 at 2.
+That is 20 entries a sample at ``MEMORY_DEPTH`` 1 and 44 at 2. The entry
+sequence starts again at each sample and holds after its last entry, so the
+sums do not depend on a ``sync`` at a new phase during the run.
 
 At ``MEMORY_DEPTH`` 1 the bands are accumulated one after another, band A
 first, so a run takes 2,048 x 20 + 2 x 1,024 x 20 = 81,920 accumulate cycles.
 At ``MEMORY_DEPTH`` 2 the three bands accumulate side by side, one accumulate a
 band a cycle, which takes 2,048 x 44 = 90,112 cycles. Each entry is a
 read-modify-write of its two memories, and the first sample of a run writes
-its product without reading. The run's cycle count, start request to done, is
-readable in ``GRAM_CYCLES``.
+its product without reading. ``GRAM_CYCLES`` reads the whole run, start
+request to done, which takes 30 ``clk_h`` cycles more than its accumulate
+cycles because of the engine's pipeline.
 
 Size
 ----
