@@ -191,12 +191,6 @@ since no run can finish within the write.
 asserted, and at start-up for at least 8 ``clk_q`` cycles after the first
 ``sync``, so that both sides of the APB reset see it.
 
-Release 1.0 set the done events when the synchronized busy level of an engine
-fell, so a run that ``rst_n`` stopped also set done, and a run that ``rst_n``
-stopped in its first few ``clk_q`` cycles could set no event. ``IRQ_STATUS``
-and ``IRQ_ENABLE`` had bits [1:0] and [3:0] only. Release 1.1 (ECO 1) changes
-this alone: every other register, port, latency and timing is as in 1.0.
-
 Start-up
 --------
 
