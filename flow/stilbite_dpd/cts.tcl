@@ -334,6 +334,65 @@ puts "clock: repair setup"
 repair_timing -setup -repair_tns 100
 detailed_placement
 
+# Hang each register that the tree builder left on a branch net, one that
+# drives tree buffers, more than 20 um from the net's driver, on the nearest
+# buffer below that net that clocks registers. The wire out to such a
+# register ends in a cluster of buffer inputs: u_acknowledge/ack_data[28],
+# 42 um from its BUFx12 beside eight BUFx8 inputs, read 62.7 ps of clock slew
+# at the typical corner on this stage's estimate against 60 in sign-off, and
+# 60.6 with a BUFx16f. Behind a leaf it gets that leaf's edge, as the
+# registers around it do.
+set branch_reach [dbu 20.0]
+set rehung_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set below {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[string match BUF* [$master getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            foreach load [$output getITerms] {
+                set load_master [[$load getInst] getMaster]
+                if {[$load isInputSignal] && [$load_master isSequential] && ![$load_master isBlock]
+                    && ![string match ICG* [$load_master getName]]} {
+                    lappend below $inst
+                    break
+                }
+            }
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $below] == 0} continue
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $branch_reach} continue
+        set best ""
+        foreach buffer $below {
+            lassign [$buffer getLocation] bx by
+            set distance [expr {abs($x - $bx) + abs($y - $by)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        incr rehung_registers
+        puts [format "clock: %s moved from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] \
+            [$net getName] [[[$best findITerm Y] getNet] getName] [um $best_distance]]
+    }
+}
+puts "clock: $rehung_registers registers on branch nets far from their driver moved below a leaf"
+
 # Move the tree's buffers and gates out from under the M6 and M7 supply pairs.
 # The nets between them route on M6 and M7 alone, and from a pin under a
 # pair every way out is a gcell edge with no capacity left (M7 columns of 0
