@@ -15,6 +15,12 @@ module stilbite_dpd_tb;
   localparam int DELAY_A = 60;
   localparam int DELAY_B = 27;
   localparam int DELAY_C = 33;
+  localparam int LOOP_PATH = 5;
+  localparam int LOOP_DELAY = 3;
+  localparam int PAIRING_HEAD = 48;
+  localparam int PAIRING_TAIL = 16;
+  localparam int PAIRING_SAMPLES = PAIRING_HEAD + PAIRING_TAIL;
+  localparam int PHASE_SYNCS = 6;
   localparam int ENTRIES = 44;
   localparam int INPUT_WORDS = PATHS * (PERIOD_A + 2 * PERIOD_B);
   localparam int EXPECT_WORDS = 2 * INPUT_WORDS;
@@ -43,7 +49,6 @@ module stilbite_dpd_tb;
   localparam int APB_WAIT_LIMIT = 40;
   localparam int PCLK_SIDE_WAITS = 1;
   localparam int FOREVER = 32'h3fffffff;
-  localparam int GRAM_ACCUMULATE = 81920;
   localparam int GRAM_OVERHEAD_LIMIT = 64;
 
   // Register map
@@ -233,6 +238,8 @@ module stilbite_dpd_tb;
     if (name == "capture") return $test$plusargs("gram_end=full") ? 2200.0 : 500.0;
     if (name == "run_back_to_back") return 400.0;
     if (name == "run_abort" || name == "run_end") return 300.0;
+    if (name == "gram_phase") return 600.0;
+    if (name == "loop_pairing") return 200.0;
     return 60.0;
   endfunction
 
@@ -258,6 +265,11 @@ module stilbite_dpd_tb;
   logic [31:0] parameter_words [12];
   int depth = 1;
 
+  // Gram run length in clk_h cycles and its window for STATUS
+  int gram_accumulate = 81920;
+  real gram_min_ns = 133200.0;
+  real gram_max_ns = 134000.0;
+
   task automatic load_vectors();
     $readmemh("tests/cases/top_params.hex", parameter_words);
     $readmemh("tests/cases/top_coef.hex", coef_words);
@@ -275,6 +287,9 @@ module stilbite_dpd_tb;
       finish_run();
     end
     depth = int'(parameter_words[6]);
+    gram_accumulate = depth == 1 ? 2048 * 20 + 2 * 1024 * 20 : 2048 * 44;
+    gram_min_ns = 2.0 * real'(gram_accumulate) * period_ns - 130.0;
+    gram_max_ns = 2.0 * real'(gram_accumulate) * period_ns + 670.0;
   endtask
 
   function automatic int period_of(input int band);
@@ -437,8 +452,9 @@ module stilbite_dpd_tb;
   int measure_to = 0;
   longint measured = 0;
 
-  // Feedback loop
+  // Feedback loop, delays in slots of each band beyond a straight wire
   int ref_path = 0;
+  int loop_delay [3] = '{DELAY_A, DELAY_B, DELAY_C};
   int fb_slot [3];
   logic fb_ring_valid [3][FB_RING];
   logic [31:0] fb_ring_data [3][FB_RING];
@@ -752,8 +768,8 @@ module stilbite_dpd_tb;
       end
     end
     fb_ring_burst[b][r] = rel;
-    delay = b == 0 ? DELAY_A : (b == 1 ? DELAY_B : DELAY_C);
-    source = (fb_slot[b] + 1 - delay) & (FB_RING - 1);
+    delay = loop_delay[b];
+    source = (fb_slot[b] - delay) & (FB_RING - 1);
     valid = fb_ring_valid[b][source];
     data = fb_ring_data[b][source];
     if (fb_ring_burst[b][source] >= 0 && burst_words[burst_mask_base(b) + fb_ring_burst[b][source]][0]) begin
@@ -1079,8 +1095,6 @@ module stilbite_dpd_tb;
   realtime gram_end = 0.0;
   real capture_min_ns = 3300.0;
   real capture_max_ns = 3700.0;
-  localparam real GRAM_MIN_NS = 133200.0;
-  localparam real GRAM_MAX_NS = 134000.0;
 
   // Bound the capture by its slowest band
   function automatic void capture_window(input realtime begin_time, input realtime end_time);
@@ -1128,10 +1142,10 @@ module stilbite_dpd_tb;
     if (gram_state == 0) begin
       known[1] = 1'b1;
     end else if (gram_state == 1) begin
-      if (t >= gram_end + 40.0 && t <= gram_begin + GRAM_MIN_NS) begin
+      if (t >= gram_end + 40.0 && t <= gram_begin + gram_min_ns) begin
         known[1] = 1'b1;
         value[1] = 1'b1;
-      end else if (t >= gram_end + GRAM_MAX_NS) begin
+      end else if (t >= gram_end + gram_max_ns) begin
         known[1] = 1'b1;
       end
     end
@@ -1386,11 +1400,12 @@ module stilbite_dpd_tb;
   // Streams of the paths and of the reference path for each test
   function automatic int path_kind_of(input string name);
     return name == "workload" || name == "capture" || name == "saturation" || name == "run_abort" || name == "run_end"
-           || name == "run_back_to_back" ? DENSE : BUBBLY;
+           || name == "run_back_to_back" || name == "loop_pairing" || name == "gram_phase" ? DENSE : BUBBLY;
   endfunction
 
   function automatic int ref_kind_of(input string name);
-    return name == "capture" ? BURST : (name == "workload" || name == "saturation" ? DENSE : BUBBLY);
+    if (name == "capture" || name == "gram_phase") return BURST;
+    return name == "workload" || name == "saturation" || name == "loop_pairing" ? DENSE : BUBBLY;
   endfunction
 
   // Bring-up: clocks, one sync, then both resets released
@@ -1958,24 +1973,17 @@ module stilbite_dpd_tb;
     end
   endtask
 
-  // 5: capture with a known loop delay, then a Gram run against the model
-  task automatic test_capture();
-    logic [31:0] value;
-    logic [31:0] low;
-    logic [31:0] high;
-    int offset;
-    int found;
-    int samples;
-    int cycles;
-    int store;
-    int burst_offset [3][2];
-    int skew;
-    int block;
-    int word;
-    realtime started;
-    ref_path = REF_PATH;
+  // Burst positions in the last burst capture, reference [b][0] and feedback [b][1]
+  int burst_offset [3][2];
 
-    note("reference path 6, feedback delays 60/27/33");
+  // Capture the burst of path 6 through the loop, and find it in every memory
+  task automatic capture_burst();
+    logic [31:0] value;
+    int found;
+    ref_path = REF_PATH;
+    loop_delay = '{DELAY_A, DELAY_B, DELAY_C};
+
+    note("reference path 6, loop delays and feedback offsets 60/27/33");
     reg_write(REG_REF_SELECT, REF_PATH);
     set_fb_offsets(DELAY_A, DELAY_B, DELAY_C);
     reg_expect(REG_REF_SELECT, REF_PATH, "REF_SELECT");
@@ -2020,6 +2028,73 @@ module stilbite_dpd_tb;
                        b == 0 ? "A" : (b == 1 ? "B" : "C"), burst_offset[b][1] - burst_offset[b][0]));
       end
     end
+  endtask
+
+  // Pick the Gram vectors for the skew between the feedback bursts
+  function automatic int gram_block();
+    int skew;
+    skew = burst_offset[0][1] - 2 * burst_offset[1][1];
+    if (burst_offset[0][1] - 2 * burst_offset[2][1] != skew || skew < -1 || skew > 1) begin
+      fail($sformatf("bench: no Gram vectors for feedback bursts at %0d/%0d/%0d", burst_offset[0][1],
+                     burst_offset[1][1], burst_offset[2][1]));
+      skew = 0;
+    end
+    return skew == 0 ? 0 : (skew == 1 ? 1 : 2);
+  endfunction
+
+  // Read GRAM_CYCLES after a run
+  task automatic check_gram_cycles(output int cycles);
+    logic [31:0] value;
+    reg_read(REG_GRAM_CYCLES, value);
+    cycles = int'(value[19:0]);
+    if (value[31:20] !== '0 || cycles < gram_accumulate || cycles > gram_accumulate + GRAM_OVERHEAD_LIMIT) begin
+      fail($sformatf("GRAM_CYCLES read %0d, expected %0d plus at most %0d", cycles, gram_accumulate,
+                     GRAM_OVERHEAD_LIMIT));
+    end
+    note($sformatf("GRAM_CYCLES %0d, overhead %0d clk_h cycles", cycles, cycles - gram_accumulate));
+  endtask
+
+  // Compare every entry of the six stores with the model
+  task automatic check_gram_window(input int block, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    int word;
+    int differ;
+    int total;
+    string name;
+    total = 0;
+    for (int store = 0; store < 6; store++) begin
+      name = $sformatf("band %s %s", store < 2 ? "A" : (store < 4 ? "B" : "C"), store % 2 == 0 ? "real" : "imag");
+      differ = 0;
+      for (int e = 0; e < int'(parameter_words[11]); e++) begin
+        reg_read(GRAM_WINDOW + 16'(store << 10) + 16'(e << 3), low);
+        reg_read(GRAM_WINDOW + 16'(store << 10) + 16'(e << 3) + 16'd4, high);
+        word = block * GRAM_WORDS + (store * ENTRIES + e) * 2;
+        if (low !== gram_words[word] || high !== gram_words[word + 1]) begin
+          differ++;
+          note($sformatf("%s: Gram store %0d (%s) entry %0d read %0d, expected %0d", what, store, name, e,
+                         $signed({high, low}), $signed({gram_words[word + 1], gram_words[word]})));
+        end
+      end
+      total += differ;
+      if (differ > 0) begin
+        fail($sformatf("%s: Gram store %0d (%s) has %0d of %0d entries off the model", what, store, name, differ,
+                       int'(parameter_words[11])));
+      end
+    end
+    if (total == 0) note($sformatf("%s: all %0d entries of stores 0 to 5 match the model", what,
+                                   6 * int'(parameter_words[11])));
+  endtask
+
+  // 5: capture with a known loop delay, then a Gram run against the model
+  task automatic test_capture();
+    logic [31:0] value;
+    int offset;
+    int samples;
+    int cycles;
+    int block;
+    realtime started;
+    capture_burst();
 
     note("reading the capture window");
     for (int b = 0; b < band_count; b++) begin
@@ -2034,15 +2109,7 @@ module stilbite_dpd_tb;
         for (int n = offset - 2; n < offset + 3; n++) check_capture_sample(b, feedback[0], n, offset);
       end
     end
-
-    // Pick the Gram vectors for the measured skew
-    skew = burst_offset[0][1] - 2 * burst_offset[1][1];
-    if (burst_offset[0][1] - 2 * burst_offset[2][1] != skew || skew < -1 || skew > 1) begin
-      fail($sformatf("bench: no Gram vectors for feedback bursts at %0d/%0d/%0d", burst_offset[0][1],
-                     burst_offset[1][1], burst_offset[2][1]));
-      skew = 0;
-    end
-    block = skew == 0 ? 0 : (skew == 1 ? 1 : 2);
+    block = gram_block();
 
     note("Gram run");
     irq_status_state[1] = 2;
@@ -2081,7 +2148,7 @@ module stilbite_dpd_tb;
     checks_on = 1'b0;
 
     value = '1;
-    while (value[1] !== 1'b0 && $realtime < gram_begin + 1.5 * GRAM_MAX_NS) begin
+    while (value[1] !== 1'b0 && $realtime < gram_begin + 1.5 * gram_max_ns) begin
       pause_ns(4000.0);
       read_status(value);
     end
@@ -2090,31 +2157,11 @@ module stilbite_dpd_tb;
     gram_state = 2;
     pause_ns(500.0);
     expect_no_events("IRQ_STATUS after a Gram run that presetn cut");
-    reg_read(REG_GRAM_CYCLES, value);
-    cycles = int'(value[19:0]);
+    check_gram_cycles(cycles);
     $display("FIGURE gram_cycles %0d", cycles);
-    if (value[31:20] !== '0 || cycles < GRAM_ACCUMULATE || cycles > GRAM_ACCUMULATE + GRAM_OVERHEAD_LIMIT) begin
-      fail($sformatf("GRAM_CYCLES read %0d, expected %0d plus at most %0d", cycles, GRAM_ACCUMULATE,
-                     GRAM_OVERHEAD_LIMIT));
-    end
-    note($sformatf("Gram overhead %0d clk_h cycles", cycles - GRAM_ACCUMULATE));
 
     note("reading the Gram window");
-    for (int b = 0; b < band_count; b++) begin
-      for (int s = 0; s < side_count; s++) begin
-        store = 2 * b + s;
-        for (int e = 0; e < int'(parameter_words[11]); e++) begin
-          reg_read(GRAM_WINDOW + 16'(store << 10) + 16'(e << 3), low);
-          reg_read(GRAM_WINDOW + 16'(store << 10) + 16'(e << 3) + 16'd4, high);
-          word = block * GRAM_WORDS + ((b * 2 + s) * ENTRIES + e) * 2;
-          if (low !== gram_words[word] || high !== gram_words[word + 1]) begin
-            fail($sformatf("Gram band %s %s entry %0d: read %08h%08h, expected %08h%08h",
-                           b == 0 ? "A" : (b == 1 ? "B" : "C"), s == 0 ? "real" : "imag", e, high, low,
-                           gram_words[word + 1], gram_words[word]));
-          end
-        end
-      end
-    end
+    check_gram_window(block, "Gram run");
     gram_end_probe(cycles);
   endtask
 
@@ -3134,7 +3181,7 @@ module stilbite_dpd_tb;
 
     note("Gram run, with GRAM_START written from just before its end until one is taken");
     start_run(ENGINE_GRAM, 0, 1'b1, accepted);
-    end_first = launch_q + start_offset[0] - 8 + 2 * GRAM_ACCUMULATE;
+    end_first = launch_q + start_offset[0] - 8 + 2 * gram_accumulate;
     end_last = end_first + 2 * GRAM_OVERHEAD_LIMIT + 4;
     while ($realtime < cycle_time(end_first) - 1250.0) pause_ns(1000.0);
     while ($realtime < cycle_time(end_first) - 250.0) @(negedge pclk);
@@ -3179,6 +3226,188 @@ module stilbite_dpd_tb;
     reg_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS at the end");
   endtask
 
+  // 13: feedback looped from one path's outputs, captured at the loop delay
+  task automatic loop_capture(input int delay);
+    logic [31:0] feedback_word [PAIRING_SAMPLES];
+    logic [31:0] reference_word [PAIRING_SAMPLES];
+    int sample [PAIRING_SAMPLES];
+    int differ;
+    int nonzero;
+    int shift;
+    int band_delay;
+    bit same;
+    string band;
+    string moved;
+    ref_path = LOOP_PATH;
+    loop_delay = '{2 * delay, delay, delay};
+    note($sformatf("path %0d looped back with %0d band-B slots of delay, FB_OFFSET_A/B/C %0d/%0d/%0d", LOOP_PATH,
+                   delay, 2 * delay, delay, delay));
+    reg_write(REG_REF_SELECT, LOOP_PATH);
+    set_fb_offsets(2 * delay, delay, delay);
+    repeat (200) @(negedge clk_f);
+
+    start_capture();
+    wait_capture_done();
+    reg_expect(REG_IRQ_STATUS, 32'd1, "IRQ_STATUS after the capture");
+    reg_write(REG_IRQ_STATUS, 32'd1);
+    irq_status_state[0] = 0;
+    quiet_irq(30.0);
+
+    // Read the head and the tail of the first memory of each band
+    for (int k = 0; k < PAIRING_SAMPLES; k++) sample[k] = k < PAIRING_HEAD ? k : 512 - PAIRING_SAMPLES + k;
+    for (int b = 0; b < band_count; b++) begin
+      band = b == 0 ? "A" : (b == 1 ? "B" : "C");
+      band_delay = b == 0 ? 2 * delay : delay;
+      for (int k = 0; k < PAIRING_SAMPLES; k++) begin
+        reg_read(capture_address(first_memory(b, 1'b1), sample[k]), feedback_word[k]);
+        reg_read(capture_address(first_memory(b, 1'b0), sample[k]), reference_word[k]);
+      end
+      differ = 0;
+      nonzero = 0;
+      for (int k = 0; k < PAIRING_SAMPLES; k++) begin
+        if (reference_word[k] !== 32'd0) nonzero++;
+        if (feedback_word[k] !== reference_word[k]) begin
+          differ++;
+          if (differ <= 3) begin
+            note($sformatf("band %s sample %0d: feedback %08h, reference %08h", band, sample[k], feedback_word[k],
+                           reference_word[k]));
+          end
+        end
+      end
+      if (nonzero < PAIRING_HEAD) begin
+        fail($sformatf("band %s: only %0d of %0d reference samples are not zero", band, nonzero, PAIRING_SAMPLES));
+      end
+      if (differ == 0) begin
+        note($sformatf("band %s: feedback equals reference in all %0d samples read", band, PAIRING_SAMPLES));
+        continue;
+      end
+
+      // Name the shift that would pair the head, for the report
+      shift = 0;
+      for (int candidate = -3; candidate <= 3 && shift == 0; candidate++) begin
+        if (candidate == 0) continue;
+        same = 1'b1;
+        for (int k = 3; k < PAIRING_HEAD - 3; k++) begin
+          if (feedback_word[k] !== reference_word[k - candidate]) same = 1'b0;
+        end
+        if (same) shift = candidate;
+      end
+      moved = "";
+      if (shift != 0) begin
+        moved = $sformatf(" (feedback sample n holds reference sample n%s%0d)", shift > 0 ? "-" : "+",
+                          shift > 0 ? shift : -shift);
+      end
+      fail($sformatf("band %s, loop of %0d slots at FB_OFFSET %0d: %0d of %0d feedback samples off the reference%s",
+                     band, band_delay, band_delay, differ, PAIRING_SAMPLES, moved));
+    end
+  endtask
+
+  task automatic test_loop_pairing();
+    loop_capture(0);
+    loop_capture(LOOP_DELAY);
+    reg_write(REG_REF_SELECT, 32'd0);
+    final_checks();
+  endtask
+
+  // Longest gap between changes of path 0's band-B output, which moves on every clk_q edge
+  int gap_last = 0;
+  int gap_longest = 0;
+  logic [31:0] gap_data = '0;
+
+  always @(negedge clk_f) begin
+    if (uc_b_tdata[31:0] !== gap_data) begin
+      if (cycle - gap_last > gap_longest) gap_longest = cycle - gap_last;
+      gap_last = cycle;
+      gap_data = uc_b_tdata[31:0];
+    end
+  end
+
+  // Pulse sync so that the next clk_q gap grows by a number of clk_f cycles, 0 to 3
+  task automatic phase_sync(input int lengthen);
+    int t0;
+    @(negedge clk_f);
+    while ((cycle + 2 + 7 - q_phase + 8) % 4 != lengthen) @(negedge clk_f);
+    gap_longest = 0;
+    pulse_sync(0, t0);
+    if (lengthen != 0) begin
+      for (int s = 0; s < slip_count; s++) begin
+        if (slip_state[s] != 1) begin
+          slip_state[s] = 1;
+          slip_first[s] = t0 + 16;
+          slip_first_time[s] = $realtime + 20.0;
+        end
+      end
+    end
+    repeat (100) @(negedge clk_f);
+    note($sformatf("sync at cycle %0d, longest clk_q gap after it %0d clk_f cycles", t0, gap_longest));
+    if (gap_longest != 4 + lengthen) begin
+      fail($sformatf("bench: sync at cycle %0d gave a clk_q gap of %0d clk_f cycles, expected %0d", t0, gap_longest,
+                     4 + lengthen));
+    end
+  endtask
+
+  // One Gram run with six syncs spread over it, against the model
+  // At depth 1 the syncs at 10, 35 and 60 us fall in band A, 75 and 90 us
+  // in band B and 115 us in band C. A gap of 6 or 7 clk_f cycles holds three
+  // clk_h edges, and 5 only two, so every band gets at least one of 6 or 7.
+  task automatic gram_with_syncs(input int block, input bit moved);
+    int lengthen [PHASE_SYNCS] = '{1, 2, 3, 3, 1, 2};
+    real sync_us [PHASE_SYNCS] = '{10.0, 35.0, 60.0, 75.0, 90.0, 115.0};
+    logic [31:0] value;
+    int cycles;
+    string what;
+    realtime started;
+    what = moved ? "Gram run with syncs at new phases" : "Gram run with syncs at the current phase";
+    note(what);
+    irq_status_state[1] = 2;
+    gram_state = 1;
+    gram_begin = $realtime;
+    started = $realtime;
+    reg_write(REG_GRAM_START, 32'd1);
+    gram_end = apb_end_time;
+
+    for (int k = 0; k < PHASE_SYNCS; k++) begin
+      while ($realtime < started + 1000.0 * sync_us[k]) pause_ns(500.0);
+      phase_sync(moved ? lengthen[k] : 0);
+    end
+
+    value = '1;
+    while (value[1] !== 1'b0 && $realtime < gram_begin + 1.5 * gram_max_ns) begin
+      pause_ns(2000.0);
+      read_status(value);
+    end
+    if (value[1] !== 1'b0) fail($sformatf("%s never finished", what));
+    note($sformatf("%s done after %0.1f us", what, ($realtime - started) / 1000.0));
+    gram_state = 2;
+    irq_status_state[1] = 1;
+    quiet_irq(60.0);
+    pause_ns(100.0);
+    reg_expect(REG_IRQ_STATUS, 32'd2, $sformatf("IRQ_STATUS after the %s", what));
+    reg_write(REG_IRQ_STATUS, 32'd2);
+    irq_status_state[1] = 0;
+    quiet_irq(30.0);
+    check_gram_cycles(cycles);
+    check_gram_window(block, what);
+  endtask
+
+  // 14: Gram runs over one capture, with syncs at the current phase and then at new ones
+  task automatic test_gram_phase();
+    int block;
+    capture_burst();
+    block = gram_block();
+
+    // The paths' outputs are not modelled across a sync at a new phase, so the lane checks end here
+    final_checks();
+    checks_on = 1'b0;
+    gram_with_syncs(block, 1'b0);
+    reg_expect(REG_SLIP, 32'd0, "SLIP after syncs at the current phase");
+    gram_with_syncs(block, 1'b1);
+    reg_expect(REG_SLIP, 32'h0000_01FF, "SLIP after syncs at new phases");
+    slip_clear(9'h1FF);
+    reg_expect(REG_SLIP, 32'd0, "SLIP after W1C");
+    set_irq_enable(4'h0);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
 
@@ -3216,6 +3445,8 @@ module stilbite_dpd_tb;
         "run_abort": test_run_abort();
         "run_end": test_run_end();
         "run_back_to_back": test_run_back_to_back();
+        "loop_pairing": test_loop_pairing();
+        "gram_phase": test_gram_phase();
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
     end
