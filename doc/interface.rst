@@ -96,7 +96,7 @@ address   name               access  side      reset   fields
 0x0004    ``OUT_ENABLE``     RW      sample    0       [7:0] output enable of path p
 0x0008    ``STATUS``         RO      ``pclk``  --      [0] capture busy, [1] Gram busy, [2] sample side in reset
 0x000C    ``SAT``            W1C     sample    0       [3p+b] band b of path p saturated (b: 0 A, 1 B, 2 C), a bit sets
-                                                       within 40 ``clk_f`` cycles of its output slot
+                                                       within 9 ``clk_f`` cycles of its output slot
 0x0010    ``SLIP``           W1C     sample    0       [7:0] path p saw a sync at a new phase, [8] the top did
 0x0014    ``IRQ_ENABLE``     RW      ``pclk``  0       [0] capture done, [1] Gram done, [2] any ``SAT``, [3] any ``SLIP``,
                                                        [4] capture aborted, [5] Gram aborted
