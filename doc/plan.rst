@@ -666,8 +666,11 @@ south region, which holds the capture, Gram, APB and register-file logic, the
 divider and the clock entry. They are spread by the density of the top's own cells: a
 first global placement of the top's logic is split into 30 parts of equal cell
 area by recursive bisection across the longer side, and a group stands at
-each part's centre. Each group's flops take the two clock nets that the 40
-nearest registers use most. No group stands in a channel, which is kept for
+each part's centre. Once the top's logic is placed, the first flop of a
+group takes the clock net of the nearest register, and the second the net
+that the 40 nearest registers use most besides, if one of its registers
+stands within 15 um, else the same net, so that no spare flop stretches a
+leaf of the clock tree. No group stands in a channel, which is kept for
 the reference select stages, the clock trunk and the repeaters, or in a band
 column, which at 0.864 um is narrower than a scan flop. The top's cells in the
 channels and band columns (reference select stages, repeaters and port

@@ -45,7 +45,7 @@ spare-map` into [doc/spare_cells.rst](doc/spare_cells.rst).
 | level | groups | cells | where | spare flops on | farthest cell from a group | utilization |
 |---|---|---|---|---|---|---|
 | `dpd_path` | 30 | 480 | ten along each band lane | `clk_f` and the lane's band clock | 22.7 um (check: 24 um) | 58.6% (58.0% without) |
-| `stilbite_dpd` | 30 | 480 | south region, by the density of the top's own logic | the clocks that the nearest registers use | 94.8 um in the south region (check: 100 um); none in the channels or band columns | 51.7% flat (51.3% without) |
+| `stilbite_dpd` | 30 | 480 | south region, by the density of the top's own logic | the clock of the nearest register, and the next clock used within 15 um | 94.8 um in the south region (check: 100 um); none in the channels or band columns | 51.7% flat (51.3% without) |
 
 The spare flops are on no scan chain (the scan-shift trace lists them as
 excluded) and never behind a functional clock gate. A trial on the
