@@ -154,7 +154,7 @@ The layout and sign-off targets take hours and run outside CI:
 | `make signoff-path` | the whole `signoff run` of `dpd_path` |
 | `make place-top`, `make layout-top` | the same stages for `stilbite_dpd` on the routed partition's views |
 | `make signoff-top` | the whole `signoff run` of `stilbite_dpd` |
-| `make flat-timing` | flat timing of the top with all eight placements, each mode at SS and FF, and the insertion and skew report (insertion, skew inside each placement, skew at the crossings between the top and each placement and between `clk_f` and the divided clocks); fails on a clock plan miss, and checks that two bad cases fail (200 ps ahead of `u_path3`'s clock pin; 200 ps in the top's `clk_h` gate) |
+| `make flat-timing` | flat timing of the top with all eight placements, each mode at SS and FF, and the insertion and skew report (insertion, skew inside each placement, skew at the crossings between the top and each placement and between `clk_f` and the divided clocks); fails on negative setup or hold slack in any mode and corner and on a clock plan miss, and checks that three bad cases fail (200 ps ahead of `u_path3`'s clock pin; 200 ps in the top's `clk_h` gate; 4 ns on the boundary net into `u_path3/in_a_tdata[0]`, which must fail on slack) |
 | `make targets` | SLVT share and hold buffers at the memory inputs on the final databases, with a bad case that must fail |
 | `make scan-shift` | scan shift through every chain of both final netlists, and a broken chain that must fail |
 | `make signoff` | all of the above from a clean checkout, in four lanes side by side (`scripts/ci.sh --signoff`): the partition's layout, then the top's layout beside the partition's sign-off run, then the top's sign-off run beside the own scripts on the top, with the simulations throughout; a step runs unless one that it reads failed, and the logs and step times are in `build/signoff_steps` |
