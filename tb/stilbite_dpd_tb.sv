@@ -420,6 +420,16 @@ module stilbite_dpd_tb;
   int change_last_old [PATHS][3];
   int change_first_new [PATHS][3];
 
+  // Quiet streams: zero samples on some paths, with one lone band-A sample on one of them
+  localparam logic [31:0] FULL_SCALE = 32'h8000_8000;
+  localparam int QUIET_MARGIN = 4;
+  logic [7:0] quiet_paths = '0;
+  int quiet_from [3] = '{FOREVER, FOREVER, FOREVER};
+  int lone_path = SAT_PATH;
+  logic [31:0] lone_word = FULL_SCALE;
+  int lone_edge = -1;
+  int lone_index = -1;
+
   // Sticky flag model: 0 clear, 1 set, 2 unknown
   int sat_state [PATHS][3];
   int sat_first [PATHS][3];
@@ -547,10 +557,72 @@ module stilbite_dpd_tb;
     endcase
   endfunction
 
+  // Quiet streams by model index
+  function automatic bit in_quiet(input int p, input int b, input int index);
+    return quiet_paths[p] && index >= quiet_from[b];
+  endfunction
+
+  // Slots whose taps and resampled envelopes mix the vector stream with the quiet one are not modelled
+  function automatic bit near_quiet_edge(input int p, input int b, input int index);
+    return quiet_paths[p] && index > quiet_from[b] - QUIET_MARGIN && index < quiet_from[b] + QUIET_MARGIN;
+  endfunction
+
+  function automatic longint round_shift(input longint value, input int shift);
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
+  // Band-A {clamped, word} of a lone sample among zero samples on every band, at its own slot (tap 0) or the
+  // next (tap 1). The other bands' envelopes are zero, so the cross-band terms drop out.
+  function automatic logic [32:0] lone_output(input int p, input int set, input logic [31:0] word, input int tap);
+    longint x [2];
+    longint g [2];
+    longint y [2];
+    longint e;
+    longint c1;
+    longint c3;
+    longint c5;
+    longint inner;
+    logic [31:0] words [3];
+    bit clamped;
+    for (int k = 0; k < 3; k++) words[k] = coef_word(set, p, 0, 3 * tap + k);
+    x[0] = longint'($signed(word[15:0]));
+    x[1] = longint'($signed(word[31:16]));
+    e = (x[0] * x[0] + x[1] * x[1]) >>> 15;
+    if (e > 65535) e = 65535;
+
+    // Gain of the tap, per part
+    for (int part = 0; part < 2; part++) begin
+      c1 = longint'($signed(words[0][16 * part +: 16]));
+      c3 = longint'($signed(words[1][16 * part +: 16]));
+      c5 = longint'($signed(words[2][16 * part +: 16]));
+      inner = c3 + round_shift(c5 * e, 15);
+      g[part] = c1 + round_shift(inner * e, 15);
+      if (g[part] > 131071) g[part] = 131071;
+      if (g[part] < -131072) g[part] = -131072;
+    end
+
+    // Product, rounding and clamp
+    y[0] = round_shift(x[0] * g[0] - x[1] * g[1], 13);
+    y[1] = round_shift(x[0] * g[1] + x[1] * g[0], 13);
+    clamped = 1'b0;
+    for (int part = 0; part < 2; part++) begin
+      if (y[part] > 32767) begin
+        y[part] = 32767;
+        clamped = 1'b1;
+      end
+      if (y[part] < -32768) begin
+        y[part] = -32768;
+        clamped = 1'b1;
+      end
+    end
+    return {clamped, 16'(y[1]), 16'(y[0])};
+  endfunction
+
   // Input word at a model index, which starts at 1 after each release
   function automatic logic [32:0] input_word(input int p, input int b, input int index);
     int j;
     if (index < 1) return {1'b0, 32'd0};
+    if (in_quiet(p, b, index)) return {1'b1, b == 0 && p == lone_path && index == lone_index ? lone_word : 32'd0};
     if (kind[p] == BURST) begin
       j = index - burst_at[p][b];
       if (j < 0 || j >= burst_len(b)) return {1'b1, 32'd0};
@@ -565,6 +637,7 @@ module stilbite_dpd_tb;
                                              input int set);
     logic [33:0] word;
     logic [32:0] source;
+    logic [32:0] lone;
     int j;
     int slot;
     if (set < 0) begin
@@ -573,6 +646,13 @@ module stilbite_dpd_tb;
       end
       source = input_word(p, b, index);
       return {source[32], 1'b0, 1'b0, 32'd0};
+    end
+    if (in_quiet(p, b, index)) begin
+      lone = '0;
+      if (b == 0 && p == lone_path && lone_index >= 0 && index >= lone_index && index < lone_index + depth) begin
+        lone = lone_output(p, set, lone_word, index - lone_index);
+      end
+      return {1'b1, lone[32], 1'b1, en ? lone[31:0] : 32'd0};
     end
     slot = set_slot(kind[p], set);
     if (slot < 0) begin
@@ -638,6 +718,10 @@ module stilbite_dpd_tb;
       return;
     end
     index = slot_index[p][b][r];
+    if (near_quiet_edge(p, b, index)) begin
+      sat_event(p, b, c, 1'b0, 1'b0);
+      return;
+    end
     compared++;
     old_expect = expect_out(p, b, index, active_enable[p], active_set[p][b]);
     match_old = got_valid === old_expect[34] && got_data === old_expect[31:0];
@@ -740,6 +824,9 @@ module stilbite_dpd_tb;
     ready_before[p][b] = ready_now;
 
     check_output(p, b, c);
+
+    // Place the lone sample in the slot of its edge
+    if (b == 0 && p == lone_path && c + 2 == lone_edge) lone_index = next_index[p][b];
 
     // Drive the next slot
     if (lane_on[p][b] && ready_now) drive_lane(p, b, input_word(p, b, next_index[p][b]));
@@ -2212,8 +2299,89 @@ module stilbite_dpd_tb;
     final_checks();
   endtask
 
-  // 7: sync at a wrong phase in traffic, then at the agreeing phase
+  // Zero every stream from a few slots ahead, so that only the lone sample can clamp
+  task automatic quiet_begin();
+    @(negedge clk_f);
+    for (int b = 1; b < band_count; b++) quiet_from[b] = next_index[lone_path][b] + 8;
+    quiet_from[0] = 2 * quiet_from[1];
+    quiet_paths = 8'hFF;
+    repeat (4 * 8 + 2 * LATENCY) @(negedge clk_f);
+  endtask
+
+  // Restart the vector streams with a reset. A clk_q cycle of three clk_h cycles moves band-A slots against
+  // band-B and band-C slots, and the vectors hold only the pairing that follows a release.
+  task automatic quiet_end();
+    quiet_irq(400.0);
+    drive_rst_n(1'b0);
+    while (!in_reset) @(negedge clk_f);
+    quiet_paths = '0;
+    quiet_from = '{FOREVER, FOREVER, FOREVER};
+    lone_edge = -1;
+    lone_index = -1;
+    repeat (20) @(negedge clk_f);
+    model_out_enable = '0;
+    drive_rst_n(1'b1);
+    wait_release();
+    quiet_irq(200.0);
+    poll_status_clear(2, 4);
+    set_out_enable(8'hFF);
+    wait_events();
+  endtask
+
+  // Clamp one band-A sample of path 6 whose output slot falls a few clk_f cycles before a sync that lengthens
+  // the clk_q gap. That slot is exact, so its SAT bit must set, and no other.
+  task automatic sat_before_sync(input int lengthen, input int ahead);
+    logic [31:0] value;
+    logic [31:0] expected;
+    string what;
+    int t0;
+    int planned;
+    int slot;
+    expected = 32'd1 << (3 * lone_path);
+    what = $sformatf("band-A slot of path %0d at t0-%0d, clk_q gap lengthened by %0d", lone_path, ahead, lengthen);
+    sat_clear(24'hFF_FFFF);
+    slip_clear(9'h1FF);
+
+    // Plan the sync edge and the input slot
+    @(negedge clk_f);
+    planned = cycle + 2 * LATENCY;
+    while ((planned + 7 - q_phase + 8) % 4 != lengthen) planned++;
+    slot = planned - ahead;
+    if (!h_edge(slot)) fail($sformatf("bench: cycle %0d is not a band-A slot", slot));
+    lone_edge = slot - LATENCY;
+
+    // Sync, with the slots the interface leaves undefined out of the lane checks
+    slip_free_from = planned + 4;
+    slip_free_until = planned + 47;
+    while (cycle < planned - 2) @(negedge clk_f);
+    pulse_sync(0, t0);
+    if (t0 != planned) fail($sformatf("bench: sync at cycle %0d, planned %0d", t0, planned));
+    for (int s = 0; s < slip_count; s++) begin
+      slip_state[s] = 1;
+      slip_first[s] = t0 + 16;
+      slip_first_time[s] = $realtime + 20.0;
+    end
+    note($sformatf("sync at cycle %0d, clamped %s", t0, what));
+
+    // Read SAT once the bound has passed
+    while (cycle < slot + LATENCY) @(negedge clk_f);
+    if (sat_state[lone_path][0] != 1 || sat_first[lone_path][0] != slot) begin
+      fail($sformatf("bench: the lane model saw no clamped slot at cycle %0d", slot));
+    end
+    reg_read(REG_SAT, value);
+    if (value !== expected) begin
+      fail($sformatf("SAT read %08h 40 clk_f after the %s, expected %08h", value, what, expected));
+      repeat (400) @(negedge clk_f);
+      reg_read(REG_SAT, value);
+      note($sformatf("SAT reads %08h 400 clk_f later", value));
+    end
+  endtask
+
+  // 7: sync at a wrong phase in traffic, then at the agreeing phase, then a clamped band-A slot just before syncs
+  // at new phases
   task automatic test_sync_slip();
+    logic [32:0] lone;
+    logic [32:0] following;
     int t0;
     set_irq_enable(4'h8);
     repeat (100) @(negedge clk_f);
@@ -2247,6 +2415,18 @@ module stilbite_dpd_tb;
     reg_expect(REG_SLIP, 32'd0, "SLIP after a sync at the current phase");
     if (irq !== 1'b0) fail("irq high after an agreeing sync");
     set_irq_enable(4'h0);
+
+    note("one clamped band-A sample just before syncs at new phases");
+    quiet_begin();
+    lone = lone_output(lone_path, active_set[lone_path][0], lone_word, 0);
+    following = depth == 2 ? lone_output(lone_path, active_set[lone_path][0], lone_word, 1) : '0;
+    if (!lone[32] || following[32]) fail($sformatf("bench: sample %08h does not clamp in exactly one slot", lone_word));
+    sat_before_sync(1, 2);
+    sat_before_sync(2, 1);
+    sat_before_sync(2, 3);
+    sat_before_sync(3, 2);
+    quiet_end();
+    repeat (2 * LATENCY) @(negedge clk_f);
     final_checks();
   endtask
 
