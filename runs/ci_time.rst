@@ -160,3 +160,15 @@ rows under the channels' supply pairs out and blocks the Gram tier gap
 (23 December, 17:33 to 17:50 UTC, the same path and HOME, beside the top's
 detailed routing on eight threads), passed every step in 996 s
 (``place-top`` 228 s, ``gram-end`` 682 s).
+
+Run at 6cd225f, with the capture, Gram and flag repairs
+-------------------------------------------------------
+
+The top bench has seven runs (``loop_pairing`` and ``gram_phase`` added, the
+saturation check across a phase move in ``sync_slip``). ``.ci/run`` on a
+clean clone at commit 6cd225f (24 December, 06:04 to 06:24 UTC, an empty
+HOME, only /usr/local/bin, /usr/bin and /bin on the path, 15 cores, beside
+the top's detailed routing on eight threads and simulations of up to four,
+load 8 to 11) passed every step in 1,178 s: ``place-path`` 571 s, then the
+top's floorplan and placement (``place-top`` 267 s) in the path lane,
+``function-top`` 559 s, and ``gram-end`` 836 s in the sim lane.

@@ -25,9 +25,24 @@ those of the release run of 1.1 unless a row names a 1.2 run.
 
 ## Release 1.2: base-layer revision
 
-Release 1.2 keeps the function, ports, pins and pin order, clocks, modes,
+Release 1.2 keeps the ports, pins and pin order, clocks, modes,
 constraints, outlines and locked limits of 1.1. Its changes and their
 reasons are recorded in [runs/release_1_2.rst](runs/release_1_2.rst).
+
+**Repairs of the top.** Three faults of the top's RTL are repaired in 1.2,
+each with a bench check that fails on the RTL before it:
+
+| fault in 1.1 | now | check |
+|---|---|---|
+| a feedback port wired straight to an output port paired one slot late; a loop of D band-B slots paired at `FB_OFFSET` D+1 and 2D+1 | each feedback stream starts one slot of its band after its offset: the wired loop pairs at 0, a loop of D slots at D and 2D (firmware that set offsets for 1.1 must subtract one slot) | `test=loop_pairing` |
+| a sync at a new phase during a Gram run left the entry sequence one entry ahead, spoiling entries 0 to 3 of the later stores | the sequence restarts after each load and holds after its last entry | `test=gram_phase` |
+| across such a sync the band-A saturation flag of a slot at t0-1 or t0-2 could miss `SAT` | band-A flags are gathered from one `clk_q` edge to the next | `test=sync_slip` |
+
+The flat timing script now fails on negative setup or hold slack in any mode
+and corner as well as on the clock plan, with a bad case that must fail on
+slack. The interface states the rules a verifier had to guess at (reserved
+bits, wait states, latencies of `SAT`, `irq`, the handshake and the run
+ends, the undefined slots around a phase move).
 
 **Sources.** The ECO 1 patches are applied to `rtl/` and `tb/` (commit
 feeb044), so the 1.1 RTL and bench are the sources of both levels, and both
