@@ -20,7 +20,7 @@ export PARTITION_STAGE
 
 .PHONY: synth-path floorplan-path place-path spare-trial-path abstract-path layout-path signoff-path picture-path check-path early-path function-path \
         synth-top floorplan-top place-top layout-top signoff-top picture-top check-top check-bad early-top function-top \
-        fourstate divider-phase gram-end divider-phase-netlist short-reset ref-select-proof scan-shift flat-timing targets signoff handoff handoff-views handoff-check handoff-check-bad ci
+        fourstate divider-phase gram-end divider-phase-netlist short-reset ref-select-proof latency-probe scan-shift flat-timing targets signoff handoff handoff-views handoff-check handoff-check-bad ci
 
 # Partition dpd_path
 synth-path:
@@ -137,6 +137,10 @@ short-reset:
 ref-select-proof:
 	scripts/ref_select_proof.sh
 	! scripts/ref_select_proof.sh --bad
+
+# Interface latency figures in simulation, and the flag capture before its repair, which must fail
+latency-probe:
+	scripts/latency_probe.sh
 
 # Scan shift through every chain of the final netlists, once through a broken
 # chain, which must fail, and the chain trace on a partition netlist with a
