@@ -21,7 +21,8 @@
 #   sim       1   the four simulations of the top and the reference select's proof,
 #                 one after another
 #
-# make signoff (--signoff), at most 15 threads at any moment:
+# make signoff (--signoff), at most 15 threads at any moment but for the
+# latency probe's few minutes, when 18 can run:
 #
 #   layout   8   the partition's layout and views, the top's layout, then the
 #                top's whole sign-off run (signoff -j 8)
@@ -30,8 +31,8 @@
 #   final    4   scan shift, flat timing (sta -threads 4), targets, the divider
 #                phase on the netlists and the hand-off views, once the top's
 #                layout is in
-#   sim      1   the four simulations of the top and the reference select's
-#                proof
+#   sim      4   the simulations of the top, the reference select's proof and
+#                the interface's latency probe (up to 4 threads)
 #
 # Each step's output goes to build/ci/steps/STEP.log, every line led by the
 # seconds since CI started, and is printed in one piece when the step ends.
@@ -73,7 +74,7 @@ LANE_SIM=(fourstate divider-phase gram-end short-reset ref-select-proof)
 SIGNOFF_LAYOUT=(layout-path layout-top signoff-top)
 SIGNOFF_PATH=(signoff-path)
 SIGNOFF_FINAL=(scan-shift flat-timing targets divider-phase-netlist handoff)
-SIGNOFF_SIM=(fourstate divider-phase gram-end short-reset ref-select-proof)
+SIGNOFF_SIM=(fourstate divider-phase gram-end short-reset ref-select-proof latency-probe)
 
 # The steps whose results a step reads. The make targets name the same ones as
 # prerequisites, which find them up to date here.

@@ -184,6 +184,7 @@ The layout and sign-off targets take hours and run outside CI:
 | `make spare-trial-path` | the spare-cell trial on the placed partition (in CI) |
 | `make spare-map` | the spare-cell map of both levels from the final databases, into `doc/spare_cells.rst` |
 | `make gram-end` | the top bench's Gram run with `rst_n` at E-1 to E+2 of its end at three `pclk` phases, and a bad case that must fail (in CI) |
+| `make latency-probe` | a Verilator probe of the interface's latency figures on the top's RTL (`SAT` across a phase move, `irq`, the handshake's wait states, run ends and the busy bits) over a directed run and six `pclk` settings, and the flag capture before its repair as a bad case that must fail (in `make signoff`, not in CI) |
 | `make congestion-top` | the congestion map of the top's global route on a stage's input (`CONGESTION_STAGE`, `hold` for the grt stage) |
 
 The design is specified in [doc/plan.rst](doc/plan.rst) and
