@@ -72,12 +72,85 @@ foreach name [split [string trim [read $listed]] "\n"] {
 }
 close $listed
 set slew_nets [llength $targets]
+set slew_names $targets
 # Nets that the reroute's own check found within spacing of a strip
 foreach name [strip_spacing_nets $::reports/route_drc.rpt] {
     lappend targets $name
 }
 set targets [lsort -unique $targets]
 puts "final: [llength $targets] nets to route again alone ($slew_nets over the slew limit): $targets"
+
+# Give each net over the slew limit whose loads stand together, far from its
+# driver, a buffer beside its loads, which takes them all. Routed again
+# alone, u_gram/pairs[1].u_imag/net10103 still went 56 um up the Gram column
+# and back down to its loads 20 um east of its BUFx16f driver, since no M6
+# track crossed the column at their height, and sign-off read 0.424 ns of
+# slew at the slow corner on the farthest load (limit 0.32); the wire then
+# drives one buffer input instead of seven memory pins. The buffer is
+# legalized with every other cell held, and both nets are routed again.
+set load_reach [dbu 10.0]
+set slew_buffers {}
+foreach name [lrange $targets 0 end] {
+    if {$name ni $slew_names} continue
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isOutputSignal]} {
+            set driver [list $x $y]
+        } else {
+            lappend loads "[$iterm getInst] [[$iterm getMTerm] getName]"
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set spread [expr {max([tcl::mathfunc::max {*}$xs] - $cx, [tcl::mathfunc::max {*}$ys] - $cy)}]
+    set distance [expr {abs([lindex $driver 0] - $cx) + abs([lindex $driver 1] - $cy)}]
+    if {$spread > $load_reach || $distance <= $load_reach} continue
+    set pins [lmap load $loads {
+        lassign $load inst pin
+        string map {\\ ""} "[$inst getName]/$pin"
+    }]
+    set index [expr {[llength $slew_buffers] + 1}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -load_pins $pins -location [list [um $cx] [um $cy]] \
+        -buffer_name "final_slew_buffer_$index" -net_name "final_slew_net_$index"
+    lassign [lindex $loads 0] inst pin
+    set buffer_net [[$inst findITerm $pin] getNet]
+    foreach iterm [$buffer_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    lappend slew_buffers $buffer
+    lappend targets [$buffer_net getName]
+    puts [format "final: %s gets a buffer beside its %d loads, %.1f um from its driver" $name [llength $loads] [um $distance]]
+}
+if {[llength $slew_buffers] > 0} {
+    remove_fillers
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $slew_buffers} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    fill_rows
+    check_placement
+    foreach buffer $slew_buffers {
+        puts [format "final: %s placed at (%.3f, %.3f)" [$buffer getName] {*}[lmap v [$buffer getLocation] {um $v}]]
+    }
+    set targets [lsort -unique $targets]
+}
 
 # Nets whose held wire has a point on a detailed-routing worker edge over one
 # of their own pins. The router's first three passes cut the die into
