@@ -150,6 +150,34 @@ if {[llength $slew_buffers] > 0} {
         puts [format "final: %s placed at (%.3f, %.3f)" [$buffer getName] {*}[lmap v [$buffer getLocation] {um $v}]]
     }
     set targets [lsort -unique $targets]
+
+    # Forget the stored pin access points, as the eco_route stage does: with
+    # them, the global router left the new buffer's input net without a guide
+    # (GRT-0076). Detailed routing finds them again.
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach access [$bpin getAccessPoints] {
+                odb::dbAccessPoint_destroy $access
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    for {set index 0} {$index < 8} {incr index} {
+                        catch {$mpin clearPinAccess $index}
+                    }
+                }
+            }
+        }
+    }
+    puts "final: pin access points forgotten for the new buffers' routes"
 }
 
 # Nets whose held wire has a point on a detailed-routing worker edge over one
