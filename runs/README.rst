@@ -45,9 +45,15 @@ top ECO 1, 1.1 release   07e56e0   GDS, sign-off    +158.7     0            +6.7
 partition, 1.2 dev       116cb90   GDS, sign-off    +48.0      0            +7.8   0         0      6,160.5
 top 1.2, first route     6546725   detailed route   +13.3      0            n/a    20        37     n/a
 top 1.2, second route    81cf487   GDS, sign-off    +137.1     0            +7.9   30        1      4,089.2 (own)
+partition, 1.2 release   3607d2f   GDS, sign-off    +48.0      0            +7.8   0         0      6,160.5
+top 1.2, release 1       f2c13ad   GDS, sign-off    +133.0     0            +7.0   8         0      4,134.8 (own)
+top 1.2, release         d842ed4   GDS, sign-off    +133.0     0            +7.0   8         0      4,134.9 (own)
 =======================  ========  ===============  =========  ===========  =====  ========  =====  =================
 
-The 1.2 rows are in ``release_1_2.rst``. Their overflow is CUGR's at the
+The 1.2 rows are in ``release_1_2.rst``. The rows "1.2 release" are the release run of
+1.2 (``make signoff`` on a clean clone moved forward to d842ed4, 24
+December); "release 1" is its first top route, which failed sign-off's
+``electrical`` check on one data net. Their overflow is CUGR's at the
 drt stage. The first route's setup is the grt stage's report and its DRC
 column the router's violations when that run was stopped in its seventeenth
 iteration. The second route's setup and hold are the final report's, one

@@ -324,3 +324,198 @@ at 1 (differs only before the first sync, while ``rst_n`` is held), the
 Gram store read enable (adds reads of idle stores whose data nothing uses)
 and, in the partition, bit 14 of the band-B MAC lane's kept sum (always 0
 there at ``MEMORY_DEPTH`` 1).
+
+Repairs after the development layout
+------------------------------------
+
+Three faults of the top's RTL and one weakness of a sign-off script were
+found after the development layout. All of them change the top alone, so
+the top is laid out again from synthesis and the partition stands as signed
+off.
+
+**Capture pairing.** A feedback port wired straight to an output port of the
+reference path paired one slot late: at ``FB_OFFSET`` 0 feedback sample n
+held reference sample n-1 in every band, and a loop of D band-B slots paired
+only at D+1 in bands B and C and 2D+1 in band A, against the plan's rule that
+the offsets are D and 2D. The reference streams started one ``clk_q`` cycle
+late to allow for the reference-select register, but the feedback streams
+made no allowance for the feedback input registers that a wired loop passes
+through. Each feedback stream now starts one slot of its band after its
+offset (``capture_control.sv``). The bench's loop model had counted a wired
+loop as a delay of one slot, which is why it passed; it now counts it as 0.
+
+**Gram entry sequence.** The MAC's ``clk_h`` counters ran freely and relied on
+exactly two ``clk_h`` edges a ``clk_q`` cycle. A sync at a new phase that
+stretches a ``clk_q`` cycle to three ``clk_h`` edges left the sequence one
+entry ahead for the rest of the band, so entries 0 to 3 of the stores
+accumulated after the move were formed from the wrong basis while the run
+ended normally. The sequence now restarts in the ``clk_h`` cycle after each
+load, marked by a ``clk_q`` toggle, and holds after its last entry
+(``gram_mac.sv``).
+
+**Band-A saturation flags.** The same assumption stood in the top's flag
+capture, which held a band-A flag for two ``clk_h`` edges before the
+``clk_q`` register took it. A simulation probe of the interface's latency
+figures found that the flag of a clamped band-A slot at t0-2 (a stretch of
+3 ``clk_f``) or t0-1 (a stretch of 2) never reached ``SAT``, 8 of 400
+directed cases, though those slots are exact. The flags are now gathered
+from one ``clk_q`` edge to the next, restarting on the edges where the
+divider's count reads 3 (``top_flag_capture.sv``). On the repaired RTL no
+flag is lost in 400 cases, and ``SAT`` sets within 9 ``clk_f`` cycles of a
+slot across a phase move and 6 without one. The slip capture keeps its four
+``clk_f`` edges: a slip pulse comes a fixed number of edges after the sync,
+and the first ``clk_q`` edge of the new phase falls inside them. No other
+register of the top counts ``clk_h`` edges in a ``clk_q`` cycle to form data
+or a result. The band-A capture takes two ``clk_h`` samples a ``clk_q``
+cycle and so loses one band-A slot across such a move, as the plan states.
+
+The tests were written from the plan and the interface, and each fails on
+the RTL before its repair:
+
+==================  =============================================  ==========================================
+bench run           before the repair                              after
+==================  =============================================  ==========================================
+``loop_pairing``    64 of 64 feedback samples off by one, every    equal in every band at offset 0 and at
+                    band, both loops, depths 1 and 2               3 band-B slots (6/3/3), depths 1 and 2
+``gram_phase``      after the moves, store entries 0 to 3 wrong    all 120 entries (264 at depth 2) equal
+                    in all six stores (``gram_mac`` alone old);    the model in both runs, ``GRAM_CYCLES``
+                    the run at the current phase exact             81,950 (90,142)
+``sync_slip``       ``SAT`` still 0 400 ``clk_f`` after a clamped  path 6's band-A bit alone, in all four
+                    band-A slot at t0-1 (+2) and t0-2 (+3)         cases t0-1 to t0-3, steps +1 to +3
+==================  =============================================  ==========================================
+
+With them the bench has seven runs of 45 to 48 s together under load,
+coverage 100% and mutants 30 of 30 and 18 of 20 (sign-off's ``bench``,
+``coverage`` and ``mutants`` at 6cd225f); sign-off notes that runs over 40 s
+make its gate-level and mutant checks slow. The ``sync_slip`` check reads
+``SAT`` over APB from 40 ``clk_f`` after the slot, so it shows that the bit
+sets, not that it sets within the interface's 9 ``clk_f``; that figure rests
+on the probe. At ``MEMORY_DEPTH`` 2 the whole bench passes, but
+three runs take 20 to 27 s, over the configured 20 s, since the build is at
+depth 1.
+
+**Flat timing.** ``scripts/flat_timing.tcl`` printed setup and hold WNS but
+exited on the clock plan alone, so a route with negative flat slack could
+pass ``make flat-timing``. A run now fails when setup or hold WNS is
+negative, or no path is timed, in its mode and corner, and a third bad case
+gives the boundary net into ``u_path3/in_a_tdata[0]`` 4 ns, which must fail
+on setup slack. On the synthesized netlists (a trial of the script only) the
+bad case put its delay on ``cfr_a_tdata[96]`` to ``u_path3/u_input_a/_644_/A``
+and the slack misses were listed.
+
+Layout fixes
+~~~~~~~~~~~~
+
+The development layout's two sign-off misses were traced to their causes:
+
+* **Clock pin slew.** The spare flops took their clocks from the first global
+  placement, before the top's logic settled. On a trial placement of the new
+  RTL, ``spare_g03_flop1`` stood 58.8 um from the nearest ``pclk`` register
+  and ``spare_g10_flop1`` 75.2 um from the nearest ``clk_f`` register, and
+  the tree builder stretched a leaf out to each (the development layout's
+  89.3 ps at ``spare_g03_flop1``, with the leaf's other pins). The flops now
+  take their clocks once the logic is placed: the first the clock of the
+  nearest register, the second the next clock used among the 40 nearest if
+  one of its registers stands within 15 um. The farthest spare flop from a
+  register of its clock is then 14.6 um. The new tree stage also showed one
+  register, ``u_acknowledge/ack_data[28]``, on a branch net 42 um from its
+  BUFx12 beside eight BUFx8 inputs (62.7 ps at TT on the stage's estimate;
+  60.6 with a BUFx16f). Such a register now goes below the nearest leaf of
+  its branch, which left the worst estimate at 31.4 ps.
+* **Tier gap keep-out.** The M4 keep-out in the gap between the Gram tiers
+  stops 0.05 um short of both tiers, beyond M4's corner spacing of 0.048 um,
+  so that a wire on the upper store's ``read_re[0]`` pin keeps its spacing.
+* **Data slew at a Gram store.** On the first route of this RTL (flow of
+  f2c13ad) sign-off's ``electrical`` check failed on one pin,
+  ``u_gram/pairs[1].u_imag/place3931/A``, with 0.424 ns of slew at SS
+  against 0.32 (0.412 at TT). Its net, from a BUFx16f at (226.5, 20.4) um to
+  seven write-data pins of the store and that buffer 20 um east, found no M6
+  track across the column of stores at its loads' height and went 56 um up
+  the column on M5 and back down on M3 (58.6 um of M3, 54.8 of M5; one
+  segment of 1.3 kohm), and the final stage's reroute of it alone kept that
+  way. The final stage now gives such a net, whose loads stand within 10 um
+  of each other far from its driver, a BUFx4 beside its loads, legalized with
+  every other cell held, and routes both nets again; the wire then drives one
+  buffer input instead of seven memory pins. The store's pins had 137 ps of
+  hold at FF, of which the detour gave 122 ps of wire delay. With the buffer
+  added, CUGR left the buffer's input net without a guide (GRT-0076) until
+  the stored pin access points were forgotten, as the eco_route stage does.
+
+Release run
+-----------
+
+The release run is ``make signoff`` on a clean clone of main with an empty
+build folder outside the checkout, 24 December 2026. The clone was made at
+3607d2f at 03:40 UTC and laid out the partition then (``make layout-path``);
+it was moved forward to each later commit between steps while the top's RTL
+and flow were repaired. Every stage reruns when the content of its inputs
+changes, so each result is that of the commit that made it, and the
+partition's inputs did not change after 3607d2f. The top was laid out three
+times: at 2a71de8 up to the tree stage (the branch-net register found, run
+stopped), at f2c13ad to GDS (``electrical`` failed on the Gram store net),
+and at d842ed4, whose final stage alone reran. ``make signoff`` then ran at
+d842ed4 from 07:59 UTC with both layouts up to date.
+
+Partition (flow of 3607d2f): clock tree, routing and ECO as at 116cb90;
+final report setup +210.9 ps at FF and hold +7.8 ps. Its whole sign-off run
+(``--record``) gave ``SIGNOFF PASS dpd_path: 27 passed`` (setup +48.0 ps at
+SS, hold +7.8 ps, power 28.4 mW, IR drop 0.39% on VSS and 0.34% on VDD), and
+``--release`` on the same results ``SIGNOFF PASS dpd_path: 28 passed``.
+
+Top (flow of d842ed4):
+
+==============  ==============  ==========================  =======================
+stage           time            overflow (1.2 dev, 1.1)     detailed routing
+==============  ==============  ==========================  =======================
+grt             64 s            17 (25, 79)
+hold_grt        31 s            17 (25, 230)
+drt             2,242 s         8 (30, 129)                 0 after 7 iterations
+                                                            (7,489, 670, 409, 34, 4,
+                                                            4, 0); 64 and 1 in dev
+eco             52 s                                        19 slew misses before,
+                                                            15 after, hold +10.0 ps
+eco_route       2,389 s         5 (5, 41)                   0 after 7 iterations
+final           1,844 s         6 (7, 36)                   one attempt, 42 nets, no
+                                                            DRT-1231; 22 entries
+==============  ==============  ==========================  =======================
+
+The final stage's 22 router check entries (7 end-of-line keep-out, 9
+spacing, 6 shorts) all lie at x = 2.04 to 2.16 um against its own M2 and M4
+keep-outs along the strips' west edges, which it takes out after routing;
+none is a clock wire inside its non-default spacing. Final report: setup
++133.0 ps at SS (the static ``scan_out`` path of ``u_path7`` under
+``set_max_delay``, as in the development layout; ``clk_f`` +226.9 ps,
+``clk_h`` +234.9, ``clk_q`` +516.6), hold +7.0 ps at FF and +24.0 at SS.
+
+The top's whole sign-off run (``--record``, -j 8, 1,769 s) gave ``SIGNOFF
+PASS stilbite_dpd: 30 passed; not applicable: frozen, antenna, faults,
+record``, ``clocks`` and ``routing`` among them; ``drc`` took 1,757 s.
+Figures: setup +133.0 ps, hold +7.0 ps, power 303.5 mW, IR drop 1.73% on VSS
+and 1.30% on VDD at the Gram stores, 25,289 synthesized cells, wire 359,290
+um. ``runs/signoff.csv`` holds these figures.
+
+The project's own scripts in the same run:
+
+=========================  =================================================================
+step                       result
+=========================  =================================================================
+scan-shift                 4 and 36 chains, 0 mismatches, 60 spare flops excluded at each
+                           level; the broken chain and the spare on a chain fail
+flat-timing                ``func`` SS +48.0 / +23.5 ps, FF +353.0 / +6.9; ``shift`` SS
+                           +5,284.1 / +30.6, FF +5,476.3 / +8.5 (setup / hold); 0 misses;
+                           the three bad cases fail (the slack case at -3,503.0 ps)
+targets                    SLVT 0.1% flat, 2,471 hold buffers ahead of 2,076 memory inputs,
+                           at most 4 ahead of one; the SLVT bad case fails at 40.1%
+divider-phase-netlist      1,000 edges, 0 mismatches; path 3's late sync fails alone
+fourstate, divider-phase,  pass (Gram end 236 s, short reset 203 s, latency probe 64 s)
+gram-end, short-reset,
+ref-select-proof,
+latency-probe
+handoff                    not ended when this record was written
+=========================  =================================================================
+
+The first top route of this run (flow of f2c13ad) had the same stage
+figures up to eco_route and failed ``electrical`` (24 other checks had
+passed and none other had failed when it was stopped before ``drc`` and the
+mutant checks ended), on the data slew described above. Its flat
+timing in ``func`` at SS read +48.0 / +23.5 ps.

@@ -18,21 +18,21 @@ stilbite_dpd,bench_gram_cycles,81950
 stilbite_dpd,bench_throughput_msps,9830.4
 stilbite_dpd,bench_workload_from_ns,5110
 stilbite_dpd,bench_workload_to_ns,7721
-stilbite_dpd,cell_area_um2,4092.26
+stilbite_dpd,cell_area_um2,4137.99
 stilbite_dpd,core_area_um2,115520
 stilbite_dpd,die_area_um2,117806
 stilbite_dpd,excepted_endpoints,5248
 stilbite_dpd,exceptions,31
-stilbite_dpd,hold_slack_ns,0.007882
+stilbite_dpd,hold_slack_ns,0.006964
 stilbite_dpd,max_delays_ns,14.5578
 stilbite_dpd,multicycles,10
 stilbite_dpd,outline_aspect,1.58416
 stilbite_dpd,period_ns,0.813802
-stilbite_dpd,power_mw,303.487
-stilbite_dpd,setup_slack_ns,0.137138
-stilbite_dpd,synth_cells,25100
-stilbite_dpd,timed_endpoints,16074
-stilbite_dpd,wire_length_um,356281
+stilbite_dpd,power_mw,303.47
+stilbite_dpd,setup_slack_ns,0.132952
+stilbite_dpd,synth_cells,25289
+stilbite_dpd,timed_endpoints,16054
+stilbite_dpd,wire_length_um,359294
 stilbite_dpd_eco1,bench_gram_cycles,81950
 stilbite_dpd_eco1,bench_throughput_msps,9830.4
 stilbite_dpd_eco1,bench_workload_from_ns,5110
