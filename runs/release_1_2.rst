@@ -492,7 +492,11 @@ PASS stilbite_dpd: 30 passed; not applicable: frozen, antenna, faults,
 record``, ``clocks`` and ``routing`` among them; ``drc`` took 1,757 s.
 Figures: setup +133.0 ps, hold +7.0 ps, power 303.5 mW, IR drop 1.73% on VSS
 and 1.30% on VDD at the Gram stores, 25,289 synthesized cells, wire 359,290
-um. ``runs/signoff.csv`` holds these figures.
+um. ``runs/signoff.csv`` holds these figures. ``--release`` on the same results
+(08:46 to 09:15 UTC) gave ``SIGNOFF PASS stilbite_dpd: 31 passed; not
+applicable: frozen, antenna, faults``, ``lock`` and ``record`` among them.
+``make signoff`` ended after 3,667 s with ``make signoff: FAILED:
+handoff.fail``; every other step passed.
 
 The project's own scripts in the same run:
 
@@ -511,7 +515,9 @@ fourstate, divider-phase,  pass (Gram end 236 s, short reset 203 s, latency prob
 gram-end, short-reset,
 ref-select-proof,
 latency-probe
-handoff                    not ended when this record was written
+handoff                    FAILED: 16 of 17 read-back checks pass; liberty_timing of the
+                           top's slow view is 5.1 ps off flat timing at one of 10 ports
+                           (limit 5; fast 2.4, typical 3.3); cause not analysed
 =========================  =================================================================
 
 The first top route of this run (flow of f2c13ad) had the same stage

@@ -14,14 +14,15 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 ![routed top level](doc/images/stilbite_dpd_routed.png)
 
 **Status: release 1.2 gives SIGNOFF PASS at both levels in its release run,
-with every own script passing** (commit d842ed4 for the layout and sign-off
-inputs; see "Releases"). Release 1.2 is a new set of base layers: ECO 1
+and `--release` passes at both, but one own script failed in that run: the
+hand-off's Liberty read-back of the top's slow view (5.1 ps against 5 ps),
+so 1.2 is not yet fully signed off** (commit d842ed4 for the layout and
+sign-off inputs; see "Releases" and "Open"). Release 1.2 is a new set of base layers: ECO 1
 folded into the sources, spare cells at both levels, three repairs of the
 top's RTL, and the top's routing items answered at their causes. `make
 signoff` on a clean clone gave SIGNOFF PASS at `dpd_path` (27 checks) and
-`stilbite_dpd` (30 checks), and `--release` passed at `dpd_path` (28
-checks); the top's `--release` run was started on the same results and its
-verdict is in "Releases". Zero global-route overflow before detailed
+`stilbite_dpd` (30 checks), and `--release` passed at `dpd_path` (28) and
+`stilbite_dpd` (31). Zero global-route overflow before detailed
 routing is not reached at the top (17 at the grt stage, see "Open").
 Releases 1.0 and 1.1 stay signed off at their own commits. The figures of
 the "Targets" table are those of the 1.2 release run unless a row says
@@ -284,18 +285,21 @@ Closed:
   data slew miss found and answered in the flow. Its release run, `make
   signoff` on a clean clone laid out at d842ed4, gave SIGNOFF PASS at
   `dpd_path` (27 checks, setup +48.0 ps, hold +7.8 ps) and `stilbite_dpd`
-  (30 checks, setup +133.0 ps, hold +7.0 ps, power 303.5 mW), and every own
-  script passed in it: scan shift, flat timing, targets, the divider phase
+  (30 checks, setup +133.0 ps, hold +7.0 ps, power 303.5 mW), and these own
+  scripts passed in it: scan shift, flat timing, targets, the divider phase
   on the netlists, the four-state, divider phase, Gram run end, short reset
-  and latency simulations and the reference select proof. `--release`
-  passed at `dpd_path` (28 checks). CI on a clean clone of 6cd225f passed
+  and latency simulations and the reference select proof, but not the
+  hand-off (see "Open"). `--release` passed at `dpd_path` (28 checks) and
+  `stilbite_dpd` (31). CI on a clean clone of 6cd225f passed
   every step in 19 min 38 s beside the top's detailed routing.
 
 Open:
 
-- The top's `--release` run and the hand-off step of the release run were
-  still running when this README was written; "Releases" gives what they
-  had reached, and `signoff/pending` lists them until they are recorded.
+- The release run's hand-off step failed: 16 of its 17 read-back checks
+  passed, and `liberty_timing` of the top's slow Liberty view differs from
+  flat timing by 5.1 ps at one of its 10 ports (limit 5 ps; fast 2.4 ps,
+  typical 3.3 ps). Its cause was not analysed in this session. Every other
+  step of `make signoff` passed. It stands in `signoff/pending`.
 - Zero global-route overflow before detailed routing is not reached at the
   top: 17 at the grt stage and at hold_grt, 8 at the drt stage, 5 at
   eco_route and 6 at the final stage on the release route (79, 230, 129, 41
@@ -381,7 +385,7 @@ limits beside it.
 |---|---|---|---|---|
 | 1.0 | commit 1c3d039 | commit 378e9c9, which adds the release run's figures and changes no RTL, constraint, flow or bench | `make signoff` from a clean checkout of 1c3d039 | SIGNOFF PASS at `dpd_path` (27) and `stilbite_dpd` (30), `--release` 28 and 31; top setup +158.8 ps, hold +6.7 ps |
 | 1.1 (ECO 1) | commit 07e56e0 | commit bdb9d68, which adds the release run's figures and changes no RTL, patch, constraint, flow or bench | `make signoff` from a clean checkout of 07e56e0 | SIGNOFF PASS at `dpd_path` (27), `stilbite_dpd` (30) and `stilbite_dpd_eco1` (31), `--release` 28, 31 and 32; ECO'd top setup +158.7 ps, hold +6.7 ps |
-| 1.2 | commit d842ed4 (layout and sign-off inputs) | the commit of this README, which adds the release run's figures and the spare-cell map and changes no RTL, constraint, flow or bench | `make signoff` on a clean clone moved forward to d842ed4 | SIGNOFF PASS at `dpd_path` (27) and `stilbite_dpd` (30), `--release` 28 at `dpd_path`; top setup +133.0 ps, hold +7.0 ps |
+| 1.2 | commit d842ed4 (layout and sign-off inputs) | the commit of this README, which adds the release run's figures and the spare-cell map and changes no RTL, constraint, flow or bench | `make signoff` on a clean clone moved forward to d842ed4 | SIGNOFF PASS at `dpd_path` (27) and `stilbite_dpd` (30), `--release` 28 and 31; the hand-off step failed (Liberty read-back 5.1 ps against 5); top setup +133.0 ps, hold +7.0 ps |
 
 ### Release 1.2
 
@@ -400,7 +404,7 @@ sign-off run and own script ([runs/release_1_2.rst](runs/release_1_2.rst),
 | level | whole sign-off run (`--record`) | `--release` |
 |---|---|---|
 | `dpd_path` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (`lock` and `record` among them), on the same partition results at 3607d2f |
-| `stilbite_dpd` | SIGNOFF PASS, 30 checks | started on the same results at 08:46 UTC; not ended when this README was written |
+| `stilbite_dpd` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`lock` and `record` among them), 08:46 to 09:15 UTC on the same results |
 
 ### Release 1.1
 
