@@ -24,7 +24,8 @@ file in ``build/handoff``          where it comes from
 ``dpd_path.lef``                   the partition's abstract stage (``views_final``), as the top
                                    read it: M1 to M6 blocked whole, the top routes over it on M7
 ``stilbite_dpd_<corner>.lib``      ``write_timing_model`` on the routed top, one OpenROAD session
-                                   a corner (slow, fast, typical) with that corner alone loaded
+                                   a corner (slow, fast, typical) with that corner alone loaded,
+                                   its clocked output tables measured again in a second session
 ``dpd_path_<corner>.lib``          the partition's abstract stage, written the same way
 ``<level>.v``, ``<level>_pg.v``    the final netlists of each level, without and with power pins
 ``<level>.spef``                   the flow's extraction of each level (see below)
@@ -54,6 +55,31 @@ on ``clk_h`` (``cfr_a_*``, ``uc_a_*``, ``fb_a_*``) and 4 for those on ``clk_q``
 the clock-to-output delays against the load on the pin. Both views list the
 supply ports ``VDD`` and ``VSS`` as plain pins without arcs, as
 ``write_timing_model`` writes them.
+
+``write_timing_model`` builds each clocked output arc from the arrival at the
+port with no load on it, plus the port driver's own table along the load axis
+less its delay at the net's load: the wire inside the block is left out of the
+load, and its delay stays that of an unloaded port. Where an output buffer
+drives a long wire to its pin, the arc comes out early: in the release run of
+1.2, ``apb_prdata[0]`` (a ``BUFx2`` over 7.8 fF of wire) read 577.4 ps at
+5.76 fF in the slow view against 598.6 ps timed on the routed top, and
+``apb_prdata[10]`` 30.1 ps early. The top's views are therefore finished in a
+second session a corner (``HANDOFF_STEP=outputs`` of
+``flow/stilbite_dpd/handoff.tcl``): for each load of the axis, every clocked
+output carries that load, the extraction is read again (OpenSTA keeps a
+driver's reduced parasitics and delay once found, and a later ``set_load``
+alone does not change them), and each table takes OpenSTA's worst arrival at
+the port from its clock's rising edge, and the port's slew. A table whose delay
+or slew does not grow with the load stops the step, as stale timing. The
+header of each view notes the number of tables measured and the largest change.
+
+The partition's views are those of its abstract stage, which the top's layout
+and sign-off read, and are written by ``write_timing_model`` alone: they carry
+the same error. Measured the same way on the routed partition at the slow
+corner (a probe, not part of the flow), its clock-to-output tables are up to
+3.9 ps early at 1.44 to 5.76 fF (``ref_c_tdata[27]``, ``in_a_tready``) and
+16.4 ps at 92.16 fF. The top's flat timing (``make flat-timing``), which reads
+the partitions as their netlist and SPEF, does not rest on them.
 
 At the top, the eight partitions are read through their own Liberty view of the
 same corner and their LEF, and the 22 memories (``fakeram_256x64``,
@@ -122,16 +148,19 @@ Liberty timing
   The ports are ``cfr_a_tdata[0]`` (``clk_h``), ``cfr_b_tdata[0]``
   (``clk_q``), ``cfr_a_tready[0]``, ``uc_a_tdata[0]``, ``uc_c_tdata[0]``,
   ``fb_a_tdata[0]``, ``fb_b_tready``, ``apb_pwdata[0]``, ``apb_prdata[0]`` and
-  ``sync``: 30 figures a corner, within 5 ps or the check fails. On the
-  current route the largest differences are 1.3 ps at slow and 1.2 ps at
-  fast, on clock-to-output delays, where the view counts
-  the load on the pin as the driver's whole load and the routed top adds the
-  port's own wire. The same figures with the partitions read flat (their
-  netlist and SPEF at each placement) are listed for the record, not judged:
-  the largest Liberty-to-flat differences are 4.2, 1.9 and 2.8 ps, on the
-  ports that meet a partition pin, where the partition view is up to 4.1 ps
-  early on clock-to-output (``cfr_a_tready[0]`` at slow). Keep that much
-  margin on the outputs that leave a partition. Bad case: a setup arc 30 ps
+  ``sync``: 30 figures a corner, within 5 ps or the check fails. The load of
+  every output is set before the SPEF is read and anything is timed: OpenSTA
+  does not time a driver again for a later ``set_load`` on the port it drives,
+  and the check, which set each port's load in turn, timed every output after
+  the first with no load until release 1.2's release run (there the slow view
+  of ``apb_prdata[0]``, 21.2 ps early, passed at 5.1 ps). On the release run's
+  views as written by ``write_timing_model`` alone, the repaired check fails at
+  21.2 ps (slow), 10.1 ps (fast) and 14.1 ps (typical). FIGURES_AFTER
+  The same figures with the partitions read flat (their netlist and SPEF at
+  each placement) are listed for the record, not judged: they differ where a
+  port meets a partition pin, since the partition's view is early on
+  clock-to-output (see "Liberty" above). Keep that much margin on the outputs
+  that leave a partition. Bad case: a setup arc 30 ps
   longer.
 
 Netlists

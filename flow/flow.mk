@@ -133,7 +133,8 @@ gds: final
 # Hand-off views of the routed block, into one folder for both levels, from
 # the block's final files as they stand: make handoff at the top runs the flow
 # first. The partition's Liberty and LEF are those of its abstract stage; a
-# block without one writes its own, one session a corner. Each step runs
+# block without one writes its own, one session a corner, and measures its
+# clocked output tables again in a second session of that corner. Each step runs
 # unless the sha of its inputs equals the one stamped by its last good run.
 HANDOFF_DIR := build/handoff
 HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps/$(BLOCK)
@@ -181,7 +182,9 @@ handoff-liberty:
 	$(call hashed,$(HANDOFF_STAMPS)/handoff_liberty.sha,$(BLOCK_BUILD)/final.odb $(BLOCK_BUILD)/final.v $(BLOCK_BUILD)/final.spef $(SDC_FILES) $(HANDOFF_SCRIPTS) $(CONFIG) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TYPICAL_LIBS),\
 	  $(foreach corner,$(HANDOFF_CORNERS),\
 	    HANDOFF_STEP=liberty HANDOFF_CORNER=$(corner) \
-	    openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/handoff_liberty_$(corner).log flow/$(BLOCK)/handoff.tcl | { $(progress); } &&) true)
+	    openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/handoff_liberty_$(corner).log flow/$(BLOCK)/handoff.tcl | { $(progress); } && \
+	    HANDOFF_STEP=outputs HANDOFF_CORNER=$(corner) \
+	    openroad -threads $(THREADS) -no_splash -exit -log $(BLOCK_BUILD)/logs/handoff_outputs_$(corner).log flow/$(BLOCK)/handoff.tcl | { $(progress); } &&) true)
 
 # The extraction of a top whose stage wrote the database but no SPEF (the ECO
 # stage may not), made as the final stage makes it. A SPEF newer than the

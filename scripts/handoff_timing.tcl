@@ -10,7 +10,7 @@
 #           rise and fall at the pin: the period less the setup slack, and the
 #           hold slack negated, as write_timing_model counts them
 #   output  the arrival at the pin from the clock's rising edge, rise and fall,
-#           with the given load on the pin
+#           with the given load on the pin, set on every output before timing
 # Writes one line a figure to CHECK_OUT: port kind rf value_ps.
 #   CHECK_CORNER CHECK_NETLIST CHECK_SPEF CHECK_SDC CHECK_PORTS CHECK_OUT
 # With CHECK_FLAT_NETLIST and CHECK_FLAT_SPEF, the partitions are read flat,
@@ -37,6 +37,19 @@ if {![link_design stilbite_dpd]} {
 }
 set clocks [handoff_port_clocks [list $::env(CHECK_SDC)] $out.sdc]
 read_sdc $out.sdc
+# Each output's load is set before the SPEF is read and before anything is
+# timed. OpenSTA keeps a driver's reduced parasitics and delay once found, and
+# a later set_load on the output port it drives does not change them (OpenSTA
+# issue "Output-port external load changes don't invalidate the driver delay
+# (stale timing)"): read so, every output after the first was timed at the load
+# of the session's first timing, none (apb_prdata[0] at slow: 582.5 ps in place
+# of 598.6 ps at 5.76 fF, release run of 1.2).
+foreach {port clock load} $::env(CHECK_PORTS) {
+    set pin [get_ports $port]
+    if {[get_property $pin direction] ne "input"} {
+        set_load $load $pin
+    }
+}
 read_spef $::env(CHECK_SPEF)
 if {$flat} {
     set placements [get_cells -filter "ref_name == dpd_path" *]
@@ -73,7 +86,6 @@ foreach {port clock load} $::env(CHECK_PORTS) {
         unset_input_delay -clock [get_clocks $clock] $pin
     } else {
         set_output_delay 0 -clock [get_clocks $clock] $pin
-        set_load $load $pin
         foreach rf {rise fall} {
             set paths [find_timing_paths -path_delay max -from [get_clocks $clock] -${rf}_to $pin \
                 -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
@@ -85,7 +97,6 @@ foreach {port clock load} $::env(CHECK_PORTS) {
             set arrival [get_property [lindex $points end] arrival]
             lappend rows [format "%s %s %s %.3f %s" $port delay $rf $arrival [get_full_name [get_property [lindex $paths 0] startpoint]]]
         }
-        set_load 0 $pin
         unset_output_delay -clock [get_clocks $clock] $pin
     }
 }

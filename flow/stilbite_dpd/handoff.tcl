@@ -65,6 +65,157 @@ proc ports_through {masters} {
     return [list [llength $memories] [dict keys $found]]
 }
 
+# write_timing_model builds each clocked output arc from the arrival at the
+# port with no load on it, plus the port driver's own table along the load
+# axis less its delay at the net's load (OpenSTA's MakeTimingModel): the wire
+# inside the block is left out of the axis load, and its delay stays that of
+# an unloaded port. On the release run of 1.2 that made the slow view of
+# apb_prdata[0], whose BUFx2 drives 7.8 fF of wire to the pin, 21 ps early at
+# 5.76 fF (577.4 ps in place of 598.6 ps). Each clocked output table of the
+# view is therefore measured again: at each load of its axis, every measured
+# output carries that load, the extraction is read again (OpenSTA keeps a
+# driver's reduced parasitics and delay once found, and a later set_load alone
+# does not change them), and the table takes the worst arrival at the port
+# from the related clock's rising edge, and the port's slew.
+# Returns {tables loads largest_change_ps where}.
+proc measure_output_arcs {view clock_lines spef} {
+    set clock_of [dict create]
+    foreach line $clock_lines {
+        if {[regexp -- {-waveform} $line]} {
+            error "handoff: '$line': a clock with a waveform of its own is not measured"
+        }
+        if {![regexp -- {-name\s+(\S+)\s.*\[get_ports\s+\{?([^\]\}\s]+)\}?\]} $line -> name port]} {
+            error "handoff: '$line': no clock name and port read"
+        }
+        dict set clock_of $port $name
+    }
+    set source [open $view]
+    set lines [split [read $source] "\n"]
+    close $source
+    # Each clocked output table: {line port clock kind loads}
+    set tables {}
+    set pin ""
+    set output 0
+    set related ""
+    set type ""
+    set kind ""
+    set index {}
+    set number 0
+    foreach line $lines {
+        if {[regexp {^\s*pin\s*\(\s*"?([^"\)]+)"?\s*\)\s*\{} $line -> name]} {
+            set pin $name
+            set output 0
+        } elseif {[regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+            set output [expr {$direction eq "output"}]
+        } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+            set related $name
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> name]} {
+            set type $name
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(\s*(\w+)\s*\)\s*\{} $line -> name]} {
+            set kind $name
+            set index {}
+        } elseif {[regexp {^\s*index_1\s*\(\s*"([^"]*)"\s*\)\s*;} $line -> values]} {
+            set index [lmap value [split $values ,] {string trim $value}]
+        } elseif {[regexp {^\s*values\s*\(} $line] && $output && $kind ne ""} {
+            if {$type eq "rising_edge"} {
+                if {![dict exists $clock_of $related]} {
+                    error "handoff: output $pin has an arc from $related, which is no clock port"
+                }
+                if {![regexp {^\s*values\s*\(\s*"[^"]*"\s*\)\s*;\s*$} $line] || ![llength $index]} {
+                    error "handoff: output $pin: its $kind table is not one load axis with its values on one line"
+                }
+                lappend tables [list $number $pin [dict get $clock_of $related] $kind $index]
+            } elseif {$type ne ""} {
+                error "handoff: output $pin has a $type arc, which is not measured"
+            }
+            set kind ""
+        }
+        incr number
+    }
+    if {![llength $tables]} {
+        error "handoff: $view has no clocked output table to measure"
+    }
+    set loads {}
+    set ports [dict create]
+    foreach table $tables {
+        lassign $table number port clock kind index
+        lappend loads {*}$index
+        dict set ports $port $clock 1
+    }
+    set loads [lsort -real -unique $loads]
+    dict for {port clocks} $ports {
+        foreach clock [dict keys $clocks] {
+            set_output_delay 0 -add_delay -clock [get_clocks $clock] [get_ports $port]
+        }
+    }
+    # Arrival and slew of each port, from each of its clocks, at each load.
+    # The paths are found before the slews are read: with each port's slew
+    # read first, eight ports (fb_a_tready and scan_out[34] among them) kept
+    # the first load's figures at every later load, in the view's session and
+    # in one of their own alike; the growth check below stops that order.
+    set measured [dict create]
+    foreach load $loads {
+        dict for {port clocks} $ports {
+            set_load $load [get_ports $port]
+        }
+        read_spef $spef
+        dict for {port clocks} $ports {
+            set pin [get_ports $port]
+            foreach rf {rise fall} {
+                foreach clock [dict keys $clocks] {
+                    set paths [find_timing_paths -path_delay max -rise_from [get_clocks $clock] -${rf}_to $pin \
+                        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+                    if {![llength $paths]} {
+                        error "handoff: no path from $clock to a $rf edge at $port at $load fF"
+                    }
+                    set points [get_property [lindex $paths 0] points]
+                    dict set measured [list $port $clock $rf $load] [get_property [lindex $points end] arrival]
+                }
+                dict set measured [list $port slew $rf $load] [get_property $pin slew_max_$rf]
+            }
+        }
+    }
+    dict for {port clocks} $ports {
+        set_load 0 [get_ports $port]
+    }
+    read_spef $spef
+    # The tables with the measured values
+    set largest 0.0
+    set where ""
+    foreach table $tables {
+        lassign $table number port clock kind index
+        set line [lindex $lines $number]
+        regexp {^\s*values\s*\(\s*"([^"]*)"} $line -> old
+        set old [lmap value [split $old ,] {string trim $value}]
+        set rf [expr {[string match *rise* $kind] ? "rise" : "fall"}]
+        set key [expr {[string match cell_* $kind] ? $clock : "slew"}]
+        set new {}
+        set previous ""
+        foreach load $index before $old {
+            set value [dict get $measured [list $port $key $rf $load]]
+            # A delay or slew that does not grow with the load was timed stale
+            if {$previous ne "" && $value <= $previous} {
+                error "handoff: $port $kind does not grow with the load ($previous, then $value at $load fF): stale timing"
+            }
+            set previous $value
+            lappend new [format %.5f $value]
+            if {[string match cell_* $kind] && abs($value - $before) > abs($largest)} {
+                set largest [expr {$value - $before}]
+                set where "$port $kind at $load fF"
+            }
+        }
+        regexp {^(\s*)} $line -> indent
+        lset lines $number "${indent}values(\"[join $new ,]\");"
+    }
+    set target [open $view w]
+    puts -nonewline $target [join $lines "\n"]
+    close $target
+    return [list [llength $tables] [llength $loads] $largest $where]
+}
+
 switch $::env(HANDOFF_STEP) {
     liberty {
         set corner $::env(HANDOFF_CORNER)
@@ -93,6 +244,10 @@ switch $::env(HANDOFF_STEP) {
             "clk_f through the divider gates: apply the top's multicycle paths, 2 clk_f" \
             "cycles for clk_h ports and 4 for clk_q ports), port delays, loads, derates" \
             "and set_driving_cell. Setup and hold are for an ideal input edge at the pin." \
+            "Every clocked output arc's delay and transition tables are measured again by" \
+            "OpenSTA at each load of their axis in a session of their own, since" \
+            "write_timing_model leaves the wire inside the block out of the load axis" \
+            "(HANDOFF_STEP=outputs: see the note at the end of this header)." \
             "The eight dpd_path partitions are timed through their own $corner view." \
             "ESTIMATE: the $memory_count memories ([join $masters {, }]) have a typical" \
             "view only, which stands in for every corner here, without the constraints'" \
@@ -113,6 +268,32 @@ switch $::env(HANDOFF_STEP) {
         }
         handoff_note_liberty $view $lines
         puts "handoff: wrote $view, [llength $estimated] ports rest on the memories"
+    }
+    outputs {
+        # In a session of its own, so that nothing of write_timing_model's own
+        # timing stays behind
+        set corner $::env(HANDOFF_CORNER)
+        read_timing_libraries [list $corner]
+        handoff_read_design $build stilbite_dpd
+        set views_sdc $work/views_$corner.sdc
+        set clocks [handoff_port_clocks $::env(SDC_FILES) $views_sdc]
+        read_sdc $views_sdc
+        read_spef $build/final.spef
+        set_propagated_clock [all_clocks]
+        set view $out/stilbite_dpd_$corner.lib
+        lassign [measure_output_arcs $view $clocks $build/final.spef] table_count load_count largest where
+        set note [format "%d clocked output tables measured again at %d loads by make handoff; largest change from write_timing_model's %+.1f ps (%s)" \
+            $table_count $load_count $largest $where]
+        set source [open $view]
+        set text [read $source]
+        close $source
+        if {[regsub {\n \*/\n} $text "\n * $note.\n */\n" text] != 1} {
+            error "handoff: $view has no header to note the measurement in"
+        }
+        set target [open $view w]
+        puts -nonewline $target $text
+        close $target
+        puts "handoff: $note"
     }
     lef {
         read_db $build/final.odb
