@@ -155,11 +155,14 @@ Liberty timing
   the first with no load until release 1.2's release run (there the slow view
   of ``apb_prdata[0]``, 21.2 ps early, passed at 5.1 ps). On the release run's
   views as written by ``write_timing_model`` alone, the repaired check fails at
-  21.2 ps (slow), 10.1 ps (fast) and 14.1 ps (typical). FIGURES_AFTER
+  21.2 ps (slow), 10.1 ps (fast) and 14.1 ps (typical). With the output
+  tables measured again, the release run at 816e3b3 gives 0.0 ps at all
+  three corners.
   The same figures with the partitions read flat (their netlist and SPEF at
   each placement) are listed for the record, not judged: they differ where a
   port meets a partition pin, since the partition's view is early on
-  clock-to-output (see "Liberty" above). Keep that much margin on the outputs
+  clock-to-output (see "Liberty" above): 4.2, 2.2 and 3.0 ps at slow, fast
+  and typical in the same run, at ``cfr_a_tready[0]``. Keep that much margin on the outputs
   that leave a partition. Bad case: a setup arc 30 ps
   longer.
 
@@ -185,19 +188,28 @@ SDC
 The release route
 -----------------
 
-On the release route (``make signoff`` from a clean checkout of commit
-1c3d039, whose whole sign-off runs give SIGNOFF PASS at both levels), its
-``make handoff`` step (22 December, 16:58 to 17:13 UTC) passes all 17
-checks: both LEFs against their GDS (359 and 1,877 pins; the partition's M6
-supply straps are written as abutting pieces, one for each crossing of the
-top's M7 straps, which the check takes when they tile their GDS pin shape
-exactly, and fails with one piece dropped), the six Liberty views read, all
-four netlists read by Yosys, both SPEF files annotated in full, the four
-stand-alone SDC files equal to the source constraints' slack within 0.05 ps
-(31,136 and 10,192 slacks for ``dpd_path``, 28,294 and 12,021 for
-``stilbite_dpd``), and the top's Liberty within 1.3 ps of the routed top at
-the slow corner and 1.2 ps at the fast and typical ones (4.3, 2.0 and 2.9 ps
-against a flat run). An earlier route named each ``clk_f`` trunk buffer after the
+On release 1.2's route (``make signoff`` on a clean clone at commit 816e3b3,
+the layout of d842ed4, whose whole sign-off runs give SIGNOFF PASS at both
+levels), its ``make handoff`` step (24 December, 12:02 to 12:22 UTC) passes
+all 17 checks: both LEFs against their GDS (359 and 1,877 pins; the
+partition's M6 supply straps are written as abutting pieces, one for each
+crossing of the top's M7 straps, which the check takes when they tile their
+GDS pin shape exactly, and fails with one piece dropped), the six Liberty
+views read, all four netlists read by Yosys, both SPEF files annotated in
+full, the four stand-alone SDC files equal to the source constraints' slack
+within 0.05 ps (31,136 and 10,312 slacks for ``dpd_path``, 28,392 and 12,219
+for ``stilbite_dpd``), and the top's Liberty within 0.0 ps of the routed top
+at all three corners (4.2, 2.2 and 3.0 ps against a flat run). Its 3,560
+clocked output tables moved by up to +47.1 ps (slow), +26.9 (fast) and
++33.4 (typical) from ``write_timing_model``'s, each at ``apb_prdata[10]``
+and 92.16 fF. The same step at d842ed4, before the repair, failed at 5.1 ps
+on figures that were timed stale.
+
+Release 1.0's route (``make signoff`` from a clean checkout of commit
+1c3d039) passed all 17 checks with the top's Liberty within 1.3 ps of the
+routed top at the slow corner and 1.2 ps at the fast and typical ones; those
+output figures were read with every output after the first at no load, and
+its views were written by ``write_timing_model`` alone. An earlier route named each ``clk_f`` trunk buffer after the
 net that it drives, which Yosys refused and which cost the trunk wires in
 the SPEF; the flow has named them apart since commit 432440a.
 
@@ -219,7 +231,8 @@ commit 07e56e0, every check passes, in a run on the earlier build and again
 in the release run of 1.1 (``runs/eco1.rst``, "Release run of 1.1"): the top's LEF and all 1,877 pins equal
 1.0's (the moved-pin copy fails), the stand-alone SDC gives 28,422 ``func``
 and 12,113 ``shift`` slacks within 0.05 ps of the reference, and the Liberty
-views agree with the netlist's timing within 1.3 ps. Before that commit the
+views agree with the netlist's timing within 1.3 ps (the outputs read as
+1.0's were, after the first at no load). Before that commit the
 sessions read the database, and the SDC read-back failed by up to 0.38 ps at
 the ``pclk`` ports (``runs/eco1.rst``, "Hand-off read-back of the
 stand-alone SDC").

@@ -431,13 +431,17 @@ SPEF                one extraction of each level, read at every corner
 SDC                 the ``func`` and ``shift`` constraints, written to stand alone
 ==================  ==============================================================
 
-The views of the release route (``make handoff`` within ``make signoff``
-from a clean checkout of commit 1c3d039) pass all 17 read-back checks: both LEFs against their GDS (1,877 and 359
-pins, the partition's supply straps as pieces that tile their GDS pin
-shapes), the Liberty views read by OpenSTA, the top's Liberty within 1.3 ps
-of OpenSTA on the routed top at the slow corner, 1.2 ps at the fast and
-typical ones (10 ports, 30 figures each), the netlists, the SPEF and the
-stand-alone SDC of each mode at both levels.
+The views of release 1.2 (``make handoff`` within ``make signoff`` on a
+clean clone at commit 816e3b3, the layout of d842ed4) pass all 17 read-back
+checks: both LEFs against their GDS (1,877 and 359 pins, the partition's
+supply straps as pieces that tile their GDS pin shapes), the Liberty views
+read by OpenSTA, the top's Liberty within 0.0 ps of OpenSTA on the routed top
+at the slow, fast and typical corners (10 ports, 30 figures each), the
+netlists, the SPEF and the stand-alone SDC of each mode at both levels. The
+top's clocked output arcs are OpenSTA's timing of the routed top at each load
+of the axis; the partition's views, which the top's sign-off reads, are up
+to 3.9 ps early on clock-to-output at loads up to 5.76 fF (``handoff.rst``,
+"Liberty").
 Every figure that times the memories is an estimate (`Memory models`_).
 
 Open items

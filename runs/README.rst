@@ -53,7 +53,9 @@ top 1.2, release         d842ed4   GDS, sign-off    +133.0     0            +7.0
 The 1.2 rows are in ``release_1_2.rst``. The rows "1.2 release" are the release run of
 1.2 (``make signoff`` on a clean clone moved forward to d842ed4, 24
 December); "release 1" is its first top route, which failed sign-off's
-``electrical`` check on one data net. Their overflow is CUGR's at the
+``electrical`` check on one data net. ``make signoff`` ran again on the
+same layouts at 816e3b3, after the hand-off scripts were repaired, and
+passed every step (``release_1_2.rst``, "Hand-off repair"). Their overflow is CUGR's at the
 drt stage. The first route's setup is the grt stage's report and its DRC
 column the router's violations when that run was stopped in its seventeenth
 iteration. The second route's setup and hold are the final report's, one

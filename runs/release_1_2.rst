@@ -525,3 +525,79 @@ figures up to eco_route and failed ``electrical`` (24 other checks had
 passed and none other had failed when it was stopped before ``drc`` and the
 mutant checks ended), on the data slew described above. Its flat
 timing in ``func`` at SS read +48.0 / +23.5 ps.
+
+Hand-off repair
+---------------
+
+The release run's hand-off step failed at d842ed4 on ``liberty_timing`` of
+the top's slow view (``apb_prdata[0]``: Liberty 577.4 ps, routed top 582.5
+ps at 5.76 fF). Reading it found two faults, both in the hand-off scripts:
+
+- ``write_timing_model`` builds a clocked output arc from the arrival at the
+  port with no load, plus the port driver's own table along the load axis
+  less its delay at the net's load (OpenSTA's ``MakeTimingModel``), so the
+  wire inside the block is left out of the load. ``apb_prdata[0]`` is driven
+  by ``output5840`` (``BUFx2``) over 7.8 fF of wire; timed in a fresh session
+  at 5.76 fF it arrives at 598.6 ps, 21.2 ps after the view's figure, and
+  ``apb_prdata[10]`` 30.1 ps.
+- ``scripts/handoff_timing.tcl`` set each output's load in turn after the
+  first timing. OpenSTA does not time a driver again for a later
+  ``set_load`` on the port it drives (OpenSTA issue "Output-port external
+  load changes don't invalidate the driver delay (stale timing)"): in one
+  session ``apb_prdata[0]`` read 582.5 ps with no load, with 5.76 fF and
+  again after 20 fF, against 598.6 ps in a session that set 5.76 fF first.
+  Every output after the first was so timed with no load, which is why a
+  21.2 ps error read 5.1 ps.
+
+Commit 816e3b3 sets every output's load in the read-back before the SPEF is
+read, and adds a second session a corner to the top's views
+(``HANDOFF_STEP=outputs``): for each load of the axis every clocked output
+carries it, the SPEF is read again (which times the drivers anew: 598.6,
+637.8, 598.6 and 582.5 ps at 5.76, 20, 5.76 and 0 fF in one session), and
+each table takes the worst arrival from its clock's rising edge and the
+port's slew. A table whose delay or slew does not grow with the load stops
+the step. With the slews read before the paths, eight outputs kept their
+first load's figures at every load (``fb_a_tready`` 640.6 ps at 1.44 and
+2.88 fF), in the view's session and in one of their own; that order stops
+at the growth check, which was seen to fail so, and the step reads the
+paths first.
+
+With the read-back repaired and the views as ``write_timing_model`` wrote
+them, ``liberty_timing`` fails at 21.2 ps (slow), 10.1 ps (fast) and 14.1 ps
+(typical). The partition's views carry the same error, but the top's layout
+and sign-off read them, so they are left as they are: a probe on the routed
+partition (slow corner, the same measurement, not in the flow) found its
+clock-to-output tables up to 3.9 ps early at 1.44 to 5.76 fF and 16.4 ps at
+92.16 fF; ``make flat-timing`` reads the partitions flat and does not rest
+on them.
+
+The clone was moved forward to 816e3b3, which changes no RTL, constraint or
+layout stage input, and ``make signoff`` ran again from 11:00 UTC. Both
+layouts were up to date; every step passed in 4,899 s:
+
+=========================  =================================================================
+step                       result
+=========================  =================================================================
+signoff-path               ``SIGNOFF PASS dpd_path: 27 passed`` (setup +48.0 ps, hold +7.8),
+                           769 s
+signoff-top                ``SIGNOFF PASS stilbite_dpd: 30 passed`` (setup +133.0 ps, hold
+                           +7.0, power 303.5 mW), 2,515 s
+scan-shift, flat-timing,   the figures of d842ed4's run, unchanged (``func`` SS +48.0 /
+targets,                   +23.5 ps, FF +353.0 / +6.9; SLVT 0.1%, 2,471 hold buffers; 0
+divider-phase-netlist      mismatches); their bad cases fail
+fourstate, divider-phase,  pass
+gram-end, short-reset,
+ref-select-proof,
+latency-probe
+handoff                    17 of 17 read-back checks pass, 1,217 s; ``liberty_timing`` 0.0
+                           ps at slow, fast and typical (flat 4.2, 2.2 and 3.0 ps); the
+                           outputs step moved the tables by up to +47.1, +26.9 and +33.4 ps
+                           (``apb_prdata[10]`` at 92.16 fF)
+=========================  =================================================================
+
+``runs/signoff.csv`` came out unchanged from its ``--record``. ``--release``
+on the same results gave ``SIGNOFF PASS stilbite_dpd: 31 passed`` (12:02 to
+13:10 UTC) and ``SIGNOFF PASS dpd_path: 28 passed`` (13:10 to 14:27 UTC,
+beside the hand-off bad cases). ``make handoff-check-bad`` on the new views:
+each of its 8 bad views fails
+its check (``liberty_timing`` on a setup arc 30 ps longer: 30.0 ps), 8 passed.

@@ -13,16 +13,17 @@ APB register file, capture in 16 single-port memories and the Gram engine with
 
 ![routed top level](doc/images/stilbite_dpd_routed.png)
 
-**Status: release 1.2 gives SIGNOFF PASS at both levels in its release run,
-and `--release` passes at both, but one own script failed in that run: the
-hand-off's Liberty read-back of the top's slow view (5.1 ps against 5 ps),
-so 1.2 is not yet fully signed off** (commit d842ed4 for the layout and
-sign-off inputs; see "Releases" and "Open"). Release 1.2 is a new set of base layers: ECO 1
+**Status: release 1.2 is signed off: its release run, `make signoff` on a
+clean clone at commit 816e3b3 (layout of d842ed4), gave SIGNOFF PASS at
+both levels with every own script passing, and `--release` passes at both**
+(see "Releases" and "Open"). Release 1.2 is a new set of base layers: ECO 1
 folded into the sources, spare cells at both levels, three repairs of the
 top's RTL, and the top's routing items answered at their causes. `make
-signoff` on a clean clone gave SIGNOFF PASS at `dpd_path` (27 checks) and
-`stilbite_dpd` (30 checks), and `--release` passed at `dpd_path` (28) and
-`stilbite_dpd` (31). Zero global-route overflow before detailed
+signoff` gave SIGNOFF PASS at `dpd_path` (27 checks) and `stilbite_dpd`
+(30 checks), and `--release` passed at `dpd_path` (28) and `stilbite_dpd`
+(31). The hand-off step, which had failed at d842ed4, passes all 17
+read-back checks since the top's Liberty views have their output tables
+measured again (see "Release 1.2"). Zero global-route overflow before detailed
 routing is not reached at the top (17 at the grt stage, see "Open").
 Releases 1.0 and 1.1 stay signed off at their own commits. The figures of
 the "Targets" table are those of the 1.2 release run unless a row says
@@ -45,7 +46,18 @@ each with a bench check that fails on the RTL before it:
 
 The flat timing script now fails on negative setup or hold slack in any mode
 and corner as well as on the clock plan, with a bad case that must fail on
-slack. The interface states the rules a verifier had to guess at (reserved
+slack.
+
+**Hand-off.** `write_timing_model` leaves the wire inside the block out of
+the load of a clocked output arc, so the top's views were early wherever an
+output buffer drives a long wire to its pin (`apb_prdata[10]` 30.1 ps,
+`apb_prdata[0]` 21.2 ps at 5.76 fF, slow). Each view's clocked output tables
+are now measured again by OpenSTA at every load of their axis, in a second
+session a corner. The read-back that compares them had timed every output
+after the first with no load, since OpenSTA does not time a driver again for
+a later `set_load`; it now sets every load before timing, and on the views as
+`write_timing_model` wrote them it fails at 21.2, 10.1 and 14.1 ps (slow,
+fast, typical). See [doc/handoff.rst](doc/handoff.rst), "Liberty". The interface states the rules a verifier had to guess at (reserved
 bits, wait states, latencies of `SAT`, `irq`, the handshake and the run
 ends, the undefined slots around a phase move).
 
@@ -109,8 +121,9 @@ global route's congestion map of a stage.
 ## Targets
 
 Slow corner is SS, 0.63 V, 100 C. The figures below are those of release
-1.2's release run, `make signoff` on a clean clone, laid out at d842ed4
-([runs/release_1_2.rst](runs/release_1_2.rst), "Release run"): "path
+1.2's release run, `make signoff` on a clean clone at 816e3b3, laid out at
+d842ed4 ([runs/release_1_2.rst](runs/release_1_2.rst), "Release run" and
+"Hand-off repair"): "path
 sign-off" and "top sign-off" are its whole `signoff run ... --record` of
 each level, and "flat", "targets", "scan" and "divider" its own scripts.
 Where 1.2 differs from release 1.1 (commit 07e56e0), 1.1's figure follows in
@@ -288,18 +301,16 @@ Closed:
   (30 checks, setup +133.0 ps, hold +7.0 ps, power 303.5 mW), and these own
   scripts passed in it: scan shift, flat timing, targets, the divider phase
   on the netlists, the four-state, divider phase, Gram run end, short reset
-  and latency simulations and the reference select proof, but not the
-  hand-off (see "Open"). `--release` passed at `dpd_path` (28 checks) and
-  `stilbite_dpd` (31). CI on a clean clone of 6cd225f passed
+  and latency simulations and the reference select proof. Its hand-off step
+  failed at d842ed4; the cause (the top's Liberty output arcs, up to 30 ps
+  early, and a read-back that timed them stale) was repaired in the
+  hand-off scripts alone, and `make signoff` at 816e3b3 on the same layout
+  passed every step, the hand-off's 17 read-back checks among them.
+  `--release` passed at `dpd_path` (28 checks) and `stilbite_dpd` (31). CI on a clean clone of 6cd225f passed
   every step in 19 min 38 s beside the top's detailed routing.
 
 Open:
 
-- The release run's hand-off step failed: 16 of its 17 read-back checks
-  passed, and `liberty_timing` of the top's slow Liberty view differs from
-  flat timing by 5.1 ps at one of its 10 ports (limit 5 ps; fast 2.4 ps,
-  typical 3.3 ps). Its cause was not analysed in this session. Every other
-  step of `make signoff` passed. It stands in `signoff/pending`.
 - Zero global-route overflow before detailed routing is not reached at the
   top: 17 at the grt stage and at hold_grt, 8 at the drt stage, 5 at
   eco_route and 6 at the final stage on the release route (79, 230, 129, 41
@@ -320,6 +331,21 @@ Open:
   build's depth 1.
 
 Weaknesses found and not answered by a test:
+
+- The partition's Liberty views, which the top's layout and sign-off read
+  and which are handed off, are written by `write_timing_model` alone, whose
+  clocked output arcs leave the wire inside the block out of the load: a
+  probe on the routed partition (slow corner, not part of the flow) found
+  them up to 3.9 ps early at 1.44 to 5.76 fF and 16.4 ps at 92.16 fF. The
+  top's flat timing, which reads the partitions as netlist and SPEF, does
+  not rest on them (`func` SS setup +48.0 ps, hold +23.5 ps). Measuring them
+  again as the top's views are would change the top's layout inputs, so it
+  waits for the next layout of the top.
+- The top's Liberty views of releases 1.0 and 1.1 were written by
+  `write_timing_model` alone and carry the same error at the top's outputs,
+  and their read-back timed every output after the first with no load
+  (OpenSTA does not time a driver again for a later `set_load`), so their
+  `liberty_timing` figures for outputs do not measure what they state.
 
 - Mutant survivors, each explained in the mutant analysis and left as they are
   because no input within the specification shows them: `kept_sum` bit 14 of
@@ -385,7 +411,7 @@ limits beside it.
 |---|---|---|---|---|
 | 1.0 | commit 1c3d039 | commit 378e9c9, which adds the release run's figures and changes no RTL, constraint, flow or bench | `make signoff` from a clean checkout of 1c3d039 | SIGNOFF PASS at `dpd_path` (27) and `stilbite_dpd` (30), `--release` 28 and 31; top setup +158.8 ps, hold +6.7 ps |
 | 1.1 (ECO 1) | commit 07e56e0 | commit bdb9d68, which adds the release run's figures and changes no RTL, patch, constraint, flow or bench | `make signoff` from a clean checkout of 07e56e0 | SIGNOFF PASS at `dpd_path` (27), `stilbite_dpd` (30) and `stilbite_dpd_eco1` (31), `--release` 28, 31 and 32; ECO'd top setup +158.7 ps, hold +6.7 ps |
-| 1.2 | commit d842ed4 (layout and sign-off inputs) | the commit of this README, which adds the release run's figures and the spare-cell map and changes no RTL, constraint, flow or bench | `make signoff` on a clean clone moved forward to d842ed4 | SIGNOFF PASS at `dpd_path` (27) and `stilbite_dpd` (30), `--release` 28 and 31; the hand-off step failed (Liberty read-back 5.1 ps against 5); top setup +133.0 ps, hold +7.0 ps |
+| 1.2 | commit 816e3b3 (layout of d842ed4, hand-off scripts of 816e3b3) | the commit of this README, which adds the release run's figures and changes no RTL, constraint, flow or bench | `make signoff` on a clean clone moved forward to 816e3b3 | SIGNOFF PASS at `dpd_path` (27) and `stilbite_dpd` (30), every own script passing, `--release` 28 and 31; top setup +133.0 ps, hold +7.0 ps |
 
 ### Release 1.2
 
@@ -399,12 +425,17 @@ of its inputs changes, so each result is that of the commit that made it;
 the partition's inputs did not change after 3607d2f. `make signoff` then ran
 at d842ed4 from 07:59 UTC, found both layouts up to date and ran every
 sign-off run and own script ([runs/release_1_2.rst](runs/release_1_2.rst),
-"Release run").
+"Release run"); every step passed but the hand-off. The hand-off scripts
+were repaired (commit 816e3b3, which changes no RTL, constraint or layout
+stage input), the clone moved forward to it, and `make signoff` ran again
+from 11:00 UTC: both layouts up to date, every step passed in 4,899 s, the
+hand-off's 17 read-back checks among them, with the same sign-off figures
+("Hand-off repair").
 
 | level | whole sign-off run (`--record`) | `--release` |
 |---|---|---|
-| `dpd_path` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (`lock` and `record` among them), on the same partition results at 3607d2f |
-| `stilbite_dpd` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`lock` and `record` among them), 08:46 to 09:15 UTC on the same results |
+| `dpd_path` | SIGNOFF PASS, 27 checks (at d842ed4 and again at 816e3b3) | SIGNOFF PASS, 28 checks (`lock` and `record` among them), on the same partition results, at d842ed4 and again at 816e3b3 |
+| `stilbite_dpd` | SIGNOFF PASS, 30 checks (at d842ed4 and again at 816e3b3) | SIGNOFF PASS, 31 checks (`lock` and `record` among them), 08:46 to 09:15 UTC at d842ed4 and 12:02 to 13:10 UTC at 816e3b3, on the same results |
 
 ### Release 1.1
 
