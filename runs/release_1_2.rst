@@ -597,7 +597,7 @@ handoff                    17 of 17 read-back checks pass, 1,217 s; ``liberty_ti
 
 ``runs/signoff.csv`` came out unchanged from its ``--record``. ``--release``
 on the same results gave ``SIGNOFF PASS stilbite_dpd: 31 passed`` (12:02 to
-13:10 UTC) and ``SIGNOFF PASS dpd_path: 28 passed`` (13:10 to 14:27 UTC,
+13:10 UTC) and ``SIGNOFF PASS dpd_path: 28 passed`` (13:10 to 14:25 UTC,
 beside the hand-off bad cases). ``make handoff-check-bad`` on the new views:
 each of its 8 bad views fails
 its check (``liberty_timing`` on a setup arc 30 ps longer: 30.0 ps), 8 passed.
