@@ -172,3 +172,7 @@ the top's detailed routing on eight threads and simulations of up to four,
 load 8 to 11) passed every step in 1,178 s: ``place-path`` 571 s, then the
 top's floorplan and placement (``place-top`` 267 s) in the path lane,
 ``function-top`` 559 s, and ``gram-end`` 836 s in the sim lane.
+
+``.ci/run`` on a clean clone at commit ce3f151 (24 December, 14:29 to 14:47
+UTC, an empty HOME, the same short path, 15 cores, a quiet machine) passed
+every step in 18 min 21 s (1,101 s of wall time as ``time`` reports it).
