@@ -13,14 +13,13 @@ the south, and firmware reaches the registers over APB from the north. Ports
 and registers are described in :doc:`interface` and the design in
 :doc:`plan`.
 
-Both levels of release 1.0 are signed off, and release 1.1, which changes
-the top by ECO 1 (:doc:`interface`, "Run events"), is signed off at
-``stilbite_dpd_eco1`` by its release run (``runs/eco1.rst``, "Release run of
-1.1"). ECO 1 keeps 1.0's outline, pins, placement and clock tree, so the
-figures on this page are those of 1.0 unless they say otherwise (see `Open
-items`_). Release 1.2, which lays both levels out again with ECO 1 in the
-sources and spare cells at both levels, is in development and not signed
-off.
+Release 1.2 is signed off by its release run, ``make signoff`` on a clean
+clone at commit 816e3b3 (layout of d842ed4), with SIGNOFF PASS at both
+levels (``runs/release_1_2.rst``). It keeps the outline, ports, pins and pin
+order of release 1.0, lays both levels out again with ECO 1
+(:doc:`interface`, "Run events") in the sources, and adds spare cells at
+both levels. The figures on this page are those of the 1.0 release run
+unless they say otherwise (see `Open items`_).
 
 Outline
 -------
@@ -144,7 +143,8 @@ Bring the block up in this order:
 3. Release ``rst_n`` and ``presetn``. ``rst_n`` must stay low for at least 8
    ``clk_q`` cycles (26 ns) after the ``sync``, because its synchronizer is
    clocked only once the ``sync`` has opened the divider gates. Every later
-   assertion of ``rst_n`` must also last at least 8 ``clk_q`` cycles. From
+   assertion of ``rst_n`` must also last at least 8 ``clk_q`` cycles (26 ns),
+   and at least 3 ``pclk`` cycles when ``pclk`` is slower than 100 MHz. From
    release 1.1, ``presetn`` must also stay low for at least 8 ``clk_q``
    cycles after the ``sync``, and every assertion of it for at least 3
    ``pclk`` cycles, because it clears the run outcome units on ``clk_q`` and
@@ -447,17 +447,9 @@ Every figure that times the memories is an estimate (`Memory models`_).
 Open items
 ----------
 
-Both levels of 1.0 are signed off by its release run
-(``runs/top_closure.rst``, "Release run"), and the ECO'd top of 1.1 by the
-release run of 1.1 (``runs/eco1.rst``, "Release run of 1.1"), which rebuilt
-1.0 from a clean checkout as well. What stays open:
+What stays open in release 1.2:
 
-* The top's detailed routing starts from global-route overflow (129 at the
-  drt stage and 41 at the ECO's reroute on the release route) and ends with
+* The top's detailed routing starts from global-route overflow (8 at the
+  drt stage and 5 at the ECO's reroute on the release route) and ends with
   none; sign-off's routing check passes.
 * The memories have typical views only.
-* ECO 1's new cells stand in the top module of ``build/eco1/final.odb``
-  under flat names, beside the modules of 1.0's cells: a tool that reads the
-  database's hierarchy with a SPEF (OpenROAD's reader) does not find their
-  pins. Read the netlist ``stilbite_dpd.v`` of the hand-off instead, as its
-  own timing sessions do.

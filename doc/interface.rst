@@ -199,7 +199,8 @@ Bring the block up in this order: start ``clk_f`` and ``pclk``, pulse
 for at least 8 ``clk_q`` cycles after the ``sync``, because its synchronizer is
 clocked only once the first ``sync`` has opened the clock gates, and every
 later assertion of ``rst_n`` must also last at least 8 ``clk_q`` cycles
-(26 ns). A shorter pulse is outside the specification. Write and commit a
+(26 ns), and at least 3 ``pclk`` cycles when ``pclk`` is slower than
+100 MHz. A shorter pulse is outside the specification. Write and commit a
 coefficient set for each path, then write 0xFFFFFF to ``SAT`` before you set
 ``IRQ_ENABLE[2]``, because samples that arrive before the first commit can
 clamp with the power-up coefficients and set its bits. Then set the bit of each
