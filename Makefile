@@ -20,7 +20,7 @@ export PARTITION_STAGE
 
 .PHONY: synth-path floorplan-path place-path spare-trial-path abstract-path layout-path signoff-path picture-path check-path early-path function-path \
         synth-top floorplan-top place-top layout-top signoff-top picture-top check-top check-bad early-top function-top \
-        fourstate divider-phase gram-end divider-phase-netlist short-reset ref-select-proof latency-probe scan-shift flat-timing targets signoff handoff handoff-views handoff-check handoff-check-bad ci
+        fourstate divider-phase gram-end depth2 divider-phase-netlist short-reset ref-select-proof latency-probe scan-shift flat-timing targets signoff handoff handoff-views handoff-check handoff-check-bad ci
 
 # Partition dpd_path
 synth-path:
@@ -127,6 +127,12 @@ divider-phase-netlist:
 gram-end:
 	scripts/gram_end_sim.sh
 	! scripts/gram_end_sim.sh --bad
+
+# Every run of the top bench on a copy of the RTL at MEMORY_DEPTH 2 with depth-2
+# vectors, and the Gram MAC's delayed terms taken when its unit is not loading,
+# which must fail test=capture on a Gram store entry (both in one script)
+depth2:
+	scripts/depth2_sim.sh
 
 # Short rst_n pulses against sample-side writes, and the early answer that must fail
 short-reset:
@@ -238,7 +244,7 @@ handoff-check-bad: handoff-views
 # target fails if any step failed or was skipped; each step's log is in
 # build/ci/steps and is printed when the step ends, with the table of step times.
 #   function-path function-top place-path early-path check-path abstract-path synth-top
-#   spare-trial-path early-top floorplan-top place-top check-top check-bad
+#   spare-trial-path early-top depth2 floorplan-top place-top check-top check-bad
 #   fourstate divider-phase gram-end short-reset ref-select-proof
 ci: export PARTITION_STAGE = place
 ci:

@@ -52,8 +52,12 @@ def read_depth():
     return int(match.group(1))
 
 
+# Folder of the vectors; --out sets another, such as a depth-2 run's scratch folder
+OUT = os.path.join(ROOT, "tests", "cases")
+
+
 def write_hex(name, words, digits):
-    path = os.path.join(ROOT, "tests", "cases", name)
+    path = os.path.join(OUT, name)
     with open(path, "w") as handle:
         handle.write(HEADER)
         for word in words:
@@ -248,7 +252,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the stilbite_dpd bench vectors to tests/cases.")
     parser.add_argument("--depth", type=int, default=None, help="MEMORY_DEPTH (default: rtl/dpd_pkg.sv)")
     parser.add_argument("--seed", type=int, default=20)
+    parser.add_argument("--out", default=None, help="folder of the vectors (default: tests/cases)")
     args = parser.parse_args()
+    if args.out is not None:
+        global OUT
+        OUT = os.path.abspath(args.out)
+        os.makedirs(OUT, exist_ok=True)
     depth = args.depth if args.depth is not None else read_depth()
     if depth not in (1, 2):
         raise SystemExit("MEMORY_DEPTH must be 1 or 2")

@@ -15,8 +15,10 @@
 #   path      4   the partition's synthesis and OpenROAD stages to its abstract, then
 #                 the top's floorplan and placement, and check-top
 #   top       4   the top's synthesis, the early sign-off runs (signoff -j 4), the
-#                 partition's function checks (signoff -j 4) and the checks that read the
-#                 partition's placement and the top's floorplan
+#                 partition's function checks (signoff -j 4), the top bench at
+#                 MEMORY_DEPTH 2 (two Verilator builds of 2 threads, then 4 runs at
+#                 once) and the checks that read the partition's placement and the
+#                 top's floorplan
 #   function  6   the top's function checks (signoff -j 6), the longest step of all
 #   sim       1   the four simulations of the top and the reference select's proof,
 #                 one after another
@@ -31,8 +33,9 @@
 #   final    4   scan shift, flat timing (sta -threads 4), targets, the divider
 #                phase on the netlists and the hand-off views, once the top's
 #                layout is in
-#   sim      4   the simulations of the top, the reference select's proof and
-#                the interface's latency probe (up to 4 threads)
+#   sim      4   the simulations of the top, the top bench at MEMORY_DEPTH 2,
+#                the reference select's proof and the interface's latency probe
+#                (up to 4 threads)
 #
 # Each step's output goes to build/ci/steps/STEP.log, every line led by the
 # seconds since CI started, and is printed in one piece when the step ends.
@@ -64,9 +67,9 @@ extra[signoff-top]="TOP_SIGNOFF_JOBS=8"
 extra[flat-timing]="FLAT_THREADS=4"
 
 SERIAL=(function-path function-top place-path early-path check-path spare-trial-path abstract-path synth-top early-top
-        floorplan-top place-top check-top check-bad fourstate divider-phase gram-end short-reset ref-select-proof)
+        depth2 floorplan-top place-top check-top check-bad fourstate divider-phase gram-end short-reset ref-select-proof)
 LANE_PATH=(place-path abstract-path floorplan-top place-top check-top)
-LANE_TOP=(synth-top early-top function-path early-path check-path spare-trial-path check-bad)
+LANE_TOP=(synth-top early-top function-path early-path check-path spare-trial-path depth2 check-bad)
 LANE_FUNCTION=(function-top)
 LANE_SIM=(fourstate divider-phase gram-end short-reset ref-select-proof)
 
@@ -74,7 +77,7 @@ LANE_SIM=(fourstate divider-phase gram-end short-reset ref-select-proof)
 SIGNOFF_LAYOUT=(layout-path layout-top signoff-top)
 SIGNOFF_PATH=(signoff-path)
 SIGNOFF_FINAL=(scan-shift flat-timing targets divider-phase-netlist handoff)
-SIGNOFF_SIM=(fourstate divider-phase gram-end short-reset ref-select-proof latency-probe)
+SIGNOFF_SIM=(fourstate divider-phase gram-end depth2 short-reset ref-select-proof latency-probe)
 
 # The steps whose results a step reads. The make targets name the same ones as
 # prerequisites, which find them up to date here.
