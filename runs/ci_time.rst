@@ -176,3 +176,18 @@ top's floorplan and placement (``place-top`` 267 s) in the path lane,
 ``.ci/run`` on a clean clone at commit ce3f151 (24 December, 14:29 to 14:47
 UTC, an empty HOME, the same short path, 15 cores, a quiet machine) passed
 every step in 18 min 21 s (1,101 s of wall time as ``time`` reports it).
+
+Run at 76354e6, with the top bench at depth 2
+---------------------------------------------
+
+CI runs ``depth2`` in the top lane, after ``spare-trial-path`` and before
+``check-bad``: every run of the top bench on a copy of the RTL with
+``MEMORY_DEPTH`` 2 and depth-2 vectors, and its bad case. ``.ci/run`` on a
+clean clone at commit 76354e6 (25 December, 12:25 to 12:47 UTC, an empty
+HOME, only /usr/local/bin, /usr/bin and /bin on the path, 15 cores, nothing
+else running) passed every step in 1,288 s (21 min 28 s as ``time``
+reports it). ``depth2`` took 379 s (838 to 1,217 s; its two Verilator
+builds 287 s side by side, the seven runs 49 s four at once, the bad case
+40 s), and the top lane ended at 1,250 s. The sim lane was the longest:
+``gram-end`` 962 s, then ``short-reset`` 247 s, ending at 1,288 s;
+``place-path`` took 630 s and ``function-top`` 608 s.

@@ -156,7 +156,7 @@ brackets.
 | APB across a short reset | an access that ends in `apb_pslverr` has no effect | 98 writes against 26.5 and 30 ns `rst_n` pulses, 0 failures (24 before the fix) | `make short-reset` in CI |
 | reference select | the chain equals the direct 8 to 1 select | 96 registers proved equal; the reversed chain fails | `make ref-select-proof` in CI |
 | scan | every chain shifts | the partition's 4 chains and the top's 36 (32 through the strips; chain 32 1,336 flops, 33 566, 34 54, 35 199) flush with 0 mismatches, 60 spare flops excluded at each level; a broken chain and a spare flop on a chain fail | scan |
-| testbenches | pass, coverage 90%, mutants 26 of 30 and 14 of 20 | pass, also on both final netlists (sign-off `gatesim`); 100% lines and branches; top bench 30/30 and 18/20 in 7 runs (17/20), partition 29/30 and 19/20; the Gram run's end at E-1 to E+2 (`make gram-end`) and the interface's latencies (`make latency-probe`) | CI, path and top sign-off, `make signoff` |
+| testbenches | pass, coverage 90%, mutants 26 of 30 and 14 of 20 | pass, also on both final netlists (sign-off `gatesim`); 100% lines and branches; top bench 30/30 and 18/20 in 7 runs (17/20), partition 29/30 and 19/20; the Gram run's end at E-1 to E+2 (`make gram-end`), the interface's latencies (`make latency-probe`), and all seven top runs at `MEMORY_DEPTH` 2 (`make depth2`, see "Weaknesses") | CI, path and top sign-off, `make signoff` |
 
 ## Using it
 
@@ -176,12 +176,14 @@ trial (the timer's setup check and sign-off's `structure`, `equiv` and `rtl`
 on the placed partition), runs early sign-off on the placed partition and on
 the top's netlist, builds and places the top on the placed partition's
 views, holds both to the floorplan, spare-cell and scan targets with their
-bad cases, and runs the four-state, divider phase, Gram run end and short
-reset simulations and the reference select proof, in four lanes side by
+bad cases, runs the four-state, divider phase, Gram run end and short
+reset simulations and the reference select proof, and runs the top bench at
+`MEMORY_DEPTH` 2 with its bad case (`make depth2`), in four lanes side by
 side ([runs/ci_time.rst](runs/ci_time.rst)). `.ci/run` on a clean clone at
-commit a8c8366, with an empty HOME and only /usr/local/bin, /usr/bin and
-/bin on the path, passed every step in 16 minutes 36 seconds on 15 cores,
-beside the top's layout on eight threads (16 minutes 1 second at 0cd456b).
+commit 76354e6, with an empty HOME and only /usr/local/bin, /usr/bin and
+/bin on the path, passed every step in 21 minutes 28 seconds on 15 cores
+with nothing else running; the sim lane was the longest, and the depth-2
+runs ended before it (16 minutes 36 seconds at a8c8366, without them).
 The layout and sign-off targets take hours and run outside CI:
 
 | target | what it does |
@@ -201,6 +203,7 @@ The layout and sign-off targets take hours and run outside CI:
 | `make fourstate` | Icarus run of the top: no unknown control output after reset |
 | `make divider-phase` | all nine dividers in phase after a sync and a second sync in traffic |
 | `make divider-phase-netlist` | the same on the final netlists of both levels, and a bad case with one partition's sync a `clk_f` cycle late, which must fail on that partition alone |
+| `make depth2` | every run of the top bench on a copy of the RTL with `MEMORY_DEPTH` 2 and on vectors that the model writes for depth 2, and a bad case, the Gram MAC's delayed terms taken when its unit is not loading, which must fail `test=capture` on a Gram store entry (in CI) |
 | `make short-reset` | sample-side writes against 26.5 and 30 ns `rst_n` pulses: an access that ends with `apb_pslverr` has no effect; the early answer that failed it, as a bad case that must fail |
 | `make picture-top`, `make images` | layout pictures of the placed and routed top, and the small copies in `doc/images` |
 | `make spare-trial-path` | the spare-cell trial on the placed partition (in CI) |
@@ -254,7 +257,8 @@ Closed:
   grid stage since it no longer relies on pdngen's channel repair (commit
   6aafd53; the same database in 8 runs on the placed partition's views and 5
   on the release run's input).
-- CI in under 15 minutes with every step kept ([runs/ci_time.rst](runs/ci_time.rst)).
+- CI in about 22 minutes with every step kept (21 min 28 s at 76354e6,
+  [runs/ci_time.rst](runs/ci_time.rst)).
 - The planned sizes are the counted ones at the smallest accepted depth,
   about 40,000 cells for `dpd_path` and 25,000 for the top's own, under the
   ceilings of 52,000 and 32,000 ([doc/plan.rst](doc/plan.rst), "Size").
@@ -384,6 +388,19 @@ Weaknesses found and not answered by a test:
 - `scan_out` is not judged by the partition bench, because the RTL ties it low
   and the flow stitches it. Sign-off's `equiv` and `rtl` compare the partition
   with `scan_en` at 0 and leave the scan outputs out.
+- The build is at `MEMORY_DEPTH` 1, and sign-off's `bench`, `coverage` and
+  `mutants` run there, where the logic that depth 2 adds (the Gram engine's
+  three units with the Gram MAC's delayed terms, the partition's second
+  memory tap) is not elaborated. `make depth2` (in CI) runs all seven top
+  runs at depth 2 and checks one fault of that logic, the Gram MAC's delayed
+  terms taken when its unit is not loading, which the depth-1 runs cannot
+  show and which must fail `test=capture` at depth 2. In CI on a clean
+  clone of 76354e6 the seven runs passed at depth 2 (the Gram run's 264
+  entries equal to the model, 90,142 `clk_h` cycles) and the bad case failed
+  with 108 Gram store entries reported wrong
+  ([runs/ci_time.rst](runs/ci_time.rst)). No mutant draw, coverage measure
+  or gate-level run covers the depth-2 logic, and the partition bench does
+  not run at depth 2.
 - The memories have a typical Liberty view only, so every figure that times
   them is an estimate.
 - 1.1's final stage took three detailed-routing attempts and left 57 clock
