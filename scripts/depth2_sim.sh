@@ -47,8 +47,8 @@ echo "depth2: RTL copied to $out/rtl with MEMORY_DEPTH 2"
 
 # The bad copy
 cp -r "$out/rtl" "$out/bad/rtl"
-patch -d "$out/bad" -p1 --batch --silent --no-backup-if-mismatch < tests/cases/depth2_bad/delayed_load_inverted.patch \
-  || fail "the bad case's patch does not apply"
+patch -d "$out/bad" -p1 --forward --batch --silent --no-backup-if-mismatch < tests/cases/depth2_bad/delayed_load_inverted.patch \
+  || fail "the bad case's patch does not apply (--forward: a copy that already holds the fault refuses it)"
 echo "depth2: bad copy in $out/bad/rtl, the Gram MAC's delayed terms taken when its unit is not loading"
 
 # Depth-2 vectors, where the bench reads them when it runs from $out
