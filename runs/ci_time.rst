@@ -191,3 +191,12 @@ builds 287 s side by side, the seven runs 49 s four at once, the bad case
 40 s), and the top lane ended at 1,250 s. The sim lane was the longest:
 ``gram-end`` 962 s, then ``short-reset`` 247 s, ending at 1,288 s;
 ``place-path`` took 630 s and ``function-top`` 608 s.
+
+The same on a clean clone at commit a0b2232, whose ``depth2`` applies its
+bad case's patch with ``--forward`` (25 December, 12:52 to 13:08 UTC, the
+same path and HOME, nothing else running), passed every step in 925 s
+(15 min 25 s as ``time`` reports it): ``depth2`` 319 s (529 to 848 s),
+``gram-end`` 694 s, ``place-path`` 384 s, ``function-top`` 435 s; the sim
+lane again ended last. The two runs differ by 363 s with the same steps;
+each step took longer in the first, which was the first CI run on a newly
+started machine.

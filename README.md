@@ -180,10 +180,11 @@ bad cases, runs the four-state, divider phase, Gram run end and short
 reset simulations and the reference select proof, and runs the top bench at
 `MEMORY_DEPTH` 2 with its bad case (`make depth2`), in four lanes side by
 side ([runs/ci_time.rst](runs/ci_time.rst)). `.ci/run` on a clean clone at
-commit 76354e6, with an empty HOME and only /usr/local/bin, /usr/bin and
-/bin on the path, passed every step in 21 minutes 28 seconds on 15 cores
-with nothing else running; the sim lane was the longest, and the depth-2
-runs ended before it (16 minutes 36 seconds at a8c8366, without them).
+commit a0b2232, with an empty HOME and only /usr/local/bin, /usr/bin and
+/bin on the path, passed every step in 15 minutes 25 seconds on 15 cores
+with nothing else running (21 minutes 28 seconds at 76354e6, the first run
+on a newly started machine); the sim lane was the longest, and the depth-2
+runs ended before it.
 The layout and sign-off targets take hours and run outside CI:
 
 | target | what it does |
@@ -257,8 +258,8 @@ Closed:
   grid stage since it no longer relies on pdngen's channel repair (commit
   6aafd53; the same database in 8 runs on the placed partition's views and 5
   on the release run's input).
-- CI in about 22 minutes with every step kept (21 min 28 s at 76354e6,
-  [runs/ci_time.rst](runs/ci_time.rst)).
+- CI in 15 to 22 minutes with every step kept (15 min 25 s at a0b2232,
+  21 min 28 s at 76354e6, [runs/ci_time.rst](runs/ci_time.rst)).
 - The planned sizes are the counted ones at the smallest accepted depth,
   about 40,000 cells for `dpd_path` and 25,000 for the top's own, under the
   ceilings of 52,000 and 32,000 ([doc/plan.rst](doc/plan.rst), "Size").
